@@ -1,0 +1,238 @@
+Kowloon-SKB specification
+=========================
+
+Kowloon-SKB is the clock-stop skid capture buffer of the FPGA prototyping bridge.
+It taps the three link streams of the bridge, each on its own recovered design clock, and keeps the last 512 beats of each link in a history ring.
+When the prototype's trigger fires, it stops the three design clocks, keeps every beat that was in flight, and sends the host one consistent snapshot.
+The block is one flat level, ``kowloon_skb``, on sky130hd at 83.3 MHz (12.0 ns) on core_clk at the ss corner (1.60 V, 100 C).
+The ports, commands, registers and the dump format are given in *Kowloon-SKB interface*.
+
+Two invariants hold:
+
+- No beat accepted before a domain's stop point is lost.
+- After alignment, every domain's record ends at the same time, the common stop point, which is the earliest of the three stop points.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - core_clk
+     - 12.0 ns
+     - FIFO read sides, rings, SRAMs, aligner, framer, command unit, timestamp, pass-through
+   * - dclk0, dclk1, dclk2
+     - 20.0 ns (50 MHz at most)
+     - its own domain: the stop controller on the free branch, and behind the root gate the tap, the FIFO write side and ``gclkn``
+   * - scan_clk
+     - 40.0 ns
+     - every flop, in shift mode only
+
+The four functional clocks are asynchronous to each other. Each dclk can stop and restart at any time, glitch-free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Case analysis
+     - Clocks
+   * - func
+     - constraints/func.sdc
+     - test_mode = 0, scan_en = 0
+     - core_clk, dclk0, dclk1, dclk2
+   * - shift
+     - constraints/shift.sdc
+     - test_mode = 1, scan_en = 1
+     - scan_clk
+
+Capture in test is not a timed mode.
+A clock mux (``skb_clk_mux``) at the root of each functional clock selects scan_clk when test_mode is 1.
+In each domain the mux output is the free branch. The root gate (``skb_icg``, a latch-based gate with its test enable on scan_en) follows it and drives the gated branch and the ``gclkn`` port.
+Generated clocks keep their master's name as a prefix (``dclk0_gclk`` on ``gclk0``).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 48
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - Tap
+     - skb_tap
+     - gated dclkn
+     - accept logic and Johnson write pointer; writes each accepted beat with the sampled timestamp straight into a FIFO entry, and marks the entry written at the domain's stop point
+   * - Stop controller
+     - skb_stop_ctrl
+     - dclkn
+     - clock mux, root gate, and on the free branch the synchronizers of the stop request, of drstn_n and of core_rst_n, the stop register, the two-bit Gray change count, the activity toggle and the domain reset synchronizer
+   * - Dual-clock FIFO
+     - skb_cdc_fifo
+     - dclkn / core_clk
+     - FIFO_DEPTH entries of 98 bits (beat 72, Gray timestamp 24, beat valid, last), one clock gate per entry, Johnson pointers of FIFO_DEPTH bits, two-stage pointer synchronizers
+   * - Timestamp
+     - skb_timestamp
+     - core_clk
+     - 48-bit count with preset, registered Gray copy of its low 24 bits
+   * - History ring
+     - skb_ring
+     - core_clk
+     - drain, wide-time extension, write pointer, entry count, newest wide time, long-gap table, stop point, read-back walk for the aligner, three skb_sram
+   * - SRAM wrapper
+     - skb_sram
+     - core_clk
+     - one sky130_sram_2kbyte_1rw1r_32x512_8, port 0 only, port 1 tied off, read data register
+   * - Aligner
+     - skb_aligner
+     - core_clk
+     - common stop point, three-way merge of the rings' read-back streams, newest first
+   * - Framer
+     - skb_framer
+     - core_clk
+     - dump header, two beats per entry, trailer, read responses
+   * - Command
+     - skb_cmd
+     - core_clk
+     - command decoder, registers, trigger sampling, the per-domain request, activity monitor and settle logic, snapshot sequencer
+   * - Pass-through
+     - skb_pass
+     - core_clk
+     - pass_in to pass_out through exactly two register stages
+   * - Cell wrappers
+     - skb_icg, skb_clk_mux, skb_sync, skb_rst_sync
+     -
+     - clock gate, clock mux, two-flop synchronizer, reset synchronizer with test bypass
+
+FIFO_DEPTH is the sizing parameter, 10 to 20. It changes no throughput.
+
+Capture
+-------
+
+At every ``gclkn`` edge where ``linkn_valid`` and ``linkn_ready`` are both 1, the tap writes the beat (64 data bits, 8 sideband bits) into the FIFO entry under the write pointer.
+No register stands between the pins and the entry. The entry's own clock gate opens for that edge only.
+The same edge samples the Gray copy of the global count from the core straight into the entry, so each beat carries the count at its own edge.
+A dclk edge that comes while the Gray register changes can sample a mix of old and new bits, but since only one bit changes per count the value is the old or the new count.
+The entry is read only after the write pointer has crossed two synchronizer stages, by which time any metastable bit has settled.
+
+The core drains each FIFO into its ring at one entry per core cycle, which is faster than any dclk can fill it.
+The ring writes each beat to its three SRAM slices at the write pointer: slice 0 holds data[31:0], slice 1 data[63:32], slice 2 {side[7:0], timestamp[23:0]}.
+
+FIFO pointers
+~~~~~~~~~~~~~
+
+Both pointers are Johnson codes of FIFO_DEPTH bits, which step through 2 x FIFO_DEPTH states and change one bit per step for every depth from 10 to 20.
+A reflected Gray code over a count that is not a power of two changes several bits at its wrap, so it is not used.
+The entry under a pointer is the one-hot vector of adjacent bits that differ (bit 0 compares with the inverse of the top bit).
+The FIFO is empty when the two pointers are equal and full when one is the bitwise inverse of the other.
+The core-side read pointer and the domain-side write pointer each cross through two-flop synchronizers.
+
+Timestamps and wide times
+-------------------------
+
+skb_timestamp counts core_clk cycles in 48 bits and registers a Gray copy of the low 24 bits, which every FIFO entry samples.
+The count wraps after 2^48 cycles, about 39 days.
+
+When the ring drains an entry, the entry's 24-bit timestamp is at most a few thousand cycles old, so the ring rebuilds the full *wide time*:
+the high 24 bits are those of the current count, less one if the entry's low bits are above the count's low bits.
+The ring stores only the 24-bit timestamp. It keeps, in registers:
+
+- the wide time of its newest beat;
+- a table of its four most recent *long gaps*: where a beat's wide time exceeds the previous beat's by 2^23 or more, the table keeps the new beat's address and the previous beat's wide time. A write to an address removes any table entry at that address.
+
+Walking backward from the newest beat, the wide time of the previous beat is the table's value where the current address has a long gap, and otherwise the current wide time less (current timestamp - previous timestamp) mod 2^24.
+This is exact back to the fourth long gap. Older beats are still sent, with wide times too new by a multiple of 2^24.
+
+The ring takes the domain's stop point from the last-flagged FIFO entry, with the same wide-time rule.
+
+Stop controller
+---------------
+
+The stop register sits on the free branch. At every free dclkn edge it takes
+
+    stop = request_sync | drstn_sync | core_rst_sync
+
+where each term is a two-flop synchronizer of its source: the core's stop request, ``drstn_n`` low and ``core_rst_n`` low.
+The stop register drives the root gate's enable through one inverter, so the gate closes for the next edge and the edge at which the register is set is the last gated edge (the stop point).
+The stop register has no asynchronous reset, and nothing changes the gate enable between free dclkn edges, so the latch gate always closes on a stable enable and ``gclkn`` never carries a short pulse.
+
+At the edge that sets the stop register, the tap writes a FIFO entry with the last flag, with a beat if one is accepted at that edge and without one otherwise.
+The change count is a two-bit Gray counter that steps at every change of the stop register. Its parity is the stop register's state.
+The activity toggle changes at every free dclkn edge.
+Both cross to the core through two-flop synchronizers.
+
+The domain reset synchronizer (``skb_rst_sync`` of core_rst_n on the free branch, asynchronous assertion, two-stage release) resets the write pointer, the change count, the activity toggle, the read-pointer synchronizer and the overflow flag.
+It releases at the same free edge as the core reset's synchronizer in the stop term, so the stop register is still set when the count leaves reset, and the gate opens at the next edge at the earliest.
+The tap writes nothing while this reset is asserted.
+
+Request, settling and dead domains
+----------------------------------
+
+skb_cmd holds one stop request register per domain, launched straight from a flop.
+A trigger sets all three in the core cycle that samples the pin.
+
+A domain has *settled* from the last change of its request when the core has seen eight activity toggles since that change, or when it has been declared dead.
+Eight toggles cover the toggles already in flight when the request changed, the request's own crossing and synchronizer (three dclk edges), and the return of the change count.
+Then the synchronized change count gives the domain's state, and the FIFO write pointer has crossed.
+A STOP or RESTART for a domain waits until it has settled.
+A trigger does not wait, and it restarts the count of eight.
+This settles the case of a restart cancelled one cycle later by a trigger: whether or not dclkn saw the short run request, after eight toggles the domain is stopped and the ring holds its latest stop point.
+
+The activity monitor keeps, for each domain, the wide time at which it last saw a toggle, and counts core cycles since then.
+With a change pending and no toggle for DEAD_TIME cycles, the domain is declared dead.
+The core never forces a domain's stop register. A dead domain whose clock returns stops by its own synchronized request within three edges.
+
+Stop point of each domain, taken when it has settled and its FIFO is empty:
+
+- synchronized count even (stopped): the ring's stop point, from the last last-flagged entry;
+- count odd (running) and declared dead: the wide time of the last toggle seen.
+
+Snapshot and dump
+-----------------
+
+The sequencer has three states: capture, settle and dump.
+A trigger moves it from capture to settle. When all three domains have settled and their FIFOs and drain pipelines are empty, the aligner takes the three stop points, computes the common stop point as their minimum, and the dump starts.
+
+Each ring then walks backward from its newest beat, rebuilding wide times.
+It skips beats newer than the common stop point. From the first beat at or before it, every older beat is kept, up to the ring's entry count.
+Beats are kept by position once the first kept beat is found, so a beat is never dropped for being old.
+Each ring reports its kept count, and the framer sends the header.
+The aligner then merges the three streams, newest first, with ties in domain order 0, 1, 2, and the framer sends two beats for each entry and the trailer.
+Draining waits during the dump, and the FIFOs hold whatever a returning dead domain writes.
+
+Throughput
+~~~~~~~~~~
+
+Each SRAM read returns data one cycle after its address is registered, in the register at the macro's edge.
+Each ring prefetches into a short queue, so that the aligner can take one entry every two cycles.
+A full dump of 1,536 entries is 3,075 beats and takes 3,075 cycles with the host ready.
+
+Resets
+------
+
+Resets assert asynchronously and release through synchronizers.
+Only control and valid registers take a reset. Data registers, FIFO entries, the pass-through data and the SRAM contents do not.
+In shift mode test_mode bypasses every reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Resets
+     - Leaves
+   * - core_rst_n
+     - every core register, the rings' pointers, both FIFO pointers, the stop requests (to run after release), every domain's count and toggle; stops every domain
+     - SRAM contents, FIFO entries
+   * - drstn_n
+     - nothing; it stops the domain through its synchronizer
+     - the FIFO, the ring, the count
+
+The FIFO's two pointers are reset only by core_rst_n, on both sides at once, so they always start from zero together.
+A domain reset does not touch them, which keeps every beat accepted before its stop point.
