@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time from the requirements and the plan alone.
+Each finding below has its failing case, the fix that is now in the specification, and the test or run that covers it.
+A finding is closed only when that test or run exists and passes. The status column gives the state at the commit named in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 33 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - dclk1 has lost lock when the trigger fires. Its stop request waits at a synchronizer with no edges, no last-flagged entry comes and the dump never starts. If the clock returns later, beats from after the trigger enter the snapshot.
+     - The core watches an activity toggle of each domain. With a change pending and no toggle for DEAD_TIME cycles it declares the domain dead and takes its stop point from the last toggle seen. Beats after the clock returns carry their own later timestamps and are trimmed. The core never forces the stop register (see S6).
+     - bench run ``test=dead``; handshake model
+   * - R2
+     - high
+     - core_rst_n pulses alone while domain 0 streams. The read pointer goes to 0 while the tap keeps writing, and the core then sees more entries than the FIFO holds.
+     - core_rst_n resets both FIFO pointers, on the core side directly and on the domain side through the domain reset synchronizer, both asserted asynchronously. drstn_n no longer resets the pointers (see S3).
+     - bench run ``test=resets``; handshake model
+   * - R3
+     - high
+     - The 24-bit timestamp wraps every 201 ms. A trigger shortly after a wrap makes older entries look newer than the common stop point, and a domain stopped long before the trigger looks newer than the others.
+     - Every beat gets a 48-bit wide time when it is drained. The ring keeps the newest beat's wide time and a table of its four most recent long gaps, and the walk rebuilds every older beat's wide time from them. All comparisons use wide times.
+     - bench run ``test=wrap``
+   * - R4
+     - high
+     - The host restarts stopped domain 2 and the trigger stops it one core cycle later. The 12 ns run pulse is missed by dclk2, and a sequencer that waits for a new last-flagged entry waits forever.
+     - The sequencer never waits for a particular entry. A domain has settled after eight activity toggles since its last request change (or when dead), and its stop point is then the ring's latest one. A trigger sets the request at once and restarts the count of eight.
+     - bench run ``test=cancel``; both models
+   * - R5
+     - high
+     - drstn_0 releases mid-traffic with the gate open, and the domain's logic receives gated edges before the tap leaves reset. A domain reset during a dump could reopen a stopped gate.
+     - The gate opens only when the synchronized request says run and both reset synchronizers have released. A domain reset is a stop with its own stop point, and leaves a stopped gate closed.
+     - bench run ``test=dreset``
+   * - R6
+     - high
+     - The crossings were bounded with set_max_delay -datapath_only, which the timer rejects, and a full core period ignored the skew at both ends.
+     - Every crossing uses set_max_delay -ignore_clock_latency of 10 ns with set_false_path -hold.
+     - sign-off early check in CI; timing check of the full sign-off run
+   * - R7
+     - high
+     - scan_clk entered at the south edge, 2 to 3 mm from the dclk muxes, which gives at least 3.8 ns of scan_clk insertion delay.
+     - core_clk and scan_clk enter at the north edge centre, and each dclk tree behind its mux is held to about 2 ns.
+     - clock insertion and skew script after the clock tree, every clock, both modes
+   * - R8
+     - high
+     - A 200 um bus channel has too few met3 tracks for 257 wires plus clock, reset and scan, and domain 2's macros on the east edge block the pass_out pins and csb1.
+     - The bus channel is at least 300 um. Row A is flipped to face the north band, tie channels and 30 um halos are added, and domain 2 is mirrored so that its logic strip runs along the east edge.
+     - global route with no overflow; floorplan check in CI
+   * - R9
+     - medium
+     - addr0[1:0] and wmask0 are on the macro's bottom edge, and the 40 ps slew limit on addr0 and wmask0 cannot be met by any cell at ss.
+     - Pin edges come from the LEF. Each such pin gets a driver placed against it and is listed as a macro pin whose limit no cell meets.
+     - electrical check of sign-off
+   * - R10
+     - medium
+     - At 25,000 cells for FIFO_DEPTH = 16, the rule "nearest to 34,000" selects 20 and still falls short, while the outline assumed 0.4 mm2 of cells.
+     - The first synthesis counts the cells, FIFO_DEPTH is set within its range, the outline is derived from the measured area, and the gap is recorded. Nothing is added to reach a size.
+     - first synthesis and placement record in runs/
+   * - R11
+     - medium
+     - With FIFO_DEPTH = 20 a reflected Gray pointer changes three bits at its wrap, and the core can read stale entries.
+     - Pointers are Johnson codes of FIFO_DEPTH bits, one bit per step at every depth.
+     - FIFO pointer test at every depth from 10 to 20; bench at the chosen depth
+   * - R12
+     - medium
+     - The host stops domain 1 long before the trigger, and rings 0 and 2 have overwritten everything up to its stop point, so their records are empty.
+     - No change of rule: the common stop point is the earliest stop point. The dump header gives each domain's entry count.
+     - bench run ``test=stopped``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 33 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - All links go silent while their clocks run, and the trigger fires 150 ms later. Every entry is then older than 2^23 cycles before the common stop point, and a plan that stops the walk there sends an empty dump although every beat was accepted before the stop points.
+     - The walk never stops for age. Once the first beat at or before the common stop point is found, every older beat is kept, and wide times order them.
+     - bench run ``test=wrap`` (count moved forward by a preset)
+   * - S2
+     - high
+     - dclk1 pauses, the trigger stops the other domains, and dclk1 returns before the dead time ends. Beats at the first edges after the return carried timestamps from before the pause and were kept.
+     - Each FIFO entry samples the registered Gray count at its own write edge, so every beat carries its own time. The domain-side timestamp synchronizer is gone.
+     - bench run ``test=dead``
+   * - S3
+     - high
+     - A domain reset closed the gate without a last-flagged entry and cleared the FIFO, so a later trigger took an old stop point and dropped every recent beat.
+     - drstn_n stops the domain through a synchronizer, which writes a last-flagged entry at its stop point. It clears neither the FIFO nor the ring.
+     - bench run ``test=dreset``
+   * - S4
+     - high
+     - A domain stopped by command 150 ms before the trigger sets the common stop point at 0, but 24-bit ages make the other domains' later beats look older than it, so they are kept.
+     - Trimming compares 48-bit wide times, so beats newer than the common stop point are skipped however far ahead they are.
+     - bench run ``test=wrap``
+   * - S5
+     - high
+     - A trigger cancels a restart one core cycle after it. For several dclk cycles the core cannot tell whether dclk saw the run pulse.
+     - As in R4, the core decides only after eight toggles, or a dead declaration, and then takes the ring's latest stop point.
+     - bench run ``test=cancel``; both models
+   * - S6
+     - high
+     - An asynchronous set of the stop register, by a reset or by the dead-domain logic, can change the latch gate's enable at a rising dclk edge and cut a gated pulse short.
+     - The stop register has no asynchronous input. Its three sources pass through synchronizers on the free branch, and the core no longer forces it for a dead domain.
+     - pulse-width check of gclk0..2 in every bench run; structure of the stop controller in the RTL
