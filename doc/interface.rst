@@ -123,7 +123,8 @@ Every accepted beat, with its 8 sideband bits, is recorded in the domain's histo
 No beat is recorded at an edge of ``dclkn`` that does not appear on ``gclkn``.
 
 ``gclkn`` carries whole pulses of ``dclkn`` only.
-It is low while the domain is stopped, while the domain's logic is in reset and while ``dclkn`` is stopped.
+It is low while the domain is stopped and while ``dclkn`` is stopped.
+When ``dclkn`` starts while the domain's reset is asserted (at power-up, or after a reset that came while the clock was stopped), up to three pulses can pass before the gate closes. The tap records nothing during ``core_rst_n``.
 
 Timestamps
 ----------
@@ -147,7 +148,9 @@ Stop, restart and the stop point
 
 Each domain is either running or stopped.
 A running domain passes every dclkn pulse to ``gclkn``, and a stopped domain passes none.
-The core requests each domain's state. The domain follows the request within three rising edges of ``dclkn`` after the request changes.
+The core requests each domain's state.
+A stop takes effect at the third rising edge of ``dclkn`` after the request changes, which is the last edge passed to ``gclkn``.
+A run request passes the fourth edge and every one after it.
 
 The domain is stopped when any of these holds:
 
@@ -168,8 +171,9 @@ Beats accepted after the clock returns carry later timestamps and are trimmed fr
 
 *Domain reset.* A low on ``drstn_n`` stops the domain like a stop request: its stop point is the last ``gclkn`` edge before the gate closes, which is at most three dclkn edges after ``drstn_n`` falls.
 Beats accepted before it are kept; the domain's FIFO and ring are not cleared.
-When ``drstn_n`` rises, the domain runs again at the third dclkn edge after the rise if the core requests run, and stays stopped otherwise.
+When ``drstn_n`` rises, the domain runs again from the fourth dclkn edge after the rise if the core requests run, and stays stopped otherwise.
 The first beat after the rise is accepted at the first ``gclkn`` edge.
+If ``dclkn`` is stopped when ``drstn_n`` falls, the domain stops at the third edge after the clock returns, and beats at those edges are recorded with their own times.
 
 *Core reset.* A low on ``core_rst_n`` clears the rings, the FIFOs on both sides, the count, all registers and any snapshot or dump in progress, and stops every domain.
 After the reset every domain is requested to run, so capture starts without configuration.
@@ -190,7 +194,7 @@ Minimum reset lengths:
      - two synchronizer stages and the stop register
 
 A shorter pulse may be ignored.
-After ``core_rst_n`` rises, the first command word can be accepted at E(3).
+After ``core_rst_n`` rises, ``host_cmd_ready`` first rises after E(3), so the first command word can be accepted at E(4).
 A domain whose clock does not run during a core reset is reset as its clock starts.
 
 Snapshot and dump
