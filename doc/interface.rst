@@ -109,7 +109,7 @@ Inputs that carry a budget are timed from the mean arrival of their clock at the
      - in, out
      - south
      - scan_clk
-     - sixteen scan chains, four in each clock domain
+     - sixteen scan chains: seven in the core_clk domain and three in each dclk domain
 
 In functional mode ``test_mode`` and ``scan_en`` must be 0.
 ``scan_out`` is 0 in functional mode until the chains are stitched in the layout.
