@@ -1,0 +1,68 @@
+# Kowloon-SKB layout configuration
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = kowloon_skb
+export DESIGN_NICKNAME = kowloon_skb
+export PLATFORM = sky130hd
+
+# netlist and constraints
+SYNTH_NETLIST ?= $(PROJECT_DIR)/build/synth/kowloon_skb.v
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export FLOW_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(FLOW_SDC)
+
+# SRAM views
+SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_VIEWS ?= $(PROJECT_DIR)/build/flow/views
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(SRAM_NAME).lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(SRAM_NAME).gds
+
+# corners
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# floorplan
+export CORE_UTILIZATION = 45
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 10
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# placement
+export PLACE_DENSITY = 0.25
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/clock_roots.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# run
+export NUM_CORES = 8
+export OR_SEED = 1

@@ -1,0 +1,233 @@
+# Floorplan plan
+
+# Bands and channels, in microns
+set ::plan_north_band 170
+set ::plan_tie_channel 30
+set ::plan_south_band 150
+set ::plan_bus_channel_min 300
+set ::plan_halo 30
+set ::plan_strip_min 300
+set ::plan_min_row 14
+set ::plan_sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Macro top edges on the 6.9 um grid, 0.8 um above it
+# Columns of these SRAMs routed cleanly only with this offset.
+set ::plan_top_grid 6.9
+set ::plan_top_offset 0.8
+
+proc plan_um {dbu_value} {
+    return [expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc plan_dbu {um_value} {
+    return [expr {round($um_value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc plan_snap_top {target direction} {
+    set steps [expr {($target - $::plan_top_offset) / $::plan_top_grid}]
+    if {$direction eq "down"} {
+        set steps [expr {floor($steps + 1e-9)}]
+    } else {
+        set steps [expr {ceil($steps - 1e-9)}]
+    }
+    return [expr {$steps * $::plan_top_grid + $::plan_top_offset}]
+}
+
+# Domain and slice of an SRAM instance, from its name
+proc plan_macro_place {inst} {
+    if {![regexp {u_ring(\d+)\\?[./]u_slice(\d+)\\?[./]u_sram$} [$inst getName] -> domain slice]} {
+        error "plan: cannot tell ring and slice of [$inst getName]"
+    }
+    return [list $domain $slice]
+}
+
+proc plan_match_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc plan_sram_insts {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::plan_sram_master} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Orientation of a slice in a domain
+# Row A faces north (MX), and domain 2 is mirrored east to west (MY).
+proc plan_orientation {domain slice} {
+    set flip_x [expr {$slice == 0}]
+    set flip_y [expr {$domain == 2}]
+    if {$flip_x && $flip_y} {
+        return R180
+    } elseif {$flip_x} {
+        return MX
+    } elseif {$flip_y} {
+        return MY
+    }
+    return R0
+}
+
+# Derive the plan from the core and the macro LEF
+proc plan_derive {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set master [[ord::get_db] findMaster $::plan_sram_master]
+    if {$master eq "NULL"} {
+        error "plan: no LEF master $::plan_sram_master"
+    }
+    set row [lindex [$block getRows] 0]
+    set site_width [plan_um [[$row getSite] getWidth]]
+
+    set core_left [plan_um [$core xMin]]
+    set core_right [plan_um [$core xMax]]
+    set core_bottom [plan_um [$core yMin]]
+    set core_top [plan_um [$core yMax]]
+    set core_width [expr {$core_right - $core_left}]
+    set core_height [expr {$core_top - $core_bottom}]
+    set macro_width [plan_um [$master getWidth]]
+    set macro_height [plan_um [$master getHeight]]
+
+    # rows, north to south
+    set top(0) [plan_snap_top [expr {$core_top - $::plan_north_band}] down]
+    set top(1) [plan_snap_top [expr {$top(0) - $macro_height - $::plan_tie_channel}] down]
+    set top(2) [plan_snap_top [expr {$core_bottom + $::plan_south_band + $macro_height}] up]
+    set bus_channel [expr {$top(1) - $macro_height - $top(2) - $::plan_tie_channel}]
+    if {$bus_channel < $::plan_bus_channel_min} {
+        error [format "plan: bus channel %.1f um is under %d um; the core is %.1f um high" \
+                   $bus_channel $::plan_bus_channel_min $core_height]
+    }
+
+    # columns, west to east
+    set gap [expr {2 * $::plan_halo}]
+    set strip [expr {($core_width - 3 * $macro_width - $gap) / 3.0}]
+    if {$strip < $::plan_strip_min} {
+        error [format "plan: ring strips of %.1f um are under %d um" $strip $::plan_strip_min]
+    }
+    set snap_strip [expr {floor($strip / $site_width) * $site_width}]
+    set left(0) [expr {$core_left + $snap_strip}]
+    set left(1) [expr {$left(0) + $macro_width + $snap_strip}]
+    set left(1) [expr {$core_left + ceil(($left(1) - $core_left) / $site_width) * $site_width}]
+    set left(2) [expr {$left(1) + $macro_width + $gap}]
+    set left(2) [expr {$core_left + ceil(($left(2) - $core_left) / $site_width) * $site_width}]
+
+    # Put a column flush with the core edge where the rows beside it would
+    # be too short to take a tap.
+    foreach domain {0 1 2} {
+        if {$left($domain) - $core_left < $::plan_min_row} {
+            set left($domain) $core_left
+        }
+        if {$core_right - ($left($domain) + $macro_width) < $::plan_min_row} {
+            set left($domain) [expr {$core_right - $macro_width}]
+        }
+    }
+
+    dict set plan core [list $core_left $core_bottom $core_right $core_top]
+    dict set plan die [list [plan_um [$die xMin]] [plan_um [$die yMin]] [plan_um [$die xMax]] [plan_um [$die yMax]]]
+    dict set plan macro [list $macro_width $macro_height]
+    dict set plan site_width $site_width
+    dict set plan strip $snap_strip
+    dict set plan gap $gap
+    dict set plan bus_channel $bus_channel
+    foreach slice {0 1 2} {
+        dict set plan row_top $slice $top($slice)
+    }
+    foreach domain {0 1 2} {
+        dict set plan column_left $domain $left($domain)
+        dict set plan third $domain [list \
+            [expr {$core_left + $domain * $core_width / 3.0}] \
+            [expr {$core_left + ($domain + 1) * $core_width / 3.0}]]
+    }
+    return $plan
+}
+
+proc plan_macro_box {plan domain slice} {
+    lassign [dict get $plan macro] width height
+    set x [dict get $plan column_left $domain]
+    set top [dict get $plan row_top $slice]
+    return [list $x [expr {$top - $height}] [expr {$x + $width}] $top]
+}
+
+proc plan_report {plan} {
+    lassign [dict get $plan core] core_left core_bottom core_right core_top
+    lassign [dict get $plan macro] macro_width macro_height
+    set core_width [expr {$core_right - $core_left}]
+    set core_height [expr {$core_top - $core_bottom}]
+    puts [format "plan: core %.2f x %.2f um (aspect %.3f), macro %.2f x %.2f um" \
+              $core_width $core_height [expr {$core_width / $core_height}] $macro_width $macro_height]
+    puts [format "plan: strips %.2f um, column gap %.2f um, bus channel %.2f um" \
+              [dict get $plan strip] [dict get $plan gap] [dict get $plan bus_channel]]
+    set top0 [dict get $plan row_top 0]
+    set top1 [dict get $plan row_top 1]
+    set top2 [dict get $plan row_top 2]
+    puts [format "plan: north band %.2f, tie channel A-B %.2f, tie channel above C %.2f, south band %.2f um" \
+              [expr {$core_top - $top0}] \
+              [expr {$top0 - $macro_height - $top1}] \
+              $::plan_tie_channel \
+              [expr {$top2 - $macro_height - $core_bottom}]]
+    foreach slice {0 1 2} {
+        puts [format "plan: row %s top edge %.3f um" [string index ABC $slice] [dict get $plan row_top $slice]]
+    }
+    foreach domain {0 1 2} {
+        puts [format "plan: column %d west edge %.3f um" $domain [dict get $plan column_left $domain]]
+    }
+}
+
+# Placement regions that follow the data flow
+# Each entry is a name, the register patterns that it takes (the first
+# match wins) and its boxes. Logic between registers follows them freely.
+proc plan_regions {plan} {
+    lassign [dict get $plan core] core_left core_bottom core_right core_top
+    lassign [dict get $plan macro] macro_width macro_height
+    set top_a [dict get $plan row_top 0]
+    set top_b [dict get $plan row_top 1]
+    set top_c [dict get $plan row_top 2]
+    set band(0) [list $top_a $core_top]
+    set band(1) [list [expr {$top_c + $::plan_tie_channel}] [expr {$top_b - $macro_height}]]
+    set band(2) [list $core_bottom [expr {$top_c - $macro_height}]]
+    foreach domain {0 1 2} {
+        set left [dict get $plan column_left $domain]
+        set column($domain) [list $left [expr {$left + $macro_width}]]
+    }
+    set strip(0) [list $core_left [lindex $column(0) 0]]
+    set strip(1) [list [lindex $column(0) 1] [lindex $column(1) 0]]
+    set strip(2) [list [lindex $column(2) 1] $core_right]
+
+    set regions {}
+    foreach domain {0 1 2} {
+        for {set slice 0} {$slice < 3} {incr slice} {
+            lappend regions [list slice${domain}_$slice [list "u_ring$domain.u_slice$slice.*"] \
+                                 [list [concat [lindex $column($domain) 0] [lindex $band($slice) 0] \
+                                            [lindex $column($domain) 1] [lindex $band($slice) 1]]]]
+        }
+    }
+    foreach domain {0 1 2} {
+        set third [dict get $plan third $domain]
+        lappend regions [list domain$domain [list "u_tap$domain.*" "u_stop$domain.*" "u_fifo$domain.*"] \
+                             [list [concat [lindex $third 0] [lindex $band(0) 0] [lindex $third 1] [lindex $band(0) 1]] \
+                                  [concat [lindex $strip($domain) 0] [expr {$top_a - $macro_height}] \
+                                       [lindex $strip($domain) 1] $top_a]]]
+        set boxes [list [concat [lindex $strip($domain) 0] $core_bottom [lindex $strip($domain) 1] $core_top]]
+        foreach slice {0 1 2} {
+            lappend boxes [concat [lindex $column($domain) 0] [lindex $band($slice) 0] \
+                               [lindex $column($domain) 1] [lindex $band($slice) 1]]
+        }
+        lappend regions [list ring$domain [list "u_ring$domain.*"] $boxes]
+    }
+    set edge_width [dict get $plan strip]
+    lappend regions [list pass_in [list "u_pass.stage1*"] \
+                         [list [concat $core_left [lindex $band(1) 0] [expr {$core_left + $edge_width}] [lindex $band(1) 1]]]]
+    lappend regions [list pass_out [list "u_pass.stage2*"] \
+                         [list [concat [expr {$core_right - $edge_width}] [lindex $band(1) 0] $core_right [lindex $band(1) 1]]]]
+    lappend regions [list core [list "u_aligner.*" "u_framer.*" "u_cmd.*" "u_timestamp.*" "u_core_rst.*"] \
+                         [list [concat $core_left [lindex $band(2) 0] $core_right [lindex $band(2) 1]]]]
+    return $regions
+}

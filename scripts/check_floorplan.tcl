@@ -1,0 +1,529 @@
+# Floorplan and scan check
+
+set passed 0
+set failed 0
+
+proc verdict {ok item detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS $item: $detail"
+    } else {
+        incr failed
+        puts "FAIL $item: $detail"
+    }
+}
+
+proc finish {} {
+    global passed failed
+    puts "check_floorplan: $passed passed, $failed failed"
+    exit [expr {$failed > 0 || $passed == 0}]
+}
+
+foreach name {PLACED_DB SYNTH_NETLIST FLOW_CONFIG} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        verdict 0 inputs "$name is not set or names no file"
+        finish
+    }
+}
+puts "check_floorplan: reading $::env(PLACED_DB)"
+read_db $::env(PLACED_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc box_list {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlap_area {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    set dx [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+    set dy [expr {min($ay2, $by2) - max($ay1, $by1)}]
+    if {$dx <= 0 || $dy <= 0} {
+        return 0.0
+    }
+    return [expr {double($dx) * $dy}]
+}
+
+# Flow settings
+puts "check_floorplan: settings"
+set settings [dict create]
+set handle [open $::env(FLOW_CONFIG)]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+        dict set settings $key $value
+    }
+}
+close $handle
+foreach {key expected} {CORE_UTILIZATION 45 CORE_ASPECT_RATIO 0.625 MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
+    set value [expr {[dict exists $settings $key] ? [dict get $settings $key] : "(unset)"}]
+    verdict [expr {$value eq $expected}] "setting $key" "$value, target $expected"
+}
+
+# Starting utilization, from the synthesized netlist
+puts "check_floorplan: outline"
+set core [$block getCoreArea]
+set core_box [box_list $core]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set netlist_area 0.0
+set netlist_cells 0
+set unknown {}
+set handle [open $::env(SYNTH_NETLIST)]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(sky130_\w+)\s+\S} $line -> master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            lappend unknown $master_name
+            continue
+        }
+        set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr netlist_cells
+    }
+}
+close $handle
+verdict [expr {$netlist_cells > 0 && [llength $unknown] == 0}] "netlist read" \
+    "$netlist_cells cells in $::env(SYNTH_NETLIST), [llength [lsort -unique $unknown]] unknown masters"
+set utilization [expr {100.0 * $netlist_area / $core_area}]
+verdict [expr {abs($utilization - 45.0) <= 2.0}] "starting utilization" \
+    [format "%.2f%% of %.0f um2 with the macros, target 45 +- 2" $utilization $core_area]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+verdict [expr {abs($aspect - 1.6) <= 0.02}] "outline" \
+    [format "core %.2f x %.2f um, %.3f:1 east-west, target 1.6:1" [um [$core dx]] [um [$core dy]] $aspect]
+
+# Macros
+puts "check_floorplan: macros"
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macros $inst
+    }
+}
+verdict [expr {[llength $macros] == 9}] "macro count" "[llength $macros], target 9"
+set slots {}
+foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master ne "sky130_sram_2kbyte_1rw1r_32x512_8"
+        || ![regexp {u_ring(\d)\\?[./]u_slice(\d)\\?[./]u_sram$} $name -> domain slice]} {
+        verdict 0 "macro $name" "unexpected master $master or name"
+        continue
+    }
+    set box [box_list [$inst getBBox]]
+    lappend slots [list $domain $slice $inst $box]
+    set expected [expr {$slice == 0 ? ($domain == 2 ? "R180" : "MX") : ($domain == 2 ? "MY" : "R0")}]
+    verdict [expr {[$inst getOrient] eq $expected}] "orientation $name" "[$inst getOrient], target $expected"
+    verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "fixed $name" [$inst getPlacementStatus]
+    lassign $box x1 y1 x2 y2
+    verdict [expr {$x1 >= [lindex $core_box 0] && $y1 >= [lindex $core_box 1]
+                   && $x2 <= [lindex $core_box 2] && $y2 <= [lindex $core_box 3]}] "inside core $name" \
+        [format "%.3f %.3f %.3f %.3f" [um $x1] [um $y1] [um $x2] [um $y2]]
+    set offset [expr {fmod([um $y2] - 0.8 + 6.9 * 100, 6.9)}]
+    verdict [expr {$offset < 0.01 || $offset > 6.89}] "top edge grid $name" \
+        [format "top %.3f um, %.3f um past 0.8 above a multiple of 6.9" [um $y2] $offset]
+}
+
+# Rows north to south and columns west to east
+foreach slice {0 1 2} {
+    set heights [lsort -unique [lmap slot [lsearch -all -inline -index 1 $slots $slice] {lindex $slot 3 1}]]
+    verdict [expr {[llength $heights] == 1}] "row of slice $slice" "bottom edges at {[lmap y $heights {um $y}]}"
+    set row_y($slice) [lindex $heights 0]
+}
+verdict [expr {$row_y(0) > $row_y(1) && $row_y(1) > $row_y(2)}] "row order" "slice 0 north, slice 2 south"
+foreach domain {0 1 2} {
+    set lefts [lsort -unique [lmap slot [lsearch -all -inline -index 0 $slots $domain] {lindex $slot 3 0}]]
+    verdict [expr {[llength $lefts] == 1}] "column of ring $domain" "west edges at {[lmap x $lefts {um $x}]}"
+    set column_x($domain) [lindex $lefts 0]
+}
+verdict [expr {$column_x(0) < $column_x(1) && $column_x(1) < $column_x(2)}] "column order" "ring 0 west, ring 2 east"
+
+# Halos in front of every edge that has pins
+set halo [expr {30 * $dbu}]
+foreach slot $slots {
+    lassign $slot domain slice inst box
+    lassign $box x1 y1 x2 y2
+    set edges {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lassign [box_list [$iterm getBBox]] px1 py1 px2 py2
+        if {$px1 == $x1} { lappend edges west }
+        if {$px2 == $x2} { lappend edges east }
+        if {$py1 == $y1} { lappend edges south }
+        if {$py2 == $y2} { lappend edges north }
+    }
+    foreach edge [lsort -unique $edges] {
+        switch $edge {
+            west  { set front [list [expr {$x1 - $halo}] $y1 $x1 $y2] }
+            east  { set front [list $x2 $y1 [expr {$x2 + $halo}] $y2] }
+            south { set front [list $x1 [expr {$y1 - $halo}] $x2 $y1] }
+            north { set front [list $x1 $y2 $x2 [expr {$y2 + $halo}]] }
+        }
+        set clear [expr {[overlap_area $front $core_box] == [overlap_area $front $front]}]
+        foreach other $slots {
+            if {[lindex $other 2] ne $inst && [overlap_area $front [lindex $other 3]] > 0} {
+                set clear 0
+            }
+        }
+        verdict $clear "halo [$inst getName] $edge" "30 um clear of other macros and inside the core"
+    }
+    foreach {gap side} [list [expr {$x1 - [lindex $core_box 0]}] west [expr {[lindex $core_box 2] - $x2}] east \
+                            [expr {$y1 - [lindex $core_box 1]}] south [expr {[lindex $core_box 3] - $y2}] north] {
+        if {$gap > 0 && $gap < 14 * $dbu} {
+            verdict 0 "core edge [$inst getName] $side" [format "%.2f um rows without taps" [um $gap]]
+        }
+    }
+}
+
+# Soft blockages over the channels between macros
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+        lappend soft [box_list [$blockage getBBox]]
+    }
+}
+set channels 0
+foreach a $slots {
+    foreach b $slots {
+        lassign [lindex $a 3] ax1 ay1 ax2 ay2
+        lassign [lindex $b 3] bx1 by1 bx2 by2
+        set channel {}
+        if {$bx1 > $ax2 && $bx1 - $ax2 < 100 * $dbu && min($ay2, $by2) > max($ay1, $by1)} {
+            set channel [list $ax2 [expr {max($ay1, $by1)}] $bx1 [expr {min($ay2, $by2)}]]
+        } elseif {$by1 > $ay2 && $by1 - $ay2 < 100 * $dbu && min($ax2, $bx2) > max($ax1, $bx1)} {
+            set channel [list [expr {max($ax1, $bx1)}] $ay2 [expr {min($ax2, $bx2)}] $by1]
+        }
+        if {$channel eq ""} {
+            continue
+        }
+        incr channels
+        set covered 0.0
+        foreach box $soft {
+            set covered [expr {$covered + [overlap_area $channel $box]}]
+        }
+        set share [expr {min(1.0, $covered / [overlap_area $channel $channel])}]
+        verdict [expr {$share >= 0.9}] "keep-out [[lindex $a 2] getName] to [[lindex $b 2] getName]" \
+            [format "%.0f%% of the channel under soft blockages" [expr {100 * $share}]]
+    }
+}
+verdict [expr {$channels > 0}] "channels" "$channels channels between macros"
+
+# Pins on their edges
+puts "check_floorplan: pins"
+set die [$block getDieArea]
+set die_box [box_list $die]
+set third_width [expr {[$core dx] / 3.0}]
+set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set met4 [[$tech findLayer met4] getRoutingLevel]
+set misplaced {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+        lappend misplaced "$name (no pin)"
+        continue
+    }
+    set box [box_list [$bterm getBBox]]
+    lassign $box x1 y1 x2 y2
+    set edge ""
+    if {$y2 >= [lindex $die_box 3]} { set edge north }
+    if {$y1 <= [lindex $die_box 1]} { set edge south }
+    if {$x1 <= [lindex $die_box 0]} { set edge west }
+    if {$x2 >= [lindex $die_box 2]} { set edge east }
+    set x [expr {($x1 + $x2) / 2.0}]
+    set third [expr {int(($x - [$core xMin]) / $third_width)}]
+    set expected ""
+    set where_ok 1
+    if {[regexp {^(link(\d)_.*|drstn_(\d)|dclk(\d)|gclk(\d))$} $name -> - d1 d2 d3 d4]} {
+        set expected north
+        set where_ok [expr {$third == "$d1$d2$d3$d4"}]
+    } elseif {$name in {core_clk scan_clk}} {
+        set expected north
+        set where_ok [expr {abs($x - $centre) <= 50 * $dbu}]
+    } elseif {[regexp {^(host_|trigger$|core_rst_n$|test_mode$|scan_en$|scan_in\[|scan_out\[)} $name]} {
+        set expected south
+    } elseif {[string match pass_in_* $name]} {
+        set expected west
+    } elseif {[string match pass_out_* $name]} {
+        set expected east
+    }
+    set layer_ok 1
+    foreach bpin $pins {
+        foreach shape [$bpin getBoxes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > $met4} {
+                set layer_ok 0
+            }
+        }
+    }
+    incr pin_count
+    if {$expected eq "" || $edge ne $expected || !$where_ok || !$layer_ok} {
+        lappend misplaced "$name ($edge, target $expected)"
+    }
+}
+verdict [expr {$pin_count > 0 && [llength $misplaced] == 0}] "pin edges" \
+    "$pin_count ports, [llength $misplaced] off their edge, third or layers: [lrange $misplaced 0 9]"
+
+# Routing and grid layers
+puts "check_floorplan: layers"
+set max_level [$block getMaxRoutingLayer]
+verdict [expr {$max_level == $met4}] "signal layers" "highest routing layer level $max_level, met4 is $met4"
+set routed 0
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    incr routed
+    foreach segment [$net getGuides] {
+        if {[[$segment getLayer] getRoutingLevel] > $met4} {
+            incr high_wires
+        }
+    }
+}
+verdict [expr {$high_wires == 0}] "signal wires" "$routed routed nets, $high_wires guides above met4"
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    if {$net eq "NULL"} {
+        verdict 0 "grid $supply" "no net"
+        continue
+    }
+    set layers {}
+    set over_macros [dict create]
+    set met4_on_macros 0
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            # Only straps and rails count, not the pads of via stacks
+            if {[$shape isVia] || max([$shape getDX], [$shape getDY]) < 5 * $dbu} {
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            lappend layers $layer
+            foreach slot $slots {
+                if {[overlap_area [box_list $shape] [lindex $slot 3]] > 0} {
+                    if {$layer eq "met5"} {
+                        dict incr over_macros [[lindex $slot 2] getName]
+                    } elseif {$layer eq "met4"} {
+                        incr met4_on_macros
+                    }
+                }
+            }
+        }
+    }
+    set layers [lsort -unique $layers]
+    verdict [expr {$layers eq {met1 met4 met5}}] "grid layers $supply" "{$layers}, target {met1 met4 met5}"
+    verdict [expr {[dict size $over_macros] == [llength $slots] && $met4_on_macros == 0}] "grid over macros $supply" \
+        "met5 crosses [dict size $over_macros] of [llength $slots] macros, $met4_on_macros met4 straps over them"
+    set pin_layers {}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                lappend pin_layers [[$shape getTechLayer] getName]
+            }
+        }
+    }
+    set pin_layers [lsort -unique $pin_layers]
+    verdict [expr {$pin_layers eq "met5"}] "supply pins $supply" "layers {$pin_layers}"
+}
+
+# Scan chains
+puts "check_floorplan: scan"
+proc kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clk)?(buf|bufbuf|dlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master]} {
+        return buffer
+    } elseif {[regexp {__(clk)?(inv|bufinv|invlp)_\d+$} $master]} {
+        return inverter
+    } elseif {[regexp {__s?dlclkp_} $master]} {
+        return gate
+    } elseif {[regexp {__mux2_} $master]} {
+        return mux
+    } elseif {[regexp {__s(e)?df} $master]} {
+        return scan
+    } elseif {[regexp {__e?df} $master]} {
+        return flop
+    }
+    return other
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# Clock ports behind a clock net, scan_clk left out
+proc clock_roots {net} {
+    global root_memo
+    if {$net eq "NULL"} {
+        return {}
+    }
+    if {[info exists root_memo($net)]} {
+        return $root_memo($net)
+    }
+    set root_memo($net) {}
+    set roots {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ne "scan_clk"} {
+            lappend roots [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        switch [kind $inst] {
+            buffer - inverter { set inputs {A} }
+            gate { set inputs {CLK} }
+            mux { set inputs {A0 A1} }
+            default { set inputs {} ; lappend roots "?[$inst getName]" }
+        }
+        foreach pin $inputs {
+            lappend roots {*}[clock_roots [[$inst findITerm $pin] getNet]]
+        }
+    }
+    set root_memo($net) [lsort -unique $roots]
+    return $root_memo($net)
+}
+
+proc flop_domain {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm CLK_N]
+    }
+    set roots [clock_roots [$pin getNet]]
+    return [expr {[llength $roots] == 1 ? [lindex $roots 0] : "{$roots}"}]
+}
+
+# Next stops of scan data on a net, through buffers and inverters
+proc scan_loads {net} {
+    set found {}
+    if {$net eq "NULL"} {
+        return $found
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[kind $inst] eq "scan" && $pin eq "SCD"} {
+            lappend found [list flop $inst]
+        } elseif {[kind $inst] in {buffer inverter}} {
+            lappend found {*}[scan_loads [output_net $inst]]
+        }
+    }
+    return $found
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    switch [kind $inst] {
+        scan { lappend scan_flops $inst }
+        flop { lappend plain_flops $inst }
+    }
+}
+verdict [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] "scan flops" \
+    "[llength $scan_flops] scan flops, [llength $plain_flops] flops without scan"
+
+array set seen {}
+set chain_domains [dict create]
+set chains_found 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+        verdict 0 "chain $chain" "no port scan_in\[$chain\]"
+        continue
+    }
+    set stops [scan_loads [$port getNet]]
+    set flops {}
+    set end ""
+    set problem ""
+    while {$problem eq ""} {
+        if {[llength $stops] != 1} {
+            set problem "[llength $stops] next stops after [llength $flops] flops"
+            break
+        }
+        lassign [lindex $stops 0] what item
+        if {$what eq "port"} {
+            set end $item
+            break
+        }
+        if {[info exists seen($item)]} {
+            set problem "[$item getName] is reached twice"
+            break
+        }
+        set seen($item) $chain
+        lappend flops $item
+        set stops [scan_loads [[$item findITerm Q] getNet]]
+    }
+    if {$problem ne ""} {
+        verdict 0 "chain $chain" $problem
+        continue
+    }
+    incr chains_found
+    set domains [lsort -unique [lmap flop $flops {flop_domain $flop}]]
+    set last [lindex $flops end]
+    verdict [expr {$end eq "scan_out\[$chain\]"}] "chain $chain ends" "at $end"
+    verdict [expr {[llength $domains] == 1 && [lindex $domains 0] in {core_clk dclk0 dclk1 dclk2}}] \
+        "chain $chain domain" "{$domains}"
+    verdict [expr {[llength $flops] > 0 && [llength $flops] <= 1000}] "chain $chain length" "[llength $flops] flops, limit 1000"
+    verdict [expr {$last ne "" && ![string match *stage1_q* [$last getName]]}] "chain $chain last flop" \
+        [expr {$last eq "" ? "none" : [$last getName]}]
+    if {[llength $domains] == 1} {
+        dict lappend chain_domains [lindex $domains 0] $chain
+    }
+}
+verdict [expr {$chains_found == 16}] "chains" "$chains_found of 16 traced from scan_in to scan_out"
+set spread [lmap domain {core_clk dclk0 dclk1 dclk2} {
+    expr {[dict exists $chain_domains $domain] ? [llength [dict get $chain_domains $domain]] : 0}}]
+verdict [expr {$spread eq {4 4 4 4}}] "chains per domain" "core_clk dclk0 dclk1 dclk2: $spread, target 4 each"
+set unstitched [llength [lmap flop $scan_flops {if {[info exists seen($flop)]} continue; set flop}]]
+verdict [expr {$unstitched == 0}] "flops on chains" "$unstitched scan flops on no chain"
+
+# Scan enable and its buffer tree
+set enable_net [[$block findBTerm scan_en] getNet]
+set reached 0
+set widest 0
+set pending [list $enable_net]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[kind $inst] in {buffer inverter}} {
+            lappend pending [output_net $inst]
+        } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr reached
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+verdict [expr {$reached >= [llength $scan_flops]}] "scan enable" "$reached SCE pins reached from scan_en"
+verdict [expr {$widest <= 64}] "scan enable tree" "widest net of the tree drives $widest loads, limit 64"
+
+finish
