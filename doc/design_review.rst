@@ -31,17 +31,17 @@ First review
      - high
      - The 24-bit timestamp wraps every 201 ms. A trigger shortly after a wrap makes older entries look newer than the common stop point, and a domain stopped long before the trigger looks newer than the others.
      - Every beat gets a 48-bit wide time when it is drained. The ring keeps the newest beat's wide time and a table of its four most recent long gaps, and the walk rebuilds every older beat's wide time from them. All comparisons use wide times.
-     - bench run ``test=wrap``
+     - bench run ``test=time``
    * - R4
      - high
      - The host restarts stopped domain 2 and the trigger stops it one core cycle later. The 12 ns run pulse is missed by dclk2, and a sequencer that waits for a new last-flagged entry waits forever.
      - The sequencer never waits for a particular entry. A domain has settled after eight activity toggles since its last request change (or when dead), and its stop point is then the ring's latest one. A trigger sets the request at once and restarts the count of eight.
-     - bench run ``test=cancel``; both models
+     - bench run ``test=commands``; both models
    * - R5
      - high
      - drstn_0 releases mid-traffic with the gate open, and the domain's logic receives gated edges before the tap leaves reset. A domain reset during a dump could reopen a stopped gate.
      - The gate opens only when the synchronized request says run and both reset synchronizers have released. A domain reset is a stop with its own stop point, and leaves a stopped gate closed.
-     - bench run ``test=dreset``
+     - bench run ``test=resets``
    * - R6
      - high
      - The crossings were bounded with set_max_delay -datapath_only, which the timer rejects, and a full core period ignored the skew at both ends.
@@ -76,7 +76,7 @@ First review
      - medium
      - The host stops domain 1 long before the trigger, and rings 0 and 2 have overwritten everything up to its stop point, so their records are empty.
      - No change of rule: the common stop point is the earliest stop point. The dump header gives each domain's entry count.
-     - bench run ``test=stopped``
+     - bench run ``test=commands``
 
 Second review
 -------------
@@ -94,7 +94,7 @@ Second review
      - high
      - All links go silent while their clocks run, and the trigger fires 150 ms later. Every entry is then older than 2^23 cycles before the common stop point, and a plan that stops the walk there sends an empty dump although every beat was accepted before the stop points.
      - The walk never stops for age. Once the first beat at or before the common stop point is found, every older beat is kept, and wide times order them.
-     - bench run ``test=wrap`` (count moved forward by a preset)
+     - bench run ``test=time`` (count moved forward by a preset)
    * - S2
      - high
      - dclk1 pauses, the trigger stops the other domains, and dclk1 returns before the dead time ends. Beats at the first edges after the return carried timestamps from before the pause and were kept.
@@ -104,17 +104,17 @@ Second review
      - high
      - A domain reset closed the gate without a last-flagged entry and cleared the FIFO, so a later trigger took an old stop point and dropped every recent beat.
      - drstn_n stops the domain through a synchronizer, which writes a last-flagged entry at its stop point. It clears neither the FIFO nor the ring.
-     - bench run ``test=dreset``
+     - bench runs ``test=time`` (trigger while drstn_1 is low) and ``test=resets``
    * - S4
      - high
      - A domain stopped by command 150 ms before the trigger sets the common stop point at 0, but 24-bit ages make the other domains' later beats look older than it, so they are kept.
      - Trimming compares 48-bit wide times, so beats newer than the common stop point are skipped however far ahead they are.
-     - bench run ``test=wrap``
+     - bench run ``test=time``
    * - S5
      - high
      - A trigger cancels a restart one core cycle after it. For several dclk cycles the core cannot tell whether dclk saw the run pulse.
      - As in R4, the core decides only after eight toggles, or a dead declaration, and then takes the ring's latest stop point.
-     - bench run ``test=cancel``; both models
+     - bench run ``test=commands``; both models
    * - S6
      - high
      - An asynchronous set of the stop register, by a reset or by the dead-domain logic, can change the latch gate's enable at a rising dclk edge and cut a gated pulse short.
