@@ -23,7 +23,7 @@
     {"port": "dclk0", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "dclk1", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "dclk2", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -41,6 +41,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=resets",
       "+test=dead",
       "+test=time",
