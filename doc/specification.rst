@@ -110,7 +110,7 @@ Units
      -
      - clock gate, clock mux, two-flop synchronizer, reset synchronizer with test bypass
 
-FIFO_DEPTH is the sizing parameter, 10 to 20. It changes no throughput.
+FIFO_DEPTH is the sizing parameter, 10 to 20. It changes no throughput, and it is set to 20 (see *Size*).
 
 Capture
 -------
@@ -236,3 +236,34 @@ In shift mode test_mode bypasses every reset synchronizer.
 
 The FIFO's two pointers are reset only by core_rst_n, on both sides at once, so they always start from zero together.
 A domain reset does not touch them, which keeps every beat accepted before its stop point.
+
+Size
+----
+
+The FIFO must hold every entry that a domain writes while the core cannot yet see or drain it.
+At 50 MHz a slot stays busy, as seen from the domain, for the write pointer's crossing (three core cycles at most), the drain (one cycle) and the read pointer's crossing back (three dclk cycles at most), about 110 ns or six entries.
+While a dump holds the ring, a returning dead domain writes at most three beats and its last-flagged entry before its stop register closes the gate.
+Any depth in the allowed range covers both with margin, so the depth is chosen for size alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO_DEPTH
+     - Cells after synthesis
+     - Flops
+   * - 16
+     - 21,989
+     - 11,042
+   * - 20
+     - 24,463
+     - 12,290
+
+The planned size is about 34,000 placed cells. Synthesis falls short of it at every depth, so the largest depth, 20, is used, and nothing is added to reach a size.
+Most of the flops are the FIFO entries (3 x 20 x 98), the rings' drain, walk and prefetch registers, and the pass-through bus.
+
+Scan
+----
+
+Every flop is a scan flop. The sixteen chains are stitched by location after global placement and never cross a clock domain: seven in the core_clk domain and three in each dclk domain, each at most 1,000 flops long.
+No chain ends on a synchronizer's first stage.
+Clock gates take scan_en on their test enable, and test_mode selects scan_clk at every clock root and bypasses every reset synchronizer.
