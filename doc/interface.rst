@@ -196,6 +196,7 @@ Minimum reset lengths:
 A shorter pulse may be ignored.
 After ``core_rst_n`` rises, ``host_cmd_ready`` first rises after E(3), so the first command word can be accepted at E(4).
 A domain whose clock does not run during a core reset is reset as its clock starts.
+Its FIFO write side leaves reset at the second dclkn edge after the clock starts, so the tap records nothing at the first two edges, whether or not they pass to ``gclkn``.
 
 Snapshot and dump
 -----------------
@@ -321,7 +322,9 @@ Bit n of *running* is 1 when the core last saw domain n running. *settled* is 1 
 A preset keeps the rings. It is meant to move the count forward, for example to bring long gaps and the 24-bit wrap into a short test, and it must be made while every FIFO is empty and no snapshot is in progress.
 After a preset that moves the count backward, beats recorded before it may be reported with wrong times and out of order.
 
-*Overflow.* A FIFO entry that finds its FIFO full is dropped and sets the domain's overflow bit. The FIFO is drained faster than any dclk fills it, so this happens only while a dump holds the ring, after a dead domain's clock returns.
+*Overflow.* A FIFO entry that finds its FIFO full is dropped and sets the domain's overflow bit.
+Within the specified clock rates this never happens: the core drains faster than a 50 MHz dclk fills the FIFO, and while a dump holds the ring a returning dead domain writes at most four entries.
+A dclk that runs faster than its specified rate can fill the FIFO. Its beats are then dropped, never reordered, and the overflow bit stays set until a CLEAR.
 
 Host data stream
 ----------------
