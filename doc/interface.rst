@@ -124,7 +124,7 @@ No beat is recorded at an edge of ``dclkn`` that does not appear on ``gclkn``.
 
 ``gclkn`` carries whole pulses of ``dclkn`` only.
 It is low while the domain is stopped and while ``dclkn`` is stopped.
-When ``dclkn`` starts while the domain's reset is asserted (at power-up, or after a reset that came while the clock was stopped), up to three pulses can pass before the gate closes. The tap records nothing during ``core_rst_n``.
+When ``dclkn`` starts while the domain's reset is asserted (at power-up, or after a reset that came while the clock was stopped), up to three pulses can pass before the gate closes. After ``core_rst_n`` falls, up to three more pulses pass before the gate closes. The tap records nothing during ``core_rst_n``.
 
 Timestamps
 ----------
@@ -166,7 +166,7 @@ A beat accepted at that edge is recorded and kept.
 The request is set at the first core_clk edge that samples ``trigger`` high, and the domain stops at the third dclkn edge after the request arrives.
 
 *Dead domain.* If a domain's clock does not run when the core requests stop, the core waits ``DEAD_TIME`` core cycles without seeing a dclkn edge, then declares the domain dead.
-A dead domain's stop point is the time at which the core last saw a dclkn edge.
+A dead domain that was running when its clock stopped has as its stop point the time at which the core last saw a dclkn edge. One that had stopped before keeps that stop point.
 Beats accepted after the clock returns carry later timestamps and are trimmed from the snapshot.
 
 *Domain reset.* A low on ``drstn_n`` stops the domain like a stop request: its stop point is the last ``gclkn`` edge before the gate closes, which is at most three dclkn edges after ``drstn_n`` falls.
@@ -204,6 +204,8 @@ Snapshot and dump
 A snapshot starts when ``trigger`` rises while the trigger is enabled (``CONTROL[0]``), or on a TRIGGER command, and no snapshot is in progress.
 The core requests stop from all three domains at once.
 A domain that is already stopped keeps its earlier stop point.
+A domain that has not run since the core reset (its reset held low, or its clock never started) has no stop point: it is left out of the common stop point, and its record is empty.
+If no domain has run, the header's common stop point reads 0xFFFFFFFFFFFF and the dump has no entries.
 When every domain has settled (see the specification, *Settling*) and its FIFO is empty, the block computes the *common stop point*, the earliest of the three stop points, and sends one dump.
 
 The dump holds, for each domain, every recorded beat whose time is at or before the common stop point, as far back as the ring holds them (512 beats).

@@ -163,7 +163,8 @@ The stop register drives the root gate's enable through one inverter, so the gat
 The stop register has no asynchronous reset, and nothing changes the gate enable between free dclkn edges, so the latch gate always closes on a stable enable and ``gclkn`` never carries a short pulse.
 
 At the edge that sets the stop register, the tap writes a FIFO entry with the last flag, with a beat if one is accepted at that edge and without one otherwise.
-The change count is a two-bit Gray counter that steps at every change of the stop register. Its parity is the stop register's state.
+The change count is a two-bit Gray counter. It steps at every free edge at which its parity differs from the next state of the stop register, so its parity is the stop register's state (even is stopped).
+A core reset that comes while dclkn is stopped clears the count but never reaches the stop register's synchronizer. The count then steps at the first edge after the release, and the parity agrees again.
 The activity toggle changes at every free dclkn edge.
 Both cross to the core through two-flop synchronizers.
 
@@ -185,12 +186,14 @@ A trigger does not wait, and it restarts the count of eight.
 This settles the case of a restart cancelled one cycle later by a trigger: whether or not dclkn saw the short run request, after eight toggles the domain is stopped and the ring holds its latest stop point.
 
 The activity monitor keeps, for each domain, the wide time at which it last saw a toggle, and counts core cycles since then.
-With a change pending and no toggle for DEAD_TIME cycles, the domain is declared dead.
+With a change pending and no toggle for DEAD_TIME cycles, the domain is declared dead, but never in a cycle that sees a toggle.
+A clock that returns exactly as the time runs out therefore settles by its toggles, and the time of the last toggle is never moved by the declaration.
 The core never forces a domain's stop register. A dead domain whose clock returns stops by its own synchronized request within three edges.
 
 Stop point of each domain, taken when it has settled and its FIFO is empty:
 
-- synchronized count even (stopped): the ring's stop point, from the last last-flagged entry;
+- never seen running since the core reset: no stop point. The domain takes the largest time, so it never sets the common stop point, and its ring is empty;
+- synchronized count even (stopped): the ring's stop point, from the last last-flagged entry, whether or not the domain was declared dead;
 - count odd (running) and declared dead: the wide time of the last toggle seen.
 
 Snapshot and dump

@@ -90,6 +90,7 @@ module skb_cmd (
   logic [3:0]  toggle_count_q [3];
   logic [23:0] idle_cycles_q [3];
   logic [2:0]  toggled_q;
+  logic [2:0]  ran_q;
   logic [47:0] last_toggle_q [3];
   logic [23:0] dead_limit;
   logic [2:0]  idle_expired;
@@ -246,6 +247,7 @@ module skb_cmd (
     if (!rst_n) begin
       activity_seen_q <= '0;
       toggled_q <= '0;
+      ran_q <= '0;
       dead_q <= '0;
       for (int domain = 0; domain < 3; domain++) begin
         toggle_count_q[domain] <= 4'd8;
@@ -254,6 +256,7 @@ module skb_cmd (
     end else begin
       activity_seen_q <= activity_sync;
       toggled_q <= toggled_q | toggle;
+      ran_q <= ran_q | running;
       for (int domain = 0; domain < 3; domain++) begin
         if (request_change[domain]) begin
           toggle_count_q[domain] <= 4'd0;
@@ -267,7 +270,7 @@ module skb_cmd (
         end
         if (request_change[domain]) begin
           dead_q[domain] <= 1'b0;
-        end else if (!toggle_count_q[domain][3] && idle_expired[domain]) begin
+        end else if (!toggle_count_q[domain][3] && idle_expired[domain] && !toggle[domain]) begin
           dead_q[domain] <= 1'b1;
         end
       end
@@ -372,10 +375,14 @@ module skb_cmd (
   // take each stop point once settled and drained
   // A dead domain that is still running gets the time of its last toggle,
   // and it is taken at once so that beats from a returning clock stay out.
+  // A domain that has not run since the core reset has no stop point. It
+  // takes the largest time, so it never sets the minimum, and its ring is empty.
   always_ff @(posedge clk) begin
     for (int domain = 0; domain < 3; domain++) begin
       if (state_q == SETTLE && !point_valid_q[domain] && settled[domain] && drained[domain]) begin
-        if (!running[domain]) begin
+        if (!ran_q[domain]) begin
+          point_q[domain] <= '1;
+        end else if (!running[domain]) begin
           point_q[domain] <= stop_wide[domain];
         end else if (toggled_q[domain]) begin
           point_q[domain] <= last_toggle_q[domain];
