@@ -186,15 +186,16 @@ A trigger does not wait, and it restarts the count of eight.
 This settles the case of a restart cancelled one cycle later by a trigger: whether or not dclkn saw the short run request, after eight toggles the domain is stopped and the ring holds its latest stop point.
 
 The activity monitor keeps, for each domain, the wide time at which it last saw a toggle, and counts core cycles since then.
-With a change pending and no toggle for DEAD_TIME cycles, the domain is declared dead, but never in a cycle that sees a toggle.
-A clock that returns exactly as the time runs out therefore settles by its toggles, and the time of the last toggle is never moved by the declaration.
+With a change pending and no toggle for DEAD_TIME cycles, the domain is declared dead.
+The declaration counts only after four more quiet cycles, and any toggle withdraws it.
+A toggle can still be in its synchronizer when the time runs out, with its beat still crossing in the FIFO, so a clock that returns just then settles by its toggles and no beat before its stop point is left behind.
 The core never forces a domain's stop register. A dead domain whose clock returns stops by its own synchronized request within three edges.
 
 Stop point of each domain, taken when it has settled and its FIFO is empty:
 
-- never seen running since the core reset: no stop point. The domain takes the largest time, so it never sets the common stop point, and its ring is empty;
-- synchronized count even (stopped): the ring's stop point, from the last last-flagged entry, whether or not the domain was declared dead;
-- count odd (running) and declared dead: the wide time of the last toggle seen.
+- count odd (running) and declared dead: the wide time of the last toggle seen;
+- otherwise, once the ring has drained a last-flagged entry since the core reset: the ring's stop point, from the latest such entry, whether or not the domain was declared dead;
+- otherwise the domain has not run since the core reset and has no stop point. It takes the largest time, so it never sets the common stop point, and its ring is empty.
 
 Snapshot and dump
 -----------------

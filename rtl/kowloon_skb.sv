@@ -283,6 +283,9 @@ module kowloon_skb #(
     .empty   (fifo2_empty)
   );
 
+  // stop points seen by the rings
+  wire [2:0]  stop_seen;
+
   // history ring 0
   wire [47:0] stop_wide0;
   wire [9:0]  rb_kept0;
@@ -300,6 +303,7 @@ module kowloon_skb #(
     .hold           (ring_hold[0]),
     .drained        (drained[0]),
     .stop_wide      (stop_wide0),
+    .stop_seen      (stop_seen[0]),
     .rb_start       (rb_start[0]),
     .rb_csp         (csp),
     .rb_count_valid (rb_count_valid[0]),
@@ -330,6 +334,7 @@ module kowloon_skb #(
     .hold           (ring_hold[1]),
     .drained        (drained[1]),
     .stop_wide      (stop_wide1),
+    .stop_seen      (stop_seen[1]),
     .rb_start       (rb_start[1]),
     .rb_csp         (csp),
     .rb_count_valid (rb_count_valid[1]),
@@ -360,6 +365,7 @@ module kowloon_skb #(
     .hold           (ring_hold[2]),
     .drained        (drained[2]),
     .stop_wide      (stop_wide2),
+    .stop_seen      (stop_seen[2]),
     .rb_start       (rb_start[2]),
     .rb_csp         (csp),
     .rb_count_valid (rb_count_valid[2]),
@@ -497,6 +503,7 @@ module kowloon_skb #(
     .stop_wide0      (stop_wide0),
     .stop_wide1      (stop_wide1),
     .stop_wide2      (stop_wide2),
+    .stop_seen       (stop_seen),
     .now             (now),
     .ts_preset       (ts_preset),
     .ts_preset_value (ts_preset_value),

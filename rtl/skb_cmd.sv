@@ -16,6 +16,7 @@ module skb_cmd (
   input  wire  [2:0]  activity,
   input  wire  [2:0]  overflow,
   input  wire  [2:0]  drained,
+  input  wire  [2:0]  stop_seen,
   input  wire  [47:0] stop_wide0,
   input  wire  [47:0] stop_wide1,
   input  wire  [47:0] stop_wide2,
@@ -90,7 +91,7 @@ module skb_cmd (
   logic [3:0]  toggle_count_q [3];
   logic [23:0] idle_cycles_q [3];
   logic [2:0]  toggled_q;
-  logic [2:0]  ran_q;
+  logic [2:0]  dead_quiet_q [3];
   logic [47:0] last_toggle_q [3];
   logic [23:0] dead_limit;
   logic [2:0]  idle_expired;
@@ -237,7 +238,7 @@ module skb_cmd (
   always_comb begin
     for (int domain = 0; domain < 3; domain++) begin
       idle_expired[domain] = idle_cycles_q[domain] >= dead_limit;
-      settled[domain] = toggle_count_q[domain][3] | dead_q[domain];
+      settled[domain] = toggle_count_q[domain][3] | (dead_q[domain] & dead_quiet_q[domain][2]);
     end
   end
 
@@ -247,16 +248,15 @@ module skb_cmd (
     if (!rst_n) begin
       activity_seen_q <= '0;
       toggled_q <= '0;
-      ran_q <= '0;
       dead_q <= '0;
       for (int domain = 0; domain < 3; domain++) begin
         toggle_count_q[domain] <= 4'd8;
+        dead_quiet_q[domain] <= '0;
         idle_cycles_q[domain] <= '0;
       end
     end else begin
       activity_seen_q <= activity_sync;
       toggled_q <= toggled_q | toggle;
-      ran_q <= ran_q | running;
       for (int domain = 0; domain < 3; domain++) begin
         if (request_change[domain]) begin
           toggle_count_q[domain] <= 4'd0;
@@ -268,10 +268,19 @@ module skb_cmd (
         end else if (idle_cycles_q[domain] != '1) begin
           idle_cycles_q[domain] <= idle_cycles_q[domain] + 24'd1;
         end
-        if (request_change[domain]) begin
+        if (request_change[domain] || toggle[domain]) begin
           dead_q[domain] <= 1'b0;
-        end else if (!toggle_count_q[domain][3] && idle_expired[domain] && !toggle[domain]) begin
+        end else if (!toggle_count_q[domain][3] && idle_expired[domain]) begin
           dead_q[domain] <= 1'b1;
+        end
+
+        // A toggle still in its synchronizer at the declaration withdraws it
+        // within four cycles, so the declaration only counts after four quiet
+        // cycles. A beat from such an edge may still be crossing in the FIFO.
+        if (!dead_q[domain] || toggle[domain]) begin
+          dead_quiet_q[domain] <= 3'd0;
+        end else if (!dead_quiet_q[domain][2]) begin
+          dead_quiet_q[domain] <= dead_quiet_q[domain] + 3'd1;
         end
       end
     end
@@ -375,19 +384,17 @@ module skb_cmd (
   // take each stop point once settled and drained
   // A dead domain that is still running gets the time of its last toggle,
   // and it is taken at once so that beats from a returning clock stay out.
-  // A domain that has not run since the core reset has no stop point. It
-  // takes the largest time, so it never sets the minimum, and its ring is empty.
+  // A domain whose ring has seen no stop since the core reset has not run, so
+  // it has no stop point. It takes the largest time and never sets the minimum.
   always_ff @(posedge clk) begin
     for (int domain = 0; domain < 3; domain++) begin
       if (state_q == SETTLE && !point_valid_q[domain] && settled[domain] && drained[domain]) begin
-        if (!ran_q[domain]) begin
-          point_q[domain] <= '1;
-        end else if (!running[domain]) begin
-          point_q[domain] <= stop_wide[domain];
-        end else if (toggled_q[domain]) begin
+        if (running[domain] && toggled_q[domain]) begin
           point_q[domain] <= last_toggle_q[domain];
+        end else if (stop_seen[domain]) begin
+          point_q[domain] <= stop_wide[domain];
         end else begin
-          point_q[domain] <= '0;
+          point_q[domain] <= '1;
         end
       end
     end

@@ -12,6 +12,7 @@ module skb_ring (
   input  wire         hold,
   output logic        drained,
   output logic [47:0] stop_wide,
+  output logic        stop_seen,
   input  wire         rb_start,
   input  wire  [47:0] rb_csp,
   output logic        rb_count_valid,
@@ -183,12 +184,14 @@ module skb_ring (
     end
   end
 
-  // A domain that has not stopped since the core reset stopped at time 0.
+  // keep the latest stop point
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_wide <= '0;
+      stop_seen <= 1'b0;
     end else if (store_valid && store_last) begin
       stop_wide <= store_wide;
+      stop_seen <= 1'b1;
     end
   end
 
