@@ -11,11 +11,17 @@ const
   STOP_COMMANDS: true;
   DRSTN_PULSES: false;
 
-  -- Resolutions of the findings in README.rst.  The specification as
-  -- written is ASYNC_STOP_TERM false, RESET_PULSES 0, EMPTY_STOP_POINT false.
-  ASYNC_STOP_TERM: true;
-  RESET_PULSES: 1;
+  -- Resolutions of the findings in README.rst.  The earlier text is
+  -- COUNT_REALIGNS false, RESET_PULSES 0, EMPTY_STOP_POINT false,
+  -- NO_DEAD_ON_TOGGLE false, DEAD_QUIET_CYCLES 0, TOGGLE_WITHDRAWS_DEAD
+  -- false and RAN_FROM_RING false.
+  COUNT_REALIGNS: true;
+  RESET_PULSES: 3;
   EMPTY_STOP_POINT: true;
+  NO_DEAD_ON_TOGGLE: true;
+  DEAD_QUIET_CYCLES: 4;
+  TOGGLE_WITHDRAWS_DEAD: true;
+  RAN_FROM_RING: true;
 
 type
   ahead_t: 0..DEPTH;
@@ -32,6 +38,7 @@ var
   -- clocks and pins
   dclk_on: boolean;
   fresh: boolean;
+  late_taken: boolean;
   core_low: boolean;
   drst_low: boolean;
   core_low_edges: edges_t;
@@ -46,6 +53,7 @@ var
   stop: boolean;
   count_odd: boolean;
   rd_s_behind: array [1..2] of ahead_t;
+  released: boolean;
 
   -- domain side, gated branch
   wr_ahead: ahead_t;
@@ -73,10 +81,14 @@ var
   settle_count: 0..SETTLE_TOGGLES;
   dead_timer: 0..DEAD_CYCLES;
   dead: boolean;
+  dead_quiet: 0..DEAD_QUIET_CYCLES;
   just_restarted: boolean;
+  ran: boolean;
+  dumped_dead: boolean;
 
   -- observer
   beats_written: boolean;
+  beat_recorded: boolean;
   stop_recorded: boolean;
   gated_in_reset: 0..4;
   dropped: boolean;
@@ -99,7 +111,10 @@ begin
   settle_count := 0;
   dead_timer := 0;
   dead := false;
+  dead_quiet := 0;
   just_restarted := false;
+  ran := false;
+  dumped_dead := false;
 end;
 
 procedure reset_domain();
@@ -107,10 +122,10 @@ begin
   for i: 1..2 do
     rst_s[i] := true;
     rd_s_behind[i] := 0;
-    if ASYNC_STOP_TERM then crst_s[i] := true; endif;
   endfor;
   wr_ahead := 0;
   count_odd := false;
+  released := false;
   undefine toggle_moved;
   undefine count_prev;
   undefine wr_moved;
@@ -121,6 +136,7 @@ procedure reset_observer();
 begin
   stop_recorded := false;
   beats_written := false;
+  beat_recorded := false;
   gated_in_reset := 0;
 end;
 
@@ -133,6 +149,7 @@ startstate "core reset asserted"
 begin
   dclk_on := clock_running;
   fresh := false;
+  late_taken := false;
   core_low := true;
   core_low_edges := 0;
   dclk_low_edges := 0;
@@ -199,9 +216,11 @@ end;
 
 -- At most one dclk edge falls between two core_clk edges, because the
 -- fastest dclk period (20 ns) is longer than the core period (12 ns).
+-- For the same reason a core edge that sampled near a dclk edge is followed
+-- by another core edge before the next dclk edge.
 ruleset beat: boolean do
 rule "dclk edge"
-  dclk_on & !fresh
+  dclk_on & !fresh & !late_taken
 ==>
 var
   in_reset: boolean;
@@ -236,12 +255,13 @@ begin
   -- write the tap entry
   if gated & !in_reset & (beat | last) then
     if wr_ahead + rd_s_behind[2] = DEPTH then
-      assert phase != dump | dead "overflow while the dump holds a live domain";
+      assert phase != dump | dumped_dead "overflow while the dump holds a live domain";
       dropped := true;
     else
       assert isundefined(fifo[wr_ahead].last) "overwrite of an unread entry";
       fifo[wr_ahead].last := last;
       if last then fifo[wr_ahead].current := true; endif;
+      if beat then beat_recorded := true; endif;
       if beat & !stop_recorded then beats_written := true; endif;
       wr_ahead := wr_ahead + 1;
       wr_moved := true;
@@ -252,12 +272,17 @@ begin
   if stop_recorded then undefine beats_written; endif;
 
   -- step the free-branch registers
+  released := false;
   if in_reset then
     count_odd := false;
     rd_s_behind[1] := 0;
     rd_s_behind[2] := 0;
   else
-    if next_stop != stop then count_odd := !count_odd; endif;
+    if COUNT_REALIGNS then
+      if count_odd = next_stop then count_odd := !count_odd; endif;
+    elsif next_stop != stop then
+      count_odd := !count_odd;
+    endif;
     toggle_differs[1] := !toggle_differs[1];
     rd_s_behind[2] := rd_s_behind[1];
     rd_s_behind[1] := 0;
@@ -269,11 +294,10 @@ begin
   req_s[1] := req;
   drst_s[2] := drst_s[1];
   drst_s[1] := drst_low;
-  if !(ASYNC_STOP_TERM & core_low) then
-    crst_s[2] := crst_s[1];
-    crst_s[1] := core_low;
-  endif;
+  crst_s[2] := crst_s[1];
+  crst_s[1] := core_low;
   if !core_low then
+    released := rst_s[2] & !rst_s[1];
     rst_s[2] := rst_s[1];
     rst_s[1] := false;
   endif;
@@ -302,9 +326,14 @@ var
   changed: boolean;
   new_req: boolean;
   read: boolean;
+  old_dead: boolean;
+  confirmed: boolean;
+  has_run: boolean;
 begin
   toggle_seen := toggle_differs[3];
-  settled := settle_count = SETTLE_TOGGLES | dead;
+  old_dead := dead;
+  confirmed := dead & dead_quiet = DEAD_QUIET_CYCLES;
+  settled := settle_count = SETTLE_TOGGLES | confirmed;
   fifo_empty := wr_s[2] = 0;
   read := false;
   drain_empty := !drain_valid;
@@ -365,14 +394,27 @@ begin
     if changed then
       settle_count := 0;
       dead := false;
+    elsif TOGGLE_WITHDRAWS_DEAD & dead & toggle_seen then
+      if settle_count < SETTLE_TOGGLES then settle_count := settle_count + 1; endif;
+      dead := false;
     else
       if toggle_seen & settle_count < SETTLE_TOGGLES then settle_count := settle_count + 1; endif;
-      if settle_count < SETTLE_TOGGLES & dead_timer = DEAD_CYCLES then dead := true; endif;
+      if settle_count < SETTLE_TOGGLES & dead_timer = DEAD_CYCLES &
+         !(NO_DEAD_ON_TOGGLE & toggle_seen) then
+        dead := true;
+      endif;
     endif;
     if toggle_seen then
       dead_timer := 0;
     elsif dead_timer < DEAD_CYCLES then
       dead_timer := dead_timer + 1;
+    endif;
+
+    -- count quiet cycles since the declaration
+    if !old_dead | toggle_seen then
+      dead_quiet := 0;
+    elsif dead_quiet < DEAD_QUIET_CYCLES then
+      dead_quiet := dead_quiet + 1;
     endif;
     just_restarted := changed & !req;
 
@@ -380,16 +422,21 @@ begin
     if phase = settle & !trigger_now then
       if settled & fifo_empty & drain_empty then
         dump_with_drst := drst_low;
-        if !dead then
+        has_run := RAN_FROM_RING ? ring_has_stop : ran;
+        dumped_dead := confirmed;
+        if !confirmed then
           assert !count_s[2] "domain settled as running without being declared dead";
           assert stop "count reads stopped while the domain runs";
           assert count_s[2] = count_odd "change count has not crossed after eight toggles";
           assert wr_ahead = 0 "entries left in the FIFO at the dump";
-          if stop_recorded then
+          if EMPTY_STOP_POINT & !has_run then
+            assert !beat_recorded "domain that has not run has recorded beats";
+            assert !stop_recorded "domain that has not run has a stop point";
+          elsif stop_recorded then
             assert ring_has_stop & ring_stop_current "ring stop point is not the last gated edge";
           else
-            assert EMPTY_STOP_POINT "domain has no stop point since core reset";
-            assert !ring_has_stop & !beats_written "ring has beats but no stop point";
+            assert !beats_written "ring has beats but no stop point";
+            error "domain has no stop point since core reset";
           endif;
         endif;
         phase := dump;
@@ -398,6 +445,7 @@ begin
       dump_with_drst := false;
       phase := capture;
     endif;
+    if count_s[2] then ran := true; endif;
   endif;
 
   -- shift the synchronizers
@@ -419,6 +467,8 @@ begin
       rd_s_behind[i] := rd_s_behind[i] + 1;
     endfor;
   endif;
+  late_taken := fresh & ((late_toggle & toggle_moved) | (late_count & count_prev != count_odd) |
+                         (late_wr & wr_moved));
   fresh := false;
   undefine toggle_moved;
   undefine count_prev;
@@ -428,8 +478,9 @@ endruleset;
 
 -- Properties
 
+-- The count realigns at the first edge after the domain reset releases.
 invariant "count parity follows the stop register"
-  !rst_s[2] -> (count_odd = !stop);
+  (!rst_s[2] & !released) -> (count_odd = !stop);
 
 invariant "gclk pulses while the tap is in reset"
   gated_in_reset <= RESET_PULSES;

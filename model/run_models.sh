@@ -19,8 +19,10 @@ runs=(
 )
 
 declare -A as_written=(
-  [handshake]="ASYNC_STOP_TERM=false RESET_PULSES=0 EMPTY_STOP_POINT=false"
-  [sequencer]="FREEZE_DEAD_TIME=false DEAD_USES_TOGGLE=false EMPTY_STOP_POINT=false"
+  [handshake]="COUNT_REALIGNS=false RESET_PULSES=0 EMPTY_STOP_POINT=false NO_DEAD_ON_TOGGLE=false
+    DEAD_QUIET_CYCLES=0 TOGGLE_WITHDRAWS_DEAD=false RAN_FROM_RING=false"
+  [sequencer]="NO_DEAD_ON_TOGGLE=false EMPTY_STOP_POINT=false
+    DEAD_QUIET_CYCLES=0 TOGGLE_WITHDRAWS_DEAD=false RAN_FROM_RING=false"
 )
 
 models=()

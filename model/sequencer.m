@@ -8,11 +8,14 @@ const
   WAIT_LIMIT: 4;
   RESET_EDGES: 4;
 
-  -- Resolutions of the findings in README.rst.  The specification as
-  -- written has all three false.
-  FREEZE_DEAD_TIME: true;
-  DEAD_USES_TOGGLE: true;
+  -- Resolutions of the findings in README.rst.  The earlier text has
+  -- NO_DEAD_ON_TOGGLE, EMPTY_STOP_POINT, TOGGLE_WITHDRAWS_DEAD and
+  -- RAN_FROM_RING false and DEAD_QUIET_CYCLES 0.
+  NO_DEAD_ON_TOGGLE: true;
   EMPTY_STOP_POINT: true;
+  DEAD_QUIET_CYCLES: 4;
+  TOGGLE_WITHDRAWS_DEAD: true;
+  RAN_FROM_RING: true;
 
 type
   ahead_t: 0..DEPTH;
@@ -33,6 +36,7 @@ var
   -- clocks and pins
   dclk_on: boolean;
   fresh: boolean;
+  late_taken: boolean;
   drst_low: boolean;
   drst_low_edges: edges_t;
 
@@ -59,16 +63,20 @@ var
   ring_stop_age: age_t;
   ring_stop_current: boolean;
   last_toggle_age: age_t;
-  dead_age: age_t;
   settle_count: 0..SETTLE_TOGGLES;
   dead_timer: 0..DEAD_CYCLES;
   dead: boolean;
+  dead_quiet: 0..DEAD_QUIET_CYCLES;
   just_restarted: boolean;
   command_used: boolean;
+  ran: boolean;
 
   -- core side, sequencer and domain 1
   phase: phase_t;
   drain_wait: 0..WAIT_LIMIT;
+  point_taken: boolean;
+  point_has: boolean;
+  point_age: age_t;
   other_settled: boolean;
   finished: boolean;
 
@@ -86,11 +94,22 @@ begin
   return age < AGE_MAX ? age + 1 : AGE_MAX;
 end;
 
+procedure wait_step();
+begin
+  if isundefined(drain_wait) then
+    drain_wait := 0;
+  else
+    assert drain_wait < WAIT_LIMIT "sequencer does not reach the dump";
+    drain_wait := drain_wait + 1;
+  endif;
+end;
+
 ruleset start: start_t; clock_running: boolean do
 startstate "snapshot start"
 begin
   dclk_on := clock_running;
   fresh := false;
+  late_taken := false;
   wr_ahead := 0;
   undefine fifo;
   for i: 1..2 do
@@ -103,13 +122,16 @@ begin
   drain_valid := false;
   undefine drain;
   undefine last_toggle_age;
-  undefine dead_age;
   dead_timer := 0;
   dead := false;
+  dead_quiet := 0;
   just_restarted := false;
   command_used := false;
   phase := capture;
   undefine drain_wait;
+  point_taken := false;
+  undefine point_has;
+  undefine point_age;
   other_settled := false;
   finished := false;
   ring_beats := false;
@@ -144,6 +166,7 @@ begin
     stop_recorded := true;
   endswitch;
   count_odd := !stop;
+  ran := count_odd | stop_recorded;
   for i: 1..2 do
     req_s[i] := req;
     drst_s[i] := drst_low;
@@ -210,10 +233,11 @@ end;
 
 -- Domain clock edge
 
--- At most one dclk edge falls between two core_clk edges.
+-- At most one dclk edge falls between two core_clk edges, and a core edge
+-- that sampled near a dclk edge is followed by another before the next one.
 ruleset beat: boolean do
 rule "dclk edge"
-  !finished & dclk_on & !fresh
+  !finished & dclk_on & !fresh & !late_taken
 ==>
 var
   gated: boolean;
@@ -283,17 +307,22 @@ var
   changed: boolean;
   new_req: boolean;
   read: boolean;
-  stop_age: age_t;
   common_age: age_t;
-  has_stop: boolean;
   old_count: 0..SETTLE_TOGGLES;
   old_timer: 0..DEAD_CYCLES;
+  old_quiet: 0..DEAD_QUIET_CYCLES;
+  old_dead: boolean;
+  confirmed: boolean;
+  has_run: boolean;
   seen_age: age_t;
 begin
   old_count := settle_count;
   old_timer := dead_timer;
+  old_quiet := dead_quiet;
+  old_dead := dead;
   toggle_seen := toggle_differs[3];
-  settled := settle_count = SETTLE_TOGGLES | dead;
+  confirmed := dead & dead_quiet = DEAD_QUIET_CYCLES;
+  settled := settle_count = SETTLE_TOGGLES | confirmed;
   fifo_empty := wr_s[2] = 0;
   drain_empty := !drain_valid;
   read := false;
@@ -307,7 +336,7 @@ begin
   if drain_valid then drain.age := older(drain.age); endif;
   if !isundefined(ring_stop_age) then ring_stop_age := older(ring_stop_age); endif;
   if !isundefined(last_toggle_age) then last_toggle_age := older(last_toggle_age); endif;
-  if !isundefined(dead_age) then dead_age := older(dead_age); endif;
+  if !isundefined(point_age) then point_age := older(point_age); endif;
 
   -- take the stop-point registers before this edge updates them
   if !isundefined(last_toggle_age) then seen_age := last_toggle_age; endif;
@@ -360,15 +389,17 @@ begin
   if changed then
     settle_count := 0;
     dead := false;
-    undefine dead_age;
     undefine last_toggle_age;
+  elsif TOGGLE_WITHDRAWS_DEAD & dead & toggle_seen then
+    if settle_count < SETTLE_TOGGLES then settle_count := settle_count + 1; endif;
+    dead := false;
   else
     if toggle_seen & settle_count < SETTLE_TOGGLES then settle_count := settle_count + 1; endif;
-    if settle_count < SETTLE_TOGGLES & !dead & dead_timer = DEAD_CYCLES then
+    if settle_count < SETTLE_TOGGLES & !dead & dead_timer = DEAD_CYCLES &
+       !(NO_DEAD_ON_TOGGLE & toggle_seen) then
       -- The timer saturates, so take the latest time that the last toggle
       -- can have.  A later stop point makes the data check stricter.
       dead := true;
-      dead_age := DEAD_CYCLES + 1;
       last_toggle_age := DEAD_CYCLES + 1;
     endif;
   endif;
@@ -378,51 +409,67 @@ begin
   elsif dead_timer < DEAD_CYCLES then
     dead_timer := dead_timer + 1;
   endif;
+
+  -- count quiet cycles since the declaration
+  if !old_dead | toggle_seen then
+    dead_quiet := 0;
+  elsif dead_quiet < DEAD_QUIET_CYCLES then
+    dead_quiet := dead_quiet + 1;
+  endif;
   just_restarted := changed & !req;
 
-  -- take the stop points and start the dump
-  if phase = settle & !trigger_now then
-    if settled & fifo_empty & drain_empty & other_settled then
-      dump_with_drst := drst_low;
-      has_stop := true;
-      if dead & (count_s[2] | DEAD_USES_TOGGLE) then
-        if count_s[2] then dump_dead_running := true; endif;
-        stop_age := FREEZE_DEAD_TIME ? dead_age : seen_age;
-      elsif !count_s[2] then
-        if isundefined(ring_stop_age) then
-          assert EMPTY_STOP_POINT "domain has no stop point since core reset";
-          assert !ring_beats "ring has beats but no stop point";
-          has_stop := false;
-        else
-          stop_age := ring_stop_age;
-        endif;
-      else
-        error "domain settled as running without being declared dead";
-      endif;
-      if !dead then
-        assert stop & !count_odd "count reads stopped while the domain runs";
-        assert wr_ahead = 0 "entries left in the FIFO at the dump";
-        assert !stop_recorded | ring_stop_current "ring stop point is not the last gated edge";
-      endif;
-      common_age := has_stop ? stop_age : 0;
-      for i: slot_t do
-        if !isundefined(fifo[i].beat) then
-          assert !fifo[i].beat | fifo[i].age < common_age
-            "beat before the common stop point left in the FIFO";
-        endif;
-      endfor;
-      phase := dump;
-      finished := true;
-    elsif !settled then
-      assert settle_count = SETTLE_TOGGLES | dead | dead_timer > old_timer |
-             settle_count > old_count "settle makes no progress";
-    elsif isundefined(drain_wait) then
-      drain_wait := 0;
+  -- take the stop point once settled and drained
+  if phase = settle & !trigger_now & !point_taken & settled & fifo_empty & drain_empty then
+    point_taken := true;
+    point_has := true;
+    has_run := RAN_FROM_RING ? !isundefined(ring_stop_age) : ran;
+    if EMPTY_STOP_POINT & !RAN_FROM_RING & !has_run then
+      point_has := false;
+    elsif confirmed & count_s[2] then
+      dump_dead_running := true;
+      point_age := seen_age;
+    elsif count_s[2] then
+      error "domain settled as running without being declared dead";
+    elsif !isundefined(ring_stop_age) then
+      point_age := ring_stop_age;
+    elsif EMPTY_STOP_POINT & !has_run then
+      point_has := false;
     else
-      assert drain_wait < WAIT_LIMIT "sequencer does not reach the dump";
-      drain_wait := drain_wait + 1;
+      assert !ring_beats "ring has beats but no stop point";
+      error "domain has no stop point since core reset";
+    endif;
+    if !confirmed then
+      assert stop & !count_odd "count reads stopped while the domain runs";
+      assert wr_ahead = 0 "entries left in the FIFO at the stop point";
+      assert !stop_recorded | ring_stop_current "ring stop point is not the last gated edge";
+    endif;
+    wait_step();
+
+  -- start the dump
+  elsif phase = settle & !trigger_now & point_taken & other_settled & fifo_empty & drain_empty then
+    dump_with_drst := drst_low;
+    if !point_has then
+      assert !ring_beats "domain without a stop point has beats in its ring";
+    endif;
+    common_age := point_has ? point_age : 0;
+    for i: slot_t do
+      if !isundefined(fifo[i].beat) then
+        assert !fifo[i].beat | fifo[i].age < common_age
+          "beat before the common stop point left in the FIFO";
+      endif;
+    endfor;
+    phase := dump;
+    finished := true;
+
+  elsif phase = settle & !trigger_now then
+    if !settled & !point_taken then
+      assert settle_count > old_count | dead_timer > old_timer |
+             dead_quiet > old_quiet | (dead & !old_dead) "settle makes no progress";
+    else
+      wait_step();
     endif;
   endif;
+  if count_s[2] then ran := true; endif;
 
   -- shift the synchronizers
   toggle_differs[3] := toggle_differs[2];
@@ -432,6 +479,7 @@ begin
   count_s[1] := count_odd;
   wr_s[2] := wr_s[1];
   wr_s[1] := (late_wr & wr_moved) ? wr_ahead - 1 : wr_ahead;
+  late_taken := fresh & late_wr & wr_moved;
   fresh := false;
   undefine wr_moved;
 
