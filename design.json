@@ -45,7 +45,10 @@
       "+test=resets",
       "+test=dead",
       "+test=time",
-      "+test=commands"
+      "+test=commands",
+      "+test=gaps",
+      "+test=overrate",
+      "+test=overflow_again"
     ]
   },
   "spec": "doc/specification.rst",

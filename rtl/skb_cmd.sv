@@ -529,8 +529,6 @@ module skb_cmd (
   end
 
   // sticky status bits
-  // The domain's overflow flag stays set until a core reset, so only its
-  // rising edge sets the bit here, and CLEAR can take it back.
   assign error_set = (command & (opcode > OP_TRIGGER))
                    | (read_exec & ~known(address))
                    | (data_write & ~known(write_address_q));
@@ -543,7 +541,7 @@ module skb_cmd (
     end else begin
       overflow_seen_q <= overflow_raw;
       for (int domain = 0; domain < 3; domain++) begin
-        if (overflow_raw[domain] && !overflow_seen_q[domain]) begin
+        if (overflow_raw[domain] != overflow_seen_q[domain]) begin
           overflow_q[domain] <= 1'b1;
         end else if (clear_write && word_q[8 + domain]) begin
           overflow_q[domain] <= 1'b0;

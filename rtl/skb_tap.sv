@@ -29,12 +29,14 @@ module skb_tap (
   // entry straight from the pins
   assign entry = {stopping, accept, ts_gray, link_side, link_data};
 
-  // sticky overflow
+  // overflow toggle
+  // Each dropped entry toggles the flag, so the core sees every new overflow
+  // as a change and its sticky bit can be cleared and set again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_q <= 1'b0;
     end else if (write & full) begin
-      overflow_q <= 1'b1;
+      overflow_q <= ~overflow_q;
     end
   end
 

@@ -110,7 +110,7 @@ reason = "activity toggle, one change per free dclk edge"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap*.overflow_q"]
-reason = "sticky overflow flag of each FIFO"
+reason = "overflow toggle of each FIFO, one change for each dropped entry"
 
 # data held across the crossing
 [[crossing]]
@@ -129,12 +129,6 @@ scheme = "reset"
 from = ["core_rst_n", "drstn_*"]
 modes = ["func"]
 reason = "asynchronous resets; each domain samples them through its own synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "drstn_*"]
-modes = ["shift"]
-reason = "test_mode bypasses every reset synchronizer, and the tester holds the resets inactive while the chains shift"
 
 [[crossing]]
 scheme = "static"

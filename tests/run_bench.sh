@@ -19,6 +19,9 @@ runs=(
   "+test=dead"
   "+test=time"
   "+test=commands"
+  "+test=gaps"
+  "+test=overrate"
+  "+test=overflow_again"
 )
 period="+period_ns=12"
 
