@@ -69,11 +69,27 @@ set_output_delay {*}$outside -max 6.6 $pass_outputs
 set_output_delay {*}$outside -min 0.0 $pass_outputs
 
 # Scan ports are idle in this mode, where scan_en = 0 deselects every scan
-# data pin. They are held to half a core cycle so that no path stays open.
-set_input_delay {*}$outside -max 6.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 6.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+# data pin. They are held to half a core cycle so that no path stays open,
+# each against the clock of its chain's domain. The layout stitches chains
+# 0 to 6 in the core_clk domain and three chains in each dclk domain after.
+foreach {clock first last} {core_clk 0 6 dclk0 7 9 dclk1 10 12 dclk2 13 15} {
+    set chain_outside [at_mean_arrival $clock]
+    set chain_inputs {}
+    set chain_outputs {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend chain_inputs "scan_in\[$chain\]"
+        lappend chain_outputs "scan_out\[$chain\]"
+    }
+    set_input_delay {*}$chain_outside -max 6.0 [get_ports $chain_inputs]
+    set_input_delay {*}$chain_outside -min 0.0 [get_ports $chain_inputs]
+    set_output_delay {*}$chain_outside -max 6.0 [get_ports $chain_outputs]
+    set_output_delay {*}$chain_outside -min 0.0 [get_ports $chain_outputs]
+}
+# scan_clk is deselected at every clock mux while test_mode is 0, so it starts
+# no path in this mode. It takes the scan ports' budget only to mark it as
+# driven.
+set_input_delay {*}$outside -max 6.0 [get_ports scan_clk]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_clk]
 
 # link taps
 foreach domain {0 1 2} {
@@ -102,6 +118,12 @@ foreach domain {dclk0 dclk1 dclk2} {
 
 # asynchronous resets
 set resets [get_ports {core_rst_n drstn_0 drstn_1 drstn_2}]
+# Each reset takes the clock of the domain that samples it, so that its paths
+# are timed. The bound below replaces the relation to that clock.
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+foreach domain {0 1 2} {
+    set_input_delay 0.0 -clock dclk$domain [get_ports drstn_$domain]
+}
 # The resets assert at any time and release through synchronizers in every
 # domain. The bound keeps the release within one core period of the pin.
 set_max_delay 10.0 -ignore_clock_latency -from $resets

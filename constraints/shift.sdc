@@ -43,6 +43,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
+# The functional clocks are deselected at every clock mux while test_mode is
+# 1, so they start no path in this mode. They take the tester's budget only
+# to mark them as driven.
+set functional_clocks [get_ports {core_clk dclk0 dclk1 dclk2}]
+set_input_delay {*}$outside -max 16.0 $functional_clocks
+set_input_delay {*}$outside -min 0.0 $functional_clocks
+
 # scan chains
 set_input_delay {*}$outside -max 16.0 [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*] scan_en}]

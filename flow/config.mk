@@ -12,6 +12,7 @@ SYNTH_NETLIST ?= $(PROJECT_DIR)/build/synth/kowloon_skb.v
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export FLOW_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
 export SDC_FILE = $(FLOW_SDC)
+export SHIFT_SDC ?= $(PROJECT_DIR)/constraints/shift.sdc
 
 # SRAM views
 SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
@@ -45,23 +46,35 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # placement
-export PLACE_DENSITY = 0.25
+export PLACE_DENSITY = 0.5
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/clock_roots.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scan_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder spends skew on timing unless a limit bounds it. Clusters
+# of up to 200 um take one level out of the sparse trees of the design
+# clocks, whose first loads spread over a millimetre. Hops of up to 500 um
+# replace the chains of small inverters that carried the core tree from
+# the pin across the die. A slew of 0.25 ns at the registers, where the
+# builder would take 0.17 ns from the libraries, takes one level out of the
+# core tree and 0.3 ns out of its insertion at ss.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.2 \
+	-sink_clustering_max_diameter 200 -distance_between_buffers 500 -max_slew 0.25
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.15
+export SHIFT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 
 # run
 export NUM_CORES = 8

@@ -28,7 +28,20 @@ proc tree_leaves {net inverted} {
     return $leaves
 }
 
-# Hang each SRAM on the leaf of its nearest register
+# Join each forwarded clock port's buffer to its root gate
+dict for {name net_name} $::port_drivers {
+    set driver [$block findInst $name]
+    $driver setDoNotTouch 0
+    [$driver findITerm A] connect [$block findNet $net_name]
+    $driver setDoNotTouch 1
+    puts "cts_post: $name joined to $net_name"
+}
+
+# Give each SRAM a leaf of its own beside its clock pin
+# The new leaf copies the nearest leaf cell of the register tree and shares
+# its input, so the macro is clocked with the registers of that leaf and
+# no register leaf carries a long wire to the macro.
+set dbu [$block getDbUnitsPerMicron]
 dict for {name net_name} $::sram_clock_nets {
     set inst [$block findInst $name]
     set root [$block findNet $net_name]
@@ -40,26 +53,53 @@ dict for {name net_name} $::sram_clock_nets {
         if {$inverted} {
             continue
         }
+        set driver ""
         foreach iterm [$net getITerms] {
-            set sink [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {__s?e?df} [[$sink getMaster] getName]]} {
-                continue
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
-            set box [$sink getBBox]
-            set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+        }
+        set rising 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set rising 1
+                break
             }
+        }
+        if {$driver eq "" || !$rising} {
+            continue
+        }
+        set box [$driver getBBox]
+        set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
         }
     }
     if {$best eq ""} {
         error "cts_post: no register leaf of $net_name for $name"
     }
-    [$inst findITerm clk0] connect $best
-    puts [format "cts_post: %s clk0 on %s, %.1f um from its register" \
-              $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_pin [[$iterm getMTerm] getName]
+            set input_net [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set output_pin [[$iterm getMTerm] getName]
+        }
+    }
+    set leaf [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_[string map {. _} $name]"]
+    set leaf_net [odb::dbNet_create $block "clknet_sram_[string map {. _} $name]"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm $input_pin] connect $input_net
+    [$leaf findITerm $output_pin] connect $leaf_net
+    [$inst findITerm clk0] connect $leaf_net
+    $leaf setLocation [$pin_box xCenter] [$pin_box yCenter]
+    $leaf setPlacementStatus PLACED
+    puts [format "cts_post: %s clk0 on a copy of %s, %.1f um from it" \
+              $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+global_connect
+detailed_placement
 
 # Time against the built tree
 set ::clock_tree_built 1

@@ -57,3 +57,21 @@ foreach region $blocked {
     puts [format "macro_place: soft blockage %.2f %.2f %.2f %.2f" {*}$region]
 }
 
+# Hold the bus channel to 40% and the strip between columns 0 and 1 to 30%
+# The rings, the core logic and the pass-through stages meet where these two
+# cross, and at the placer's 50% the 257 wires of the pass-through bus and
+# the ring buses overflowed global routing there. The strip also carries
+# the read sides of FIFOs 0 and 1 down to their rings, and ring 1's wires
+# to the west edges of its macros.
+lassign [dict get $plan core] core_left core_bottom core_right core_top
+lassign [dict get $plan bus_band] channel_low channel_high
+set strip_left [expr {[dict get $plan column_left 0] + $macro_width}]
+set strip_right [dict get $plan column_left 1]
+foreach {region cap} [list [list $core_left $channel_low $core_right $channel_high] 40 \
+                          [list $strip_left $core_bottom $strip_right [dict get $plan row_top 0]] 30] {
+    create_blockage -region $region -max_density $cap
+    puts [format "macro_place: density held to %d%% in %.2f %.2f %.2f %.2f" $cap {*}$region]
+}
+
+# Regions of the design clock domains
+source [file join [file dirname [info script]] domain_regions.tcl]

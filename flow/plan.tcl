@@ -9,6 +9,8 @@ set ::plan_halo 30
 set ::plan_strip_min 300
 set ::plan_min_row 14
 set ::plan_sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set ::plan_slice0_room 40
+set ::plan_region_margin 20
 
 # Macro top edges on the 6.9 um grid, 0.8 um above it
 # Columns of these SRAMs routed cleanly only with this offset.
@@ -39,15 +41,6 @@ proc plan_macro_place {inst} {
         error "plan: cannot tell ring and slice of [$inst getName]"
     }
     return [list $domain $slice]
-}
-
-proc plan_match_any {patterns name} {
-    foreach pattern $patterns {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
 }
 
 proc plan_sram_insts {} {
@@ -86,6 +79,7 @@ proc plan_derive {} {
     }
     set row [lindex [$block getRows] 0]
     set site_width [plan_um [[$row getSite] getWidth]]
+    set row_height [plan_um [[$row getSite] getHeight]]
 
     set core_left [plan_um [$core xMin]]
     set core_right [plan_um [$core xMax]]
@@ -134,9 +128,11 @@ proc plan_derive {} {
     dict set plan die [list [plan_um [$die xMin]] [plan_um [$die yMin]] [plan_um [$die xMax]] [plan_um [$die yMax]]]
     dict set plan macro [list $macro_width $macro_height]
     dict set plan site_width $site_width
+    dict set plan row_height $row_height
     dict set plan strip $snap_strip
     dict set plan gap $gap
     dict set plan bus_channel $bus_channel
+    dict set plan bus_band [list [expr {$top(2) + $::plan_tie_channel}] [expr {$top(1) - $macro_height}]]
     foreach slice {0 1 2} {
         dict set plan row_top $slice $top($slice)
     }
@@ -181,53 +177,33 @@ proc plan_report {plan} {
     }
 }
 
-# Placement regions that follow the data flow
-# Each entry is a name, the register patterns that it takes (the first
-# match wins) and its boxes. Logic between registers follows them freely.
-proc plan_regions {plan} {
+# Boxes of a domain's region in the north band
+# The region leaves two rows free under the core's top edge for the port
+# buffers, and room above row A for the slice 0 registers. It is cut into
+# three boxes with three free rows between them, where the tree and repair
+# buffers, which join no group, find room close to their loads.
+proc plan_domain_boxes {plan domain} {
     lassign [dict get $plan core] core_left core_bottom core_right core_top
-    lassign [dict get $plan macro] macro_width macro_height
-    set top_a [dict get $plan row_top 0]
-    set top_b [dict get $plan row_top 1]
-    set top_c [dict get $plan row_top 2]
-    set band(0) [list $top_a $core_top]
-    set band(1) [list [expr {$top_c + $::plan_tie_channel}] [expr {$top_b - $macro_height}]]
-    set band(2) [list $core_bottom [expr {$top_c - $macro_height}]]
-    foreach domain {0 1 2} {
-        set left [dict get $plan column_left $domain]
-        set column($domain) [list $left [expr {$left + $macro_width}]]
+    lassign [dict get $plan third $domain] left right
+    set row_height [dict get $plan row_height]
+    set low [plan_snap_row $plan [expr {[dict get $plan row_top 0] + $::plan_slice0_room}] up]
+    set high [expr {$core_top - 2 * $row_height}]
+    set gap_rows 3
+    set rows [expr {int(round(($high - $low) / $row_height))}]
+    set box_rows [expr {($rows - 2 * $gap_rows) / 3}]
+    set boxes {}
+    for {set box 0} {$box < 3} {incr box} {
+        set y1 [expr {$high - ($box + 1) * $box_rows * $row_height - $box * $gap_rows * $row_height}]
+        set y2 [expr {$y1 + $box_rows * $row_height}]
+        lappend boxes [list [expr {$left + $::plan_region_margin}] $y1 [expr {$right - $::plan_region_margin}] $y2]
     }
-    set strip(0) [list $core_left [lindex $column(0) 0]]
-    set strip(1) [list [lindex $column(0) 1] [lindex $column(1) 0]]
-    set strip(2) [list [lindex $column(2) 1] $core_right]
+    return $boxes
+}
 
-    set regions {}
-    foreach domain {0 1 2} {
-        for {set slice 0} {$slice < 3} {incr slice} {
-            lappend regions [list slice${domain}_$slice [list "u_ring$domain.u_slice$slice.*"] \
-                                 [list [concat [lindex $column($domain) 0] [lindex $band($slice) 0] \
-                                            [lindex $column($domain) 1] [lindex $band($slice) 1]]]]
-        }
-    }
-    foreach domain {0 1 2} {
-        set third [dict get $plan third $domain]
-        lappend regions [list domain$domain [list "u_tap$domain.*" "u_stop$domain.*" "u_fifo$domain.*"] \
-                             [list [concat [lindex $third 0] [lindex $band(0) 0] [lindex $third 1] [lindex $band(0) 1]] \
-                                  [concat [lindex $strip($domain) 0] [expr {$top_a - $macro_height}] \
-                                       [lindex $strip($domain) 1] $top_a]]]
-        set boxes [list [concat [lindex $strip($domain) 0] $core_bottom [lindex $strip($domain) 1] $core_top]]
-        foreach slice {0 1 2} {
-            lappend boxes [concat [lindex $column($domain) 0] [lindex $band($slice) 0] \
-                               [lindex $column($domain) 1] [lindex $band($slice) 1]]
-        }
-        lappend regions [list ring$domain [list "u_ring$domain.*"] $boxes]
-    }
-    set edge_width [dict get $plan strip]
-    lappend regions [list pass_in [list "u_pass.stage1*"] \
-                         [list [concat $core_left [lindex $band(1) 0] [expr {$core_left + $edge_width}] [lindex $band(1) 1]]]]
-    lappend regions [list pass_out [list "u_pass.stage2*"] \
-                         [list [concat [expr {$core_right - $edge_width}] [lindex $band(1) 0] $core_right [lindex $band(1) 1]]]]
-    lappend regions [list core [list "u_aligner.*" "u_framer.*" "u_cmd.*" "u_timestamp.*" "u_core_rst.*"] \
-                         [list [concat $core_left [lindex $band(2) 0] $core_right [lindex $band(2) 1]]]]
-    return $regions
+proc plan_snap_row {plan y direction} {
+    set bottom [lindex [dict get $plan core] 1]
+    set row_height [dict get $plan row_height]
+    set rows [expr {($y - $bottom) / $row_height}]
+    set rows [expr {$direction eq "up" ? ceil($rows - 1e-9) : floor($rows + 1e-9)}]
+    return [expr {$bottom + $rows * $row_height}]
 }

@@ -1,19 +1,82 @@
-# Slack of a stage by clock
+# Slack by clock and corner
 
-define_corners slow fast
-foreach corner {slow fast} {
+set corners {}
+foreach {corner variable} {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend corners $corner
+    }
+}
+define_corners {*}$corners
+foreach corner $corners {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
         read_liberty -corner $corner $lib
     }
 }
 read_db $::env(STAGE_DB)
-read_sdc $::env(STAGE_SDC)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
 
-# Worst setup slack at the slow corner and hold at the fast one, by clock
-report_checks -path_delay max -corner slow -format slack_only
-report_checks -path_delay min -corner fast -format slack_only
-report_tns -max
-report_tns -min
-check_setup -verbose
+# Time against the built tree once there is one
+set ::clock_tree_built [expr {[info exists ::env(STAGE_PROPAGATED)] && $::env(STAGE_PROPAGATED)}]
+read_sdc $::env(STAGE_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Parasitics: extracted where given, else estimated from the routes or places
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(STAGE_SPEF)
+    }
+    set parasitics "extracted"
+} elseif {[info exists ::env(STAGE_GRT)] && $::env(STAGE_GRT)} {
+    estimate_parasitics -global_routing
+    set parasitics "global route"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement"
+}
+puts "report_timing: $::env(STAGE_DB), $::env(STAGE_SDC), parasitics from $parasitics"
+
+# Worst and total negative slack of a path group at one corner
+proc group_slack {path_delay corner group} {
+    with_output_to_variable text {
+        report_checks -path_delay $path_delay -corner $corner -path_group $group \
+            -group_path_count 100000 -endpoint_count 1 -format end -digits 3
+    }
+    set worst ""
+    set total 0.0
+    foreach line [split $text "\n"] {
+        if {[regexp {\s(-?\d+\.\d+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+            }
+        }
+    }
+    if {$worst eq ""} {
+        return [list - -]
+    }
+    return [list $worst [format %.3f $total]]
+}
+
+# Table of setup at every corner and hold at every corner, by path group
+set groups {}
+foreach clock [all_clocks] {
+    lappend groups [get_name $clock]
+}
+lappend groups asynchronous
+puts [format "%-9s %-16s %10s %10s %10s %10s" corner group setup_wns setup_tns hold_wns hold_tns]
+foreach corner $corners {
+    foreach group $groups {
+        lassign [group_slack max $corner $group] setup_wns setup_tns
+        lassign [group_slack min $corner $group] hold_wns hold_tns
+        if {$setup_wns eq "-" && $hold_wns eq "-"} {
+            continue
+        }
+        puts [format "%-9s %-16s %10s %10s %10s %10s" $corner [string map {" " _} $group] \
+                  $setup_wns $setup_tns $hold_wns $hold_tns]
+    }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators

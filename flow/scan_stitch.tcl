@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set domains {core_clk dclk0 dclk1 dclk2}
-set chains_per_domain 4
+set chain_counts {core_clk 7 dclk0 3 dclk1 3 dclk2 3}
 set chain_limit 1000
 
 # Clock pin of a scan flop, and whether it fires on the falling edge
@@ -155,18 +155,19 @@ proc stitch_sweep {net} {
     }
 }
 
-# Cut each domain into four chains along the curve and stitch them
+# Cut each domain into its chains along the curve and stitch them
 set chain 0
 set longest 0
 foreach domain $domains {
     set flops [lsort -integer -index 1 $members($domain)]
     set total [llength $flops]
-    if {$total < $chains_per_domain} {
+    set parts [dict get $chain_counts $domain]
+    if {$total < $parts} {
         error "scan_stitch: $domain has only $total scan flops"
     }
-    for {set part 0} {$part < $chains_per_domain} {incr part} {
-        set first [expr {$part * $total / $chains_per_domain}]
-        set last [expr {($part + 1) * $total / $chains_per_domain - 1}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * $total / $parts}]
+        set last [expr {($part + 1) * $total / $parts - 1}]
 
         # Falling-edge flops lead (lsort keeps the curve order among equals), so
         # that no bit passes two flops in one cycle
@@ -214,5 +215,5 @@ foreach domain $domains {
 }
 puts "scan_stitch: $chain chains, longest $longest flops"
 if {$longest > $chain_limit} {
-    puts "scan_stitch: WARNING the longest chain has $longest flops, over the limit of $chain_limit"
+    error "scan_stitch: the longest chain has $longest flops, over the limit of $chain_limit"
 }

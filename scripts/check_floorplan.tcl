@@ -128,6 +128,60 @@ foreach inst $macros {
         [format "top %.3f um, %.3f um past 0.8 above a multiple of 6.9" [um $y2] $offset]
 }
 
+# Legal macro places: grid, overlaps and placement rows
+set grid [$tech getManufacturingGrid]
+set off_grid {}
+foreach slot $slots {
+    lassign [lindex $slot 3] x1 y1
+    if {$grid > 0 && ($x1 % $grid != 0 || $y1 % $grid != 0)} {
+        lappend off_grid [[lindex $slot 2] getName]
+    }
+}
+verdict [expr {[llength $off_grid] == 0}] "macro grid" \
+    "[llength $off_grid] macros off the [um $grid] um grid: $off_grid"
+set overlaps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} {
+        continue
+    }
+    set box [box_list [$inst getBBox]]
+    foreach slot $slots {
+        if {[overlap_area $box [lindex $slot 3]] > 0} {
+            lappend overlaps "[$inst getName] on [[lindex $slot 2] getName]"
+        }
+    }
+}
+for {set a 0} {$a < [llength $slots]} {incr a} {
+    for {set b [expr {$a + 1}]} {$b < [llength $slots]} {incr b} {
+        if {[overlap_area [lindex $slots $a 3] [lindex $slots $b 3]] > 0} {
+            lappend overlaps "[[lindex $slots $a 2] getName] on [[lindex $slots $b 2] getName]"
+        }
+    }
+}
+verdict [expr {[llength $overlaps] == 0}] "macro overlaps" \
+    "[llength $overlaps] overlaps of macros with cells or macros: [lrange $overlaps 0 4]"
+
+# Supply pins on the supply nets
+puts "check_floorplan: supplies"
+set unconnected {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        incr supply_pins
+        set net [$iterm getNet]
+        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $expected} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+verdict [expr {$supply_pins > 0 && [llength $unconnected] == 0}] "supply pins" \
+    "$supply_pins supply pins, [llength $unconnected] not on VDD or VSS: [lrange $unconnected 0 4]"
+
 # Rows north to south and columns west to east
 foreach slice {0 1 2} {
     set heights [lsort -unique [lmap slot [lsearch -all -inline -index 1 $slots $slice] {lindex $slot 3 1}]]
@@ -496,7 +550,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 verdict [expr {$chains_found == 16}] "chains" "$chains_found of 16 traced from scan_in to scan_out"
 set spread [lmap domain {core_clk dclk0 dclk1 dclk2} {
     expr {[dict exists $chain_domains $domain] ? [llength [dict get $chain_domains $domain]] : 0}}]
-verdict [expr {$spread eq {4 4 4 4}}] "chains per domain" "core_clk dclk0 dclk1 dclk2: $spread, target 4 each"
+verdict [expr {$spread eq {7 3 3 3}}] "chains per domain" "core_clk dclk0 dclk1 dclk2: $spread, target 7 3 3 3"
 set unstitched [llength [lmap flop $scan_flops {if {[info exists seen($flop)]} continue; set flop}]]
 verdict [expr {$unstitched == 0}] "flops on chains" "$unstitched scan flops on no chain"
 

@@ -1,0 +1,294 @@
+Floorplan and clocks
+--------------------
+
+The block is laid out flat, with its nine SRAMs in three columns, one column for each ring, and three rows of macros between a north band, a bus channel and a south band.
+Each design clock domain keeps its gated logic in its own third of the north band, under its link pins, and every clock tree starts at a pin on the north edge.
+The scripts in ``flow/`` derive every coordinate below from the core outline and the macro's LEF, so the figures change with the measured area.
+Figures of a layout name their run, which is described in ``runs/``.
+
+Outline
+~~~~~~~
+
+The outline is sized from the first synthesis at FIFO_DEPTH = 20, before the flip-flops are swapped for scan flip-flops.
+That netlist has 24,281 cells with 382,333 um2 of cell area, and the nine macros of 683.10 x 416.54 um add 2,560,846 um2.
+At 45% starting utilization the core needs 6,540,398 um2, which at 1.6:1 is 3,234.9 x 2,021.8 um.
+Rounded to whole rows and sites the core is 3,234.72 x 2,018.24 um (742 rows of 7,032 sites), at 45.1%, and a margin of 10 um gives a die of 3,254.91 x 2,041.82 um (run ``d20-slew``).
+
+Bands and macros
+~~~~~~~~~~~~~~~~
+
+Each macro's top edge lies 0.8 um above a multiple of 6.9 um, where columns of these SRAMs route cleanly.
+The bands are, north to south (y in um from the die's origin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 12 44
+
+   * - Band
+     - y
+     - Height
+     - Contents
+   * - North band
+     - 1856.90 to 2029.12
+     - 172.22
+     - link, clock and reset pins, the three domain regions, the FIFO read multiplexers, slice 0 registers
+   * - Row A
+     - 1440.36 to 1856.90
+     - 416.54
+     - slice 0 of each ring, pins facing north
+   * - Tie channel
+     - 1408.40 to 1440.36
+     - 31.96
+     - port 1 ties of rows A and B
+   * - Row B
+     - 991.86 to 1408.40
+     - 416.54
+     - slice 1, pins facing the bus channel
+   * - Bus channel
+     - 610.40 to 991.86
+     - 381.46
+     - pass-through stages and bus, ring logic
+   * - Tie channel
+     - 580.40 to 610.40
+     - 30.00
+     - port 1 ties of row C
+   * - Row C
+     - 163.86 to 580.40
+     - 416.54
+     - slice 2, pins facing the south band
+   * - South band
+     - 10.88 to 163.86
+     - 152.98
+     - command, aligner, framer and timestamp logic, host, test and reset pins
+
+The columns leave a strip of 374.90 um west of columns 0 and 1 and east of column 2, and 60 um between columns 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring
+     - West edge (um)
+     - Row A
+     - Rows B and C
+     - Port 0 side pins face
+   * - 0
+     - 385.02
+     - MX
+     - R0
+     - strip 0, west
+   * - 1
+     - 1443.48
+     - MX
+     - R0
+     - strip 1, west
+   * - 2
+     - 2186.84
+     - R180
+     - MY
+     - strip 2, east
+
+Soft blockages keep cells out of the channels between macros during global placement.
+Global placement aims at 50% density. In the bus channel it is held to 40% and in the strip between columns 0 and 1 to 30%, because the pass-through bus, the ring buses and the FIFO read sides meet where the two cross.
+These caps are dropped before legalization.
+
+Design clock domains
+~~~~~~~~~~~~~~~~~~~~
+
+Every register and clock gate behind a dclk mux, the FIFO entries among them, is placed in an exclusive region in its domain's third of the north band.
+The region spans the third less 20 um on each side, from 40 um above row A to two rows below the core's top edge, and is cut into three boxes of 13 rows with three free rows between them.
+Tree, repair and port buffers, which join no region, are placed in those gaps.
+A domain holds 2,053 registers and gates with 54,198 um2, so its region is filled to 49%.
+
+The link pins of a domain are spread over its third in bit order, so the FIFO entries are placed in bit slices under their pins.
+Each entry's 98 registers then spread over the whole width of the FIFO, about 1 mm.
+Before the tree is built, each entry gate is copied once for every 200 um that its registers span, and each copy drives the registers of its own stretch.
+A domain then has 100 to 103 entry gates in place of 20.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``core_clk``, ``scan_clk``
+     - north
+     - centre of the die, scan_clk 20 um west of core_clk
+   * - ``dclkn``, ``gclkn``
+     - north
+     - centre of third n (dclk1 40 um east of it), gclkn 10 um east of dclkn
+   * - ``linkn_*``, ``drstn_n``
+     - north
+     - spread over third n, data bit 0 westmost
+   * - host, ``trigger``, ``core_rst_n``, ``test_mode``, ``scan_en``
+     - south
+     - spread over the middle third
+   * - ``scan_in``, ``scan_out``
+     - south
+     - middle third, placed after the chains are stitched
+   * - ``pass_in_*``
+     - west
+     - 620.4 to 981.9 um, bit 0 lowest
+   * - ``pass_out_*``
+     - east
+     - the same heights as pass_in
+
+Signal pins are on met2 (north and south edges) and met3 (west and east edges).
+
+Power grid
+~~~~~~~~~~
+
+The standard cells take their supplies from met1 rails.
+met4 straps of 1.6 um run north to south at a pitch of 27.14 um, and met5 straps of 1.6 um run east to west at a pitch of 27.2 um.
+The met5 straps are the block's supply pins, VDD and VSS.
+Over each SRAM only met5 runs, and it lands on the macro's own met4 supply bars (vccd1, vssd1).
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Clock
+     - Pin to mux
+     - Mux and gate
+     - Tree
+   * - core_clk
+     - mux under the pin
+     - ``u_core_clk_mux``
+     - one tree over the die; each SRAM has its own leaf beside its clock pin, a copy of the nearest register leaf on the same input
+   * - dclkn
+     - port wire of 250 to 400 um
+     - mux and root gate side by side at the centre of the gate's loads
+     - gated tree to the entry gate copies and the other gated registers, one leaf level behind each copy; a short free branch to the stop controller; ``gclkn`` driven by its own buffer beside the gate
+   * - scan_clk
+     - a buffer under the pin for each of the dclk0 and dclk2 muxes (about 1 mm each) and one for dclk1 (about 400 um); the core mux directly
+     - the four muxes above
+     - the functional trees
+
+The tree builder balances each clock to within 0.2 ns and aims at a slew of 0.25 ns at the registers.
+Its cells run at most 500 um apart and its leaf clusters span at most 200 um.
+With the slew of the libraries (0.17 ns) the core tree had one level more and missed the insertion limit (run ``d20-rtl``).
+bufinv cells are kept out of the trees, because as a root one cost 0.5 ns at ss.
+The scan_clk trunk buffers are not clocks of the functional constraints, so the flow builds and keeps them by hand.
+In shift mode the paths between the functional domains get a hold check of their own, and the flow repairs it after global routing.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Every clock has at most 3.5 ns of insertion delay at ss, and the skew is at most 0.6 ns on core_clk and 0.5 ns on each dclk.
+The table gives the latest path of each clock in run ``d20-slew``, at ss with the 5% late derate and extracted parasitics, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and path
+     - Pin and trunk
+     - Mux
+     - Gate
+     - Tree
+     - Total
+   * - core_clk, ring 1 register
+     - 0.02
+     - 0.34
+     - -
+     - 2.77
+     - 3.13
+   * - dclk0, FIFO entry
+     - 0.14
+     - 0.36
+     - 0.38
+     - 1.69 (entry gate copy 0.39)
+     - 2.57
+   * - dclk1, FIFO entry
+     - 0.19
+     - 0.39
+     - 0.39
+     - 1.68 (entry gate copy 0.43)
+     - 2.65
+   * - dclk2, FIFO entry
+     - 0.22
+     - 0.41
+     - 0.41
+     - 1.58 (entry gate copy 0.34)
+     - 2.61
+   * - scan_clk, ring 1 register
+     - 0.12
+     - 0.38
+     - -
+     - 2.77
+     - 3.27
+   * - scan_clk, FIFO 0 entry
+     - 0.52
+     - 0.44
+     - 0.38
+     - 1.69
+     - 3.03
+   * - scan_clk, FIFO 2 entry
+     - 0.58
+     - 0.51
+     - 0.41
+     - 1.58
+     - 3.08
+
+The core tree has 13 levels of inverters between the mux and the registers, and no stage of the path above takes more than 0.31 ns.
+A scan_clk path to a dclk domain costs 0.4 to 0.5 ns more than the dclk itself, in its trunk buffer and the slower edge at the mux.
+
+Measured clocks
+~~~~~~~~~~~~~~~
+
+Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``d20-slew`` with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss insertion
+     - ss skew
+     - tt insertion
+     - tt skew
+     - ff insertion
+     - ff skew
+   * - core_clk
+     - 3.133
+     - 0.357
+     - 1.812
+     - 0.208
+     - 1.286
+     - 0.163
+   * - dclk0
+     - 2.571
+     - 0.232
+     - 1.393
+     - 0.123
+     - 0.943
+     - 0.094
+   * - dclk1
+     - 2.651
+     - 0.204
+     - 1.434
+     - 0.101
+     - 0.974
+     - 0.084
+   * - dclk2
+     - 2.608
+     - 0.170
+     - 1.418
+     - 0.091
+     - 0.959
+     - 0.074
+   * - scan_clk
+     - 3.272
+     - 0.474
+     - 1.892
+     - 0.344
+     - 1.340
+     - 0.295
+
+The forwarded clocks reach ``gclk0`` to ``gclk2`` 1.21 to 1.44 ns after their dclk pins at ss, and 1.67 to 1.91 ns after scan_clk in shift mode.
+At ss most of the core_clk skew is the derate, because the earliest arrival is taken 5% early and the latest 5% late over a tree of about 3 ns.
+scan_clk has no skew limit, because no scan chain crosses a domain.

@@ -1,0 +1,125 @@
+Layout runs
+===========
+
+Each run below is a layout of ``kowloon_skb`` at FIFO_DEPTH = 20 unless its name says otherwise, made with ``make`` from the scripts in ``flow/``.
+From ``d20-rtl`` on, the runs take the revised RTL, whose synthesis has 24,281 cells in place of 24,463.
+Runs that decided something have a record of their own in this folder.
+None of these layouts was committed at the time it was made, so every row reads "uncommitted".
+
+The figures are the flow's own. Before routing they rest on estimated wires, and up to the clock tree on ideal clocks.
+
+- WNS and TNS: setup at ss_100C_1v60, in ns.
+- Hold: the worst hold slack at ff_n40C_1v95, in ns, from ``d20-route`` on over both modes.
+- Overflow: tracks over the adjusted capacity in the final table of global routing.
+- DRC: violations left by the router.
+- Area: cells, taps and macros, in um2, and their share of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 8 7 7 10 6 24
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``h16-place``
+     - uncommitted
+     - placement, FIFO_DEPTH = 16
+     - +0.68
+     - 0
+     - +0.10
+     - 18 (trial)
+     - -
+     - die 3,236.57 x 2,030.36 um, 45.1% at the start
+   * - ``d20-place``
+     - uncommitted
+     - placement
+     - -
+     - -
+     - -
+     - 101 (trial)
+     - -
+     - 3,173,668 (49%)
+   * - ``d20-regions``
+     - uncommitted
+     - clock tree
+     - -0.33
+     - -
+     - +0.15
+     - -
+     - -
+     - 3,193,184 (49%)
+   * - ``d20-columns``
+     - uncommitted
+     - global route
+     - -0.48
+     - -
+     - +0.15
+     - 17,732
+     - -
+     - 3,198,116 (49%)
+   * - ``d20-copies``
+     - uncommitted
+     - global route
+     - +0.08
+     - 0
+     - +0.15
+     - 950
+     - -
+     - 3,194,349 (49%)
+   * - ``d20-caps``
+     - uncommitted
+     - global route
+     - +2.36
+     - 0
+     - +0.15
+     - 33
+     - -
+     - 3,227,840 (49%)
+   * - ``d20-route``
+     - uncommitted
+     - GDS and hand-off views
+     - +2.016
+     - 0
+     - +0.120
+     - 184
+     - 0
+     - 3,224,243 (49.3%)
+   * - ``d20-rtl``
+     - uncommitted
+     - GDS and hand-off views
+     - +0.353
+     - 0
+     - +0.116
+     - 820
+     - 0
+     - 3,232,702 (49.5%)
+   * - ``d20-slew``
+     - uncommitted
+     - GDS and hand-off views
+     - +1.521
+     - 0
+     - +0.105
+     - 887
+     - 0
+     - 3,219,004 (49.3%)
+
+``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
+The trial routes of ``d20-place`` come from the picture step (``make images``).
+WNS and hold from ``d20-regions`` to ``d20-caps`` are those of the flow's repair after the clock tree, with propagated clocks and estimated wires.
+From ``d20-route`` on, the figures are the extracted ones of ``make timing-report``.
+
+Records
+-------
+
+- ``d20-place.rst``: where the FIFOs, the pass-through stages and the pins went, and the regions and pin plan that followed.
+- ``d20-columns.rst``: the design clock trees, and why the FIFO entries stay in bit slices with copies of their gates.
+- ``d20-caps.rst``: global routing at the middle of the die, and the cost in core clock insertion.
+- ``d20-route.rst``: the first routed layout, shift mode hold, and what its sign-off run found.
+- ``d20-rtl.rst``: the revised RTL, and why the core clock tree missed its insertion limit.
+- ``d20-slew.rst``: the present layout, whose figures the documents quote.
