@@ -120,3 +120,49 @@ Second review
      - An asynchronous set of the stop register, by a reset or by the dead-domain logic, can change the latch gate's enable at a rising dclk edge and cut a gated pulse short.
      - The stop register has no asynchronous input. Its three sources pass through synchronizers on the free branch, and the core no longer forces it for a dead domain.
      - pulse-width check of gclk0..2 in every bench run; structure of the stop controller in the RTL
+
+Protocol model findings
+-----------------------
+
+The two protocol models (see ``model/README.rst``) were checked against the specification before the stop controller, FIFO and sequencer RTL were final.
+Each counterexample below changed the specification, and the RTL follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 33 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - A core reset while dclkn is stopped clears the change count but never reaches the stop register, so the count's parity reads the stop state inverted from then on.
+     - The count steps at every free edge at which its parity differs from the next stop state, so it realigns at the first edge after the release. The stop register keeps no asynchronous input (S6).
+     - handshake model; bench run ``test=resets`` (core reset with dclk1 stopped)
+   * - M2
+     - medium
+     - gclkn passes edges after core_rst_n falls, which the interface did not allow.
+     - The interface states that up to three pulses pass before the gate closes and that the tap records none of them.
+     - handshake model; bench check of gated edges after every reset
+   * - M3
+     - high
+     - A domain held in reset across the core reset never writes a last-flagged entry, and a stop point of 0 would empty every record.
+     - A domain that has not run since the core reset has no stop point and never sets the common stop point.
+     - sequencer model; bench run ``test=gaps`` (drstn held through a core reset)
+   * - M4
+     - high
+     - A clock returning in the cycle of the dead declaration moved the dead domain's stop point past a beat still crossing in its FIFO.
+     - A toggle withdraws the declaration, and the declaration counts only after four quiet cycles.
+     - sequencer model; no bench case yet (needs the exact cycle at which DEAD_TIME runs out)
+   * - M5
+     - high
+     - A toggle still in its synchronizer when DEAD_TIME runs out let the dump start while a beat before the stop point was still crossing.
+     - As M4. The trace in which the clock returns within the four quiet cycles of a domain whose reset release was still in its synchronizer still fails in the sequencer model and is open.
+     - sequencer model (fails); no bench case yet
+   * - M6
+     - medium
+     - A domain that ran only at the third edge after a stopped-clock reset was never seen running by its count, so its recorded stop point was left out.
+     - A domain counts as having run once its ring has drained a last-flagged entry since the core reset.
+     - handshake model
