@@ -150,7 +150,7 @@ Each counterexample below changed the specification, and the RTL follows it.
      - high
      - A domain held in reset across the core reset never writes a last-flagged entry, and a stop point of 0 would empty every record.
      - A domain that has not run since the core reset has no stop point and never sets the common stop point.
-     - sequencer model; bench run ``test=gaps`` (drstn held through a core reset)
+     - sequencer model; bench run ``test=resets`` (drstn held through a core reset)
    * - M4
      - high
      - A clock returning in the cycle of the dead declaration moved the dead domain's stop point past a beat still crossing in its FIFO.

@@ -12,7 +12,6 @@ SYNTH_NETLIST ?= $(PROJECT_DIR)/build/synth/kowloon_skb.v
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export FLOW_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
 export SDC_FILE = $(FLOW_SDC)
-export SHIFT_SDC ?= $(PROJECT_DIR)/constraints/shift.sdc
 
 # SRAM views
 SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
@@ -68,7 +67,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.2 \
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.15
-export SHIFT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
