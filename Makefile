@@ -100,7 +100,8 @@ cts: place
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS),$(FLOW_SETTINGS) $(HOLD_MARGIN),$(RESULTS)/5_1_grt.odb,\
 		$(FLOW) do-grt && \
-		STAGE_DB=$(RESULTS)/5_1_grt.odb SHIFT_SDC=constraints/shift.sdc HOLD_SLACK_MARGIN=$(HOLD_MARGIN) \
+		STAGE_DB=$(RESULTS)/5_1_grt.odb FUNC_SDC=$(FLOW_SDC) SHIFT_SDC=constraints/shift.sdc \
+		HOLD_SLACK_MARGIN=$(HOLD_MARGIN) \
 		$(CORNER_LIBS) FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit flow/shift_repair.tcl)
 
 route: grt

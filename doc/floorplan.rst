@@ -10,9 +10,9 @@ Outline
 ~~~~~~~
 
 The outline is sized from the first synthesis at FIFO_DEPTH = 20, before the flip-flops are swapped for scan flip-flops.
-That netlist has 24,281 cells with 382,333 um2 of cell area, and the nine macros of 683.10 x 416.54 um add 2,560,846 um2.
-At 45% starting utilization the core needs 6,540,398 um2, which at 1.6:1 is 3,234.9 x 2,021.8 um.
-Rounded to whole rows and sites the core is 3,234.72 x 2,018.24 um (742 rows of 7,032 sites), at 45.1%, and a margin of 10 um gives a die of 3,254.91 x 2,041.82 um (run ``d20-slew``).
+That netlist has 24,180 cells with 381,700 um2 of cell area, and the nine macros of 683.10 x 416.54 um add 2,560,846 um2.
+At 45% starting utilization the core needs 6,538,991 um2, which at 1.6:1 is 3,234.6 x 2,021.6 um.
+Rounded to whole rows and sites the core is 3,234.26 x 2,018.24 um (742 rows of 7,031 sites), at 45.1%, and a margin of 10 um gives a die of 3,254.56 x 2,041.60 um (run ``d20-split``).
 
 Bands and macros
 ~~~~~~~~~~~~~~~~
@@ -102,7 +102,7 @@ A domain holds 2,053 registers and gates with 54,198 um2, so its region is fille
 The link pins of a domain are spread over its third in bit order, so the FIFO entries are placed in bit slices under their pins.
 Each entry's 98 registers then spread over the whole width of the FIFO, about 1 mm.
 Before the tree is built, each entry gate is copied once for every 200 um that its registers span, and each copy drives the registers of its own stretch.
-A domain then has 100 to 103 entry gates in place of 20.
+A domain then has 100 to 108 entry gates in place of 20.
 
 Pins
 ~~~~
@@ -160,28 +160,29 @@ Clock structure
    * - core_clk
      - mux under the pin
      - ``u_core_clk_mux``
-     - one tree over the die; each SRAM has its own leaf beside its clock pin, a copy of the nearest register leaf on the same input
+     - a buffer at the centre of the registers of each of twelve regions (four columns by three rows of the die), a tree under each and one to the twelve; each SRAM has its own leaf beside its clock pin, a copy of the nearest register leaf on the same input
    * - dclkn
-     - port wire of 250 to 400 um
+     - port wire of 240 to 440 um
      - mux and root gate side by side at the centre of the gate's loads
      - gated tree to the entry gate copies and the other gated registers, one leaf level behind each copy; a short free branch to the stop controller; ``gclkn`` driven by its own buffer beside the gate
    * - scan_clk
-     - a buffer under the pin for each of the dclk0 and dclk2 muxes (about 1 mm each) and one for dclk1 (about 400 um); the core mux directly
+     - the core mux directly, and a small buffer under the pin that drives a buffer for each of the dclk0 and dclk2 muxes (0.9 to 1.3 mm) and one for dclk1 (about 450 um)
      - the four muxes above
      - the functional trees
 
 The tree builder balances each clock to within 0.2 ns and aims at a slew of 0.25 ns at the registers.
 Its cells run at most 500 um apart and its leaf clusters span at most 200 um.
-With the slew of the libraries (0.17 ns) the core tree had one level more and missed the insertion limit (run ``d20-rtl``).
+As one tree over the whole die the core tree took 3.4 ns before routing (run ``d20-rtl3``), and under the twelve region buffers it takes 3.0 ns.
+The region buffers are kept as placed, because left free to the tree builder they gave 3.6 ns.
 bufinv cells are kept out of the trees, because as a root one cost 0.5 ns at ss.
 The scan_clk trunk buffers are not clocks of the functional constraints, so the flow builds and keeps them by hand.
-In shift mode the paths between the functional domains get a hold check of their own, and the flow repairs it after global routing.
+In shift mode the paths between the functional domains get a hold check of their own. The flow repairs it after global routing with both modes timed together, so that the repair costs no functional setup.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
 Every clock has at most 3.5 ns of insertion delay at ss, and the skew is at most 0.6 ns on core_clk and 0.5 ns on each dclk.
-The table gives the latest path of each clock in run ``d20-slew``, at ss with the 5% late derate and extracted parasitics, in ns.
+The table gives the latest path of each clock in run ``d20-split``, at ss with the 5% late derate and extracted parasitics, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -192,56 +193,50 @@ The table gives the latest path of each clock in run ``d20-slew``, at ss with th
      - Gate
      - Tree
      - Total
-   * - core_clk, ring 1 register
+   * - core_clk, ring 0 register
      - 0.02
-     - 0.34
+     - 0.35
      - -
-     - 2.77
-     - 3.13
-   * - dclk0, FIFO entry
-     - 0.14
-     - 0.36
-     - 0.38
-     - 1.69 (entry gate copy 0.39)
-     - 2.57
+     - 2.99 (region buffer 0.26)
+     - 3.37
    * - dclk1, FIFO entry
-     - 0.19
-     - 0.39
-     - 0.39
-     - 1.68 (entry gate copy 0.43)
-     - 2.65
+     - 0.20
+     - 0.40
+     - 0.40
+     - 1.57 (entry gate copy 0.39)
+     - 2.57
    * - dclk2, FIFO entry
-     - 0.22
-     - 0.41
-     - 0.41
-     - 1.58 (entry gate copy 0.34)
-     - 2.61
-   * - scan_clk, ring 1 register
-     - 0.12
-     - 0.38
-     - -
-     - 2.77
-     - 3.27
-   * - scan_clk, FIFO 0 entry
-     - 0.52
+     - 0.26
      - 0.44
+     - 0.40
+     - 1.59 (entry gate copy 0.39)
+     - 2.69
+   * - scan_clk, ring 0 register
+     - 0.05
+     - 0.36
+     - -
+     - 2.99
+     - 3.40
+   * - scan_clk, FIFO 0 entry
+     - 0.75
+     - 0.45
      - 0.38
-     - 1.69
-     - 3.03
-   * - scan_clk, FIFO 2 entry
-     - 0.58
-     - 0.51
-     - 0.41
      - 1.58
-     - 3.08
+     - 3.17
+   * - scan_clk, FIFO 2 entry
+     - 0.75
+     - 0.50
+     - 0.40
+     - 1.59
+     - 3.24
 
-The core tree has 13 levels of inverters between the mux and the registers, and no stage of the path above takes more than 0.31 ns.
-A scan_clk path to a dclk domain costs 0.4 to 0.5 ns more than the dclk itself, in its trunk buffer and the slower edge at the mux.
+On this path the core tree has 11 cells between the mux and the region buffer and 4 below the region buffer.
+In shift mode the scan_clk trunks make the dclk paths 0.55 to 0.72 ns longer, and the core tree sees nearly the edge it has under core_clk.
 
 Measured clocks
 ~~~~~~~~~~~~~~~
 
-Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``d20-slew`` with extracted parasitics.
+Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``d20-split`` with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -254,41 +249,41 @@ Insertion is the latest clock arrival at a register or SRAM clock pin, and skew 
      - ff insertion
      - ff skew
    * - core_clk
-     - 3.133
-     - 0.357
-     - 1.812
-     - 0.208
-     - 1.286
-     - 0.163
+     - 3.368
+     - 0.425
+     - 1.928
+     - 0.242
+     - 1.357
+     - 0.179
    * - dclk0
-     - 2.571
-     - 0.232
-     - 1.393
-     - 0.123
-     - 0.943
-     - 0.094
+     - 2.449
+     - 0.250
+     - 1.327
+     - 0.127
+     - 0.896
+     - 0.096
    * - dclk1
-     - 2.651
-     - 0.204
-     - 1.434
-     - 0.101
-     - 0.974
-     - 0.084
+     - 2.573
+     - 0.157
+     - 1.397
+     - 0.086
+     - 0.949
+     - 0.066
    * - dclk2
-     - 2.608
-     - 0.170
-     - 1.418
-     - 0.091
-     - 0.959
-     - 0.074
+     - 2.688
+     - 0.139
+     - 1.474
+     - 0.088
+     - 1.001
+     - 0.069
    * - scan_clk
-     - 3.272
-     - 0.474
-     - 1.892
-     - 0.344
-     - 1.340
-     - 0.295
+     - 3.402
+     - 0.486
+     - 1.948
+     - 0.330
+     - 1.369
+     - 0.278
 
-The forwarded clocks reach ``gclk0`` to ``gclk2`` 1.21 to 1.44 ns after their dclk pins at ss, and 1.67 to 1.91 ns after scan_clk in shift mode.
+The forwarded clocks reach ``gclk0`` to ``gclk2`` 1.21 to 1.48 ns after their dclk pins at ss, and 1.93 to 2.03 ns after scan_clk in shift mode.
 At ss most of the core_clk skew is the derate, because the earliest arrival is taken 5% early and the latest 5% late over a tree of about 3 ns.
 scan_clk has no skew limit, because no scan chain crosses a domain.

@@ -182,11 +182,13 @@ foreach inst $roots {
 
 # Drive the scan_clk trunks to the clock muxes
 # scan_clk is no clock in the functional constraints, so the tree builder
-# leaves it alone. The port drives only cells within a few microns of the
-# pin, so that its edge stays sharp: the core mux, a buffer for the dclk1
-# mux a few hundred microns away, and one strong buffer for each of the two
-# long wires to the dclk0 and dclk2 muxes. One buffer is faster there than
-# a chain of two, because a wire of 1 mm on met3 and met4 adds little delay.
+# leaves it alone. The port drives only the core mux and one small buffer
+# beside the pin, so that the core tree sees nearly the edge it has under
+# core_clk. That buffer drives a buffer for the dclk1 mux a few hundred
+# microns away and one strong buffer for each of the two long wires to the
+# dclk0 and dclk2 muxes, which have time to spare in shift mode. One buffer
+# is faster there than a chain of two, because a wire of 1 mm on met3 and
+# met4 adds little delay.
 proc trunk_buffer {name point input_net {master_name sky130_fd_sc_hd__clkbuf_16}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -240,18 +242,19 @@ set pin_box [[$block findBTerm scan_clk] getBBox]
 set core_top [[$block getCoreArea] yMax]
 set pin_point [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {$core_top / double($dbu) - 6.0}]]
 reconnect [[root_mux core_clk] findITerm A1] $scan_net
+set trunk_net [trunk_buffer scan_trunk_root $pin_point $scan_net sky130_fd_sc_hd__clkbuf_4]
 reconnect [[root_mux dclk1] findITerm A1] \
-    [trunk_buffer scan_trunk_1 $pin_point $scan_net sky130_fd_sc_hd__clkbuf_8]
+    [trunk_buffer scan_trunk_1 $pin_point $trunk_net sky130_fd_sc_hd__clkbuf_8]
 foreach domain {0 2} {
     set input [[root_mux dclk$domain] findITerm A1]
-    reconnect $input [trunk_buffer scan_trunk_$domain $pin_point $scan_net]
+    reconnect $input [trunk_buffer scan_trunk_$domain $pin_point $trunk_net]
     set mux_box [[$input getInst] getBBox]
     puts [format "cts_pre: scan_clk trunk for dclk%d, %.0f um to its mux" $domain \
               [expr {abs([$mux_box xCenter] / double($dbu) - [lindex $pin_point 0])
                      + abs([$mux_box yCenter] / double($dbu) - [lindex $pin_point 1])}]]
 }
-if {[llength [$scan_net getITerms]] != 4} {
-    error "cts_pre: scan_clk drives [llength [$scan_net getITerms]] pins, not the core mux and three trunk buffers"
+if {[llength [$scan_net getITerms]] != 2} {
+    error "cts_pre: scan_clk drives [llength [$scan_net getITerms]] pins, not the core mux and the trunk buffer"
 }
 global_connect
 detailed_placement
@@ -259,6 +262,53 @@ foreach inst $::trunk_cells {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
 }
+
+# Drive the core registers through one buffer for each region
+# The core registers cover the whole die. In one tree the builder balanced
+# every register to the farthest, through 14 levels and 3.4 ns, and took
+# registers beside the pin to the middle of the die and back. A buffer at
+# the centre of the registers of each of twelve regions, four columns by
+# three rows of the die, gives the builder a tree under each buffer and one
+# to the twelve, 3.0 ns in all. The buffers are kept, because left free to
+# the builder they gave 3.6 ns.
+set core_net [[[root_mux core_clk] findITerm X] getNet]
+set die [$block getDieArea]
+set columns 4
+set rows 3
+array set region_sinks {}
+foreach iterm [$core_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set column [expr {min($columns - 1, int($columns * [$box xCenter] / double([$die xMax])))}]
+    set row [expr {min($rows - 1, int($rows * [$box yCenter] / double([$die yMax])))}]
+    lappend region_sinks($column,$row) $iterm
+}
+set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach key [lsort [array names region_sinks]] {
+    set name core_region_[string map {, _} $key]
+    set inst [odb::dbInst_create $block $master $name]
+    set region_net [odb::dbNet_create $block ${name}_out]
+    $region_net setSigType CLOCK
+    [$inst findITerm A] connect $core_net
+    [$inst findITerm X] connect $region_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $region_sinks($key) {
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+        $iterm disconnect
+        $iterm connect $region_net
+    }
+    set count [llength $region_sinks($key)]
+    move_to $inst [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    $inst setDoNotTouch 1
+    puts "cts_pre: $name drives $count core registers"
+}
+global_connect
+detailed_placement
 
 # Keep the two-stage bufinv cells out of the trees
 # As the root of a tree one cost 0.5 ns at the slow corner, where an

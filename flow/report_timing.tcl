@@ -14,13 +14,6 @@ foreach corner $corners {
 }
 read_db $::env(STAGE_DB)
 
-# Time against the built tree once there is one
-set ::clock_tree_built [expr {[info exists ::env(STAGE_PROPAGATED)] && $::env(STAGE_PROPAGATED)}]
-read_sdc $::env(STAGE_SDC)
-if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
-
 # Parasitics: extracted where given, else estimated from the routes or places
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
@@ -34,6 +27,14 @@ if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
 } else {
     estimate_parasitics -placement
     set parasitics "placement"
+}
+# Time against the built tree once there is one
+# The constraints are read after the parasitics, because the port budgets
+# count from a register picked at the mean clock arrival.
+set ::clock_tree_built [expr {[info exists ::env(STAGE_PROPAGATED)] && $::env(STAGE_PROPAGATED)}]
+read_sdc $::env(STAGE_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
 }
 puts "report_timing: $::env(STAGE_DB), $::env(STAGE_SDC), parasitics from $parasitics"
 

@@ -1,36 +1,66 @@
 # Shift mode repairs
 
 # The flow times the functional mode alone, where scan_en is held at 0. This
-# step reads the shift constraints after global routing and repairs what
-# only shifting asks for.
-foreach variable {STAGE_DB SHIFT_SDC SLOW_LIB_FILES FAST_LIB_FILES HOLD_SLACK_MARGIN} {
+# step times both modes together after global routing and repairs what only
+# shifting asks for, so that no repair for the shift costs functional setup.
+foreach variable {STAGE_DB FUNC_SDC SHIFT_SDC SLOW_LIB_FILES FAST_LIB_FILES HOLD_SLACK_MARGIN} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         error "shift_repair: $variable is not set"
     }
 }
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $lib
-    }
+foreach lib [lsort -unique [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)]] {
+    read_liberty $lib
 }
 read_db $::env(STAGE_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
+
+# Time both modes at both corners
+# The constraints are read once the wires are estimated, because the port
+# budgets count from a register picked at the mean clock arrival.
+set_mode func
+set_mode shift
+set scenes {}
+foreach mode {func shift} {
+    foreach corner {slow fast} {
+        define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+        lappend scenes ${mode}_$corner
+    }
+}
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
 source [file join [file dirname [info script]] padding.tcl]
+
+# Report the worst slack of each scene
+proc report_scenes {label} {
+    foreach scene $::scenes {
+        foreach delay {max min} {
+            with_output_to_variable text {
+                report_checks -path_delay $delay -scenes $scene -format end \
+                    -group_path_count 1 -endpoint_count 1 -digits 3
+            }
+            set worst -
+            foreach line [split $text "\n"] {
+                if {[regexp {\s(-?\d+\.\d+)\s+\((MET|VIOLATED)\)} $line -> slack]
+                    && ($worst eq "-" || $slack < $worst)} {
+                    set worst $slack
+                }
+            }
+            puts "shift_repair: $label $scene $delay $worst"
+        }
+    }
+}
+report_scenes before
+report_check_types -max_slew -max_capacitance -violators
 
 # Repair the scan enable tree
 # Both modes hold scan_en at a constant, so no repair of the flow looks at
 # its tree, while the tester switches it at the start and the end of every
-# shift. Its slew is repaired with the case analysis lifted, to 80% of the
-# limit, because routing adds to it.
-puts "shift_repair: before repair"
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+# shift. Its slew is repaired with the case analysis of the shift mode
+# lifted, to 80% of the limit, because routing adds to it.
 global_route -start_incremental
+set_mode shift
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 1 [get_ports scan_en]
@@ -38,7 +68,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Repair hold
 # scan_clk reaches the four trees through their muxes at different times,
 # so paths between the functional domains, which are bounded crossings in
-# the functional mode, get a hold check of their own here.
+# the functional mode, get a hold check of their own here. Port paths take
+# their budget from the mean arrival of scan_clk, which the dclk trees bring
+# earlier than the core registers.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
@@ -46,9 +78,7 @@ global_route -end_incremental
 check_placement
 
 estimate_parasitics -global_routing
-puts "shift_repair: after repair"
-report_worst_slack -min
-report_worst_slack -max
+report_scenes after
 report_check_types -max_slew -max_capacitance -violators
 write_db $::env(STAGE_DB)
 puts "shift_repair: $::env(STAGE_DB) written"

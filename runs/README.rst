@@ -2,7 +2,7 @@ Layout runs
 ===========
 
 Each run below is a layout of ``kowloon_skb`` at FIFO_DEPTH = 20 unless its name says otherwise, made with ``make`` from the scripts in ``flow/``.
-From ``d20-rtl`` on, the runs take the revised RTL, whose synthesis has 24,281 cells in place of 24,463.
+``d20-rtl`` and ``d20-slew`` take a revised RTL, whose synthesis has 24,281 cells in place of 24,463, and ``d20-rtl3`` and ``d20-split`` a later one with 24,180 cells.
 Runs that decided something have a record of their own in this folder.
 None of these layouts was committed at the time it was made, so every row reads "uncommitted".
 
@@ -108,11 +108,30 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 887
      - 0
      - 3,219,004 (49.3%)
+   * - ``d20-rtl3``
+     - uncommitted
+     - GDS
+     - -0.092
+     - -0.094
+     - +0.085
+     - 957
+     - 0
+     - 3,224,344 (49.4%)
+   * - ``d20-split``
+     - uncommitted
+     - GDS and hand-off views
+     - +1.677
+     - 0
+     - +0.058
+     - 965
+     - 0
+     - 3,221,902 (49.4%)
 
 ``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
 The trial routes of ``d20-place`` come from the picture step (``make images``).
 WNS and hold from ``d20-regions`` to ``d20-caps`` are those of the flow's repair after the clock tree, with propagated clocks and estimated wires.
 From ``d20-route`` on, the figures are the extracted ones of ``make timing-report``.
+Up to ``d20-rtl3`` that report read the constraints before the parasitics, which misplaces the port budgets, so its figures for port paths are not reliable (``d20-slew.rst``).
 
 Records
 -------
@@ -122,4 +141,5 @@ Records
 - ``d20-caps.rst``: global routing at the middle of the die, and the cost in core clock insertion.
 - ``d20-route.rst``: the first routed layout, shift mode hold, and what its sign-off run found.
 - ``d20-rtl.rst``: the revised RTL, and why the core clock tree missed its insertion limit.
-- ``d20-slew.rst``: the present layout, whose figures the documents quote.
+- ``d20-slew.rst``: the core tree with a slew aim of 0.25 ns, and what its sign-off run found.
+- ``d20-split.rst``: the present layout, with the core tree under twelve region buffers and a shift mode repair that times both modes. The documents quote its figures.

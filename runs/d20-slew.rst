@@ -3,7 +3,7 @@ d20-slew: routed layout and hand-off views
 
 ``d20-slew`` is the layout of the present scripts on the revised RTL, from synthesis to the GDS and the hand-off views (``make handoff``).
 It differs from ``d20-rtl`` only in the slew that the tree builder aims at, 0.25 ns at the registers (``d20-rtl.rst`` gives the cause).
-The documents quote its figures.
+The RTL was revised again after it, and ``d20-split`` took its place.
 
 Layout
 ------
@@ -122,3 +122,19 @@ Checks
 - Equivalence with the RTL: the placed netlist and the routed netlist of the hand-off are both proved equal (exit 0).
 - ``signoff run --early`` on the placed DEF: lock, exceptions, constrained, sdc and placement pass.
 - The hand-off Liberty of each corner was written in a session of its own; its worst slacks, with the kit's extraction rules of the corner, are +1.31 ns setup at ss and +0.07 ns hold at ff.
+
+Sign-off
+--------
+
+The whole sign-off run passed every check but two, each by one item:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 1 pins over; worst u_ring1.u_slice2.u_sram/din0[12] 0.7712 ns (at most 0.75)
+   fail hold/shift/ff_n40C_1v95: -0.006586 ns (at least 0), pass_in_data[53] to u_pass.stage1_data_q[53]$_DFF_P_/D; 1 of 29621 endpoints miss, by 0.006586 ns in all
+
+The flow's extraction read the slew at that SRAM pin as 0.51 ns, so no repair touched its net.
+The hold path had a delay cell from the shift mode repair, which aimed at 0.15 ns on the estimate of global routing.
+
+The timing report of the flow read the constraints before the parasitics up to this run.
+The port budgets count from a register picked at the mean clock arrival, and that pick needs the parasitics, so the port path figures above are not reliable. On one layout of the present RTL the old order gave -0.147 ns of shift mode hold at ff where the present order gave +0.064 ns.
