@@ -1,5 +1,5 @@
-Floorplan and clocks
---------------------
+Kowloon-SKB floorplan and clocks
+================================
 
 The block is laid out flat, with its nine SRAMs in three columns, one column for each ring, and three rows of macros between a north band, a bus channel and a south band.
 Each design clock domain keeps its gated logic in its own third of the north band, under its link pins, and every clock tree starts at a pin on the north edge.
@@ -7,7 +7,7 @@ The scripts in ``flow/`` derive every coordinate below from the core outline and
 Figures of a layout name their run, which is described in ``runs/``.
 
 Outline
-~~~~~~~
+-------
 
 The outline is sized from the first synthesis at FIFO_DEPTH = 20, before the flip-flops are swapped for scan flip-flops.
 That netlist has 24,180 cells with 381,700 um2 of cell area, and the nine macros of 683.10 x 416.54 um add 2,560,846 um2.
@@ -15,7 +15,7 @@ At 45% starting utilization the core needs 6,538,991 um2, which at 1.6:1 is 3,23
 Rounded to whole rows and sites the core is 3,234.26 x 2,018.24 um (742 rows of 7,031 sites), at 45.1%, and a margin of 10 um gives a die of 3,254.56 x 2,041.60 um (run ``d20-split``).
 
 Bands and macros
-~~~~~~~~~~~~~~~~
+----------------
 
 Each macro's top edge lies 0.8 um above a multiple of 6.9 um, where columns of these SRAMs route cleanly.
 The bands are, north to south (y in um from the die's origin):
@@ -92,7 +92,7 @@ Global placement aims at 50% density. In the bus channel it is held to 40% and i
 These caps are dropped before legalization.
 
 Design clock domains
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 Every register and clock gate behind a dclk mux, the FIFO entries among them, is placed in an exclusive region in its domain's third of the north band.
 The region spans the third less 20 um on each side, from 40 um above row A to two rows below the core's top edge, and is cut into three boxes of 13 rows with three free rows between them.
@@ -105,7 +105,7 @@ Before the tree is built, each entry gate is copied once for every 200 um that i
 A domain then has 100 to 108 entry gates in place of 20.
 
 Pins
-~~~~
+----
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ Pins
 Signal pins are on met2 (north and south edges) and met3 (west and east edges).
 
 Power grid
-~~~~~~~~~~
+----------
 
 The standard cells take their supplies from met1 rails.
 met4 straps of 1.6 um run north to south at a pitch of 27.14 um, and met5 straps of 1.6 um run east to west at a pitch of 27.2 um.
@@ -147,7 +147,7 @@ The met5 straps are the block's supply pins, VDD and VSS.
 Over each SRAM only met5 runs, and it lands on the macro's own met4 supply bars (vccd1, vssd1).
 
 Clock structure
-~~~~~~~~~~~~~~~
+---------------
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,7 @@ The scan_clk trunk buffers are not clocks of the functional constraints, so the 
 In shift mode the paths between the functional domains get a hold check of their own. The flow repairs it after global routing with both modes timed together, so that the repair costs no functional setup.
 
 Insertion budget
-~~~~~~~~~~~~~~~~
+----------------
 
 Every clock has at most 3.5 ns of insertion delay at ss, and the skew is at most 0.6 ns on core_clk and 0.5 ns on each dclk.
 The table gives the latest path of each clock in run ``d20-split``, at ss with the 5% late derate and extracted parasitics, in ns.
@@ -234,7 +234,7 @@ On this path the core tree has 11 cells between the mux and the region buffer an
 In shift mode the scan_clk trunks make the dclk paths 0.55 to 0.72 ns longer, and the core tree sees nearly the edge it has under core_clk.
 
 Measured clocks
-~~~~~~~~~~~~~~~
+---------------
 
 Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``d20-split`` with extracted parasitics.
 

@@ -75,6 +75,6 @@ The block budgets 6.6 ns of the 12 ns cycle outside it at each end. Pins are pla
 Power
 -----
 
-The block's supplies are ``VPWR`` and ``VGND`` on horizontal met5 straps, which are also its supply pins. The SRAMs are on the same supplies.
+The block's supplies are ``VDD`` and ``VSS`` on horizontal met5 straps, which are also its supply pins. The SRAMs are on the same supplies.
 Signals use met1 to met4 only, so the top can route over the block on met5 between the straps.
 The static IR drop inside the block is budgeted at 3% of the supply per rail, counted from its met5 pins. The top's own drop adds to it.

@@ -5,7 +5,7 @@ Kowloon-SKB is the clock-stop skid capture buffer of the FPGA prototyping bridge
 It taps the three link streams of the bridge, each on its own recovered design clock, and keeps the last 512 beats of each link in a history ring.
 When the prototype's trigger fires, it stops the three design clocks, keeps every beat that was in flight, and sends the host one consistent snapshot.
 The block is one flat level, ``kowloon_skb``, on sky130hd at 83.3 MHz (12.0 ns) on core_clk at the ss corner (1.60 V, 100 C).
-The ports, commands, registers and the dump format are given in *Kowloon-SKB interface*.
+The ports, commands, registers and the dump format are given in *Kowloon-SKB interface*, and the outline, bands, pins, power grid and clock trees in *Kowloon-SKB floorplan and clocks*.
 The RTL is frozen at the commit that re-armed the overflow bit after CLEAR (see the README). Any later RTL change names the report, review finding or failing test that calls for it.
 
 Two invariants hold:
