@@ -4,7 +4,7 @@ Layout runs
 Each run below is a layout of ``kowloon_skb`` at FIFO_DEPTH = 20 unless its name says otherwise, made with ``make`` from the scripts in ``flow/``.
 ``d20-rtl`` and ``d20-slew`` take a revised RTL, whose synthesis has 24,281 cells in place of 24,463, and ``d20-rtl3`` and ``d20-split`` a later one with 24,180 cells.
 Runs that decided something have a record of their own in this folder.
-None of these layouts was committed at the time it was made, so every row reads "uncommitted".
+The layouts before ``d20-split`` were not committed when they were made, so their rows read "uncommitted". ``d20-split`` is the layout of commit a6b11b5, whose whole sign-off run is excerpted in ``signoff/reports/``.
 
 The figures are the flow's own. Before routing they rest on estimated wires, and up to the clock tree on ideal clocks.
 
@@ -118,7 +118,7 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 0
      - 3,224,344 (49.4%)
    * - ``d20-split``
-     - uncommitted
+     - a6b11b5
      - GDS and hand-off views
      - +1.677
      - 0
