@@ -12,7 +12,7 @@ Outline
 The outline is sized from the first synthesis at FIFO_DEPTH = 20, before the flip-flops are swapped for scan flip-flops.
 That netlist has 24,180 cells with 381,700 um2 of cell area, and the nine macros of 683.10 x 416.54 um add 2,560,846 um2.
 At 45% starting utilization the core needs 6,538,991 um2, which at 1.6:1 is 3,234.6 x 2,021.6 um.
-Rounded to whole rows and sites the core is 3,234.26 x 2,018.24 um (742 rows of 7,031 sites), at 45.1%, and a margin of 10 um gives a die of 3,254.56 x 2,041.60 um (run ``d20-split``).
+Rounded to whole rows and sites the core is 3,234.26 x 2,018.24 um (742 rows of 7,031 sites), at 45.1%, and a margin of 10 um gives a die of 3,254.56 x 2,041.60 um (run ``d20-leaves``).
 
 Bands and macros
 ----------------
@@ -174,6 +174,7 @@ The tree builder balances each clock to within 0.2 ns and aims at a slew of 0.25
 Its cells run at most 500 um apart and its leaf clusters span at most 200 um.
 As one tree over the whole die the core tree took 3.4 ns before routing (run ``d20-rtl3``), and under the twelve region buffers it takes 3.0 ns.
 The region buffers are kept as placed, because left free to the tree builder they gave 3.6 ns.
+After the trees are built, leaves of size 4 or less that drive more than four registers take size 8, so that every register clock pin stays under 150 ps at tt.
 bufinv cells are kept out of the trees, because as a root one cost 0.5 ns at ss.
 The scan_clk trunk buffers are not clocks of the functional constraints, so the flow builds and keeps them by hand.
 In shift mode the paths between the functional domains get a hold check of their own. The flow repairs it after global routing with both modes timed together, so that the repair costs no functional setup.
@@ -182,7 +183,7 @@ Insertion budget
 ----------------
 
 Every clock has at most 3.5 ns of insertion delay at ss, and the skew is at most 0.6 ns on core_clk and 0.5 ns on each dclk.
-The table gives the latest path of each clock in run ``d20-split``, at ss with the 5% late derate and extracted parasitics, in ns.
+The table gives the latest path of each clock in run ``d20-leaves``, at ss with the 5% late derate and extracted parasitics, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -199,18 +200,24 @@ The table gives the latest path of each clock in run ``d20-split``, at ss with t
      - -
      - 2.99 (region buffer 0.26)
      - 3.37
+   * - dclk0, FIFO entry
+     - 0.13
+     - 0.36
+     - 0.38
+     - 1.59 (entry gate copy 0.40)
+     - 2.45
    * - dclk1, FIFO entry
-     - 0.20
+     - 0.21
+     - 0.41
      - 0.40
-     - 0.40
-     - 1.57 (entry gate copy 0.39)
-     - 2.57
+     - 1.58 (entry gate copy 0.37)
+     - 2.60
    * - dclk2, FIFO entry
-     - 0.26
+     - 0.25
      - 0.44
      - 0.40
-     - 1.59 (entry gate copy 0.39)
-     - 2.69
+     - 1.61 (entry gate copy 0.40)
+     - 2.70
    * - scan_clk, ring 0 register
      - 0.05
      - 0.36
@@ -218,25 +225,25 @@ The table gives the latest path of each clock in run ``d20-split``, at ss with t
      - 2.99
      - 3.40
    * - scan_clk, FIFO 0 entry
-     - 0.75
-     - 0.45
+     - 0.74
+     - 0.47
      - 0.38
-     - 1.58
+     - 1.59
      - 3.17
    * - scan_clk, FIFO 2 entry
-     - 0.75
-     - 0.50
+     - 0.73
+     - 0.47
      - 0.40
-     - 1.59
-     - 3.24
+     - 1.61
+     - 3.21
 
 On this path the core tree has 11 cells between the mux and the region buffer and 4 below the region buffer.
-In shift mode the scan_clk trunks make the dclk paths 0.55 to 0.72 ns longer, and the core tree sees nearly the edge it has under core_clk.
+In shift mode the scan_clk trunks make the dclk paths 0.51 to 0.72 ns longer, and the core tree sees nearly the edge it has under core_clk.
 
 Measured clocks
 ---------------
 
-Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``d20-split`` with extracted parasitics.
+Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``d20-leaves`` with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -249,41 +256,41 @@ Insertion is the latest clock arrival at a register or SRAM clock pin, and skew 
      - ff insertion
      - ff skew
    * - core_clk
-     - 3.368
-     - 0.425
-     - 1.928
-     - 0.242
-     - 1.357
-     - 0.179
+     - 3.369
+     - 0.416
+     - 1.924
+     - 0.224
+     - 1.353
+     - 0.162
    * - dclk0
-     - 2.449
-     - 0.250
-     - 1.327
-     - 0.127
-     - 0.896
-     - 0.096
+     - 2.454
+     - 0.251
+     - 1.324
+     - 0.123
+     - 0.897
+     - 0.095
    * - dclk1
-     - 2.573
-     - 0.157
-     - 1.397
-     - 0.086
-     - 0.949
-     - 0.066
+     - 2.597
+     - 0.171
+     - 1.417
+     - 0.093
+     - 0.960
+     - 0.077
    * - dclk2
-     - 2.688
-     - 0.139
-     - 1.474
-     - 0.088
-     - 1.001
-     - 0.069
+     - 2.700
+     - 0.238
+     - 1.480
+     - 0.153
+     - 1.005
+     - 0.113
    * - scan_clk
-     - 3.402
-     - 0.486
-     - 1.948
-     - 0.330
-     - 1.369
-     - 0.278
+     - 3.404
+     - 0.482
+     - 1.944
+     - 0.319
+     - 1.366
+     - 0.272
 
-The forwarded clocks reach ``gclk0`` to ``gclk2`` 1.21 to 1.48 ns after their dclk pins at ss, and 1.93 to 2.03 ns after scan_clk in shift mode.
+The forwarded clocks reach ``gclk0`` to ``gclk2`` 1.21 to 1.49 ns after their dclk pins at ss, and 1.93 to 1.99 ns after scan_clk in shift mode.
 At ss most of the core_clk skew is the derate, because the earliest arrival is taken 5% early and the latest 5% late over a tree of about 3 ns.
 scan_clk has no skew limit, because no scan chain crosses a domain.

@@ -98,6 +98,29 @@ dict for {name net_name} $::sram_clock_nets {
     puts [format "cts_post: %s clk0 on a copy of %s, %.1f um from it" \
               $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# Strengthen weak leaves
+# The trees aim at 0.25 ns at the registers at ss. Leaves of size 4 or less
+# that drive more than four registers came out over the 150 ps that sign-off
+# allows at tt once routed, so they take the size 8 of their kind.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]
+        || ![regexp {^(sky130_fd_sc_hd__(clk)?(inv|buf))_[124]$} [[$inst getMaster] getName] -> kind]} {
+        continue
+    }
+    set sinks 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set sinks [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        }
+    }
+    if {$sinks > 4} {
+        $inst swapMaster [[ord::get_db] findMaster ${kind}_8]
+        incr upsized
+    }
+}
+puts "cts_post: $upsized leaves of size 4 or less set to size 8"
 global_connect
 detailed_placement
 

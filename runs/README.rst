@@ -2,9 +2,9 @@ Layout runs
 ===========
 
 Each run below is a layout of ``kowloon_skb`` at FIFO_DEPTH = 20 unless its name says otherwise, made with ``make`` from the scripts in ``flow/``.
-``d20-rtl`` and ``d20-slew`` take a revised RTL, whose synthesis has 24,281 cells in place of 24,463, and ``d20-rtl3`` and ``d20-split`` a later one with 24,180 cells.
+``d20-rtl`` and ``d20-slew`` take a revised RTL, whose synthesis has 24,281 cells in place of 24,463, and ``d20-rtl3``, ``d20-split`` and ``d20-leaves`` a later one with 24,180 cells.
 Runs that decided something have a record of their own in this folder.
-The layouts before ``d20-split`` were not committed when they were made, so their rows read "uncommitted". ``d20-split`` is the layout of commit a6b11b5, whose whole sign-off run is excerpted in ``signoff/reports/``.
+The layouts before ``d20-split`` were not committed when they were made, so their rows read "uncommitted". ``d20-split`` is the layout of commit a6b11b5, whose whole sign-off run is excerpted in ``signoff/reports/``. ``d20-leaves`` was not committed when it was made.
 
 The figures are the flow's own. Before routing they rest on estimated wires, and up to the clock tree on ideal clocks.
 
@@ -126,6 +126,15 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 965
      - 0
      - 3,221,902 (49.4%)
+   * - ``d20-leaves``
+     - uncommitted
+     - GDS and hand-off views
+     - +1.762
+     - 0
+     - +0.076
+     - 957
+     - 0
+     - 3,227,234 (49.4%)
 
 ``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
 The trial routes of ``d20-place`` come from the picture step (``make images``).
@@ -142,4 +151,5 @@ Records
 - ``d20-route.rst``: the first routed layout, shift mode hold, and what its sign-off run found.
 - ``d20-rtl.rst``: the revised RTL, and why the core clock tree missed its insertion limit.
 - ``d20-slew.rst``: the core tree with a slew aim of 0.25 ns, and what its sign-off run found.
-- ``d20-split.rst``: the present layout, with the core tree under twelve region buffers and a shift mode repair that times both modes. The documents quote its figures.
+- ``d20-split.rst``: the core tree under twelve region buffers, a shift mode repair that times both modes, and what its sign-off run found.
+- ``d20-leaves.rst``: the present layout, with stronger clock leaves and a tighter routed slew repair. The documents quote its figures.

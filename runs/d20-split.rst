@@ -1,8 +1,8 @@
 d20-split: core tree under region buffers
 =========================================
 
-``d20-split`` is the layout of the present scripts, from synthesis to the GDS and the hand-off views (``make handoff``), on the RTL whose synthesis has 24,180 cells.
-The documents quote its figures.
+``d20-split`` is a layout from synthesis to the GDS and the hand-off views (``make handoff``) on the RTL whose synthesis has 24,180 cells.
+Its sign-off run found eight clock pins over the slew limit at tt, which ``d20-leaves`` mends.
 
 The scripts of ``d20-slew`` on this RTL gave ``d20-rtl3``, which missed two targets:
 
@@ -193,3 +193,15 @@ Checks
 - ``make check-floorplan``: 177 passed, 0 failed. ``make check-constraints``: 4 passed in each mode.
 - Equivalence with the RTL: the placed netlist and the routed netlist of the hand-off are both proved equal (exit 0).
 - ``signoff run --early`` on the placed DEF: lock, exceptions, constrained, sdc and placement pass.
+
+Sign-off
+--------
+
+The whole sign-off run passed 28 checks and failed one (``signoff/reports/d20-split.txt``):
+
+.. code-block:: text
+
+   fail slew/func/tt_025C_1v80: 152.77 ps (at most 150), u_ring0.u_slice2.dout_q[22]$_DFF_P_/CLK; 8 of 12302 pins over
+
+The worst of the eight pins hangs on a clkinv_4 leaf under region buffer 0_0 of the core tree.
+The tree builder aims at 0.25 ns at ss, close to 150 ps at tt, and such a small leaf had no margin left once routed.
