@@ -127,7 +127,7 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 0
      - 3,221,902 (49.4%)
    * - ``d20-leaves``
-     - uncommitted
+     - 668d32d
      - GDS and hand-off views
      - +1.762
      - 0
