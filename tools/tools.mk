@@ -21,6 +21,8 @@ SYNTH_CMD ?= gatesyn tools/synth.tcl $(SYNTH_DIR) $(FIFO_DEPTH) $(TOOL_THREADS)
 
 # place and route program, in place of openroad in the layout flow
 PNR_EXE ?= $(or $(shell command -v laypnr),laypnr)
+# repair on routed wires, the routed ECO's one command of this program
+ROUTED_REPAIR_TCL ?= tools/routed_repair.tcl
 
 # synthesis hints that guide the equivalence proof
 EQ_HINTS ?= $(SYNTH_DIR)/hints
