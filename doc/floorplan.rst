@@ -14,6 +14,9 @@ That netlist has 24,180 cells with 381,700 um2 of cell area, and the nine macros
 At 45% starting utilization the core needs 6,538,991 um2, which at 1.6:1 is 3,234.6 x 2,021.6 um.
 Rounded to whole rows and sites the core is 3,234.26 x 2,018.24 um (742 rows of 7,031 sites), at 45.1%, and a margin of 10 um gives a die of 3,254.56 x 2,041.60 um (run ``d20-leaves``).
 
+That outline is frozen from the RTL freeze on.
+The flow sets the die and the core by their corners (``DIE_AREA`` and ``CORE_AREA``), so a later netlist keeps them, and the sign-off goal on the die area holds it within 1%.
+
 Bands and macros
 ----------------
 

@@ -28,9 +28,10 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # floorplan
-export CORE_UTILIZATION = 45
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 10
+# The outline is frozen at the RTL freeze: the 1.6:1 core that 45% starting
+# utilization gave the frozen netlist and nine macros, on the row grid.
+export DIE_AREA = 0 0 3254.56 2041.60
+export CORE_AREA = 10.12 10.88 3244.38 2029.12
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2

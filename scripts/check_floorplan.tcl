@@ -61,7 +61,7 @@ foreach line [split [read $handle] "\n"] {
     }
 }
 close $handle
-foreach {key expected} {CORE_UTILIZATION 45 CORE_ASPECT_RATIO 0.625 MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
+foreach {key expected} {DIE_AREA {0 0 3254.56 2041.60} CORE_AREA {10.12 10.88 3244.38 2029.12} MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
     set value [expr {[dict exists $settings $key] ? [dict get $settings $key] : "(unset)"}]
     verdict [expr {$value eq $expected}] "setting $key" "$value, target $expected"
 }
