@@ -39,9 +39,9 @@ RULES_ff_n40C_1v95 = $(RC_RULES).min.calibre
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
-.PHONY: layout-image all synth views floorplan place cts grt route gds signoff ci model bench \
+.PHONY: layout-image all synth views floorplan place cts grt route eco gds signoff ci model bench \
 	check-floorplan check-constraints placed-def placed-netlist images equivalence early \
-	lock-design-bench timing-report handoff
+	lock-design-bench timing-report handoff check-views recovery-report
 
 all: gds
 
@@ -72,8 +72,9 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_roots.tcl flow/scan_stitch.tcl flo
 CTS_INPUTS = $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = $(STAMPS)/cts flow/global_route_pre.tcl flow/global_route_post.tcl \
 	flow/shift_repair.tcl constraints/shift.sdc
-ROUTE_INPUTS = $(STAMPS)/grt flow/route_post.tcl
-GDS_INPUTS = $(STAMPS)/route flow/gds_pins.py
+ROUTE_INPUTS = $(STAMPS)/grt
+ECO_INPUTS = $(STAMPS)/route flow/eco.tcl $(ROUTED_REPAIR_TCL)
+GDS_INPUTS = $(STAMPS)/eco flow/gds_pins.py
 
 SYNTH_INPUTS = rtl/files.f $(wildcard rtl/*.sv) $(FLOW_SDC) tools/synth.tcl
 
@@ -105,13 +106,23 @@ grt: cts
 		$(CORNER_LIBS) FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit flow/shift_repair.tcl)
 
 route: grt
-	$(call stage,route,$(ROUTE_INPUTS),$(FLOW_SETTINGS),$(RESULTS)/5_route.odb,\
-		$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,$(ROUTE_INPUTS),$(FLOW_SETTINGS),$(RESULTS)/5_2_route.odb,$(FLOW) do-5_2_route)
+
+# Routed ECO: repair on the routed wires, route the changes and fill the rows
+# The session writes its database only once its own checks have passed, so a
+# database of an earlier run is removed first and the new one looked for.
+ECO_DB = $(RESULTS)/5_3_eco.odb
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(FLOW_SETTINGS),$(ECO_DB),\
+		rm -f $(ECO_DB) && \
+		ROUTED_REPAIR_TCL=$(abspath $(ROUTED_REPAIR_TCL)) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco && \
+		test -f $(ECO_DB))
 
 # Pin shapes are copied from datatype 16 to 20, or the wires of a top above
 # this block stop short of them.
-gds: route
+gds: eco
 	$(call stage,gds,$(GDS_INPUTS),$(FLOW_SETTINGS),$(RESULTS)/6_final.gds,\
+		cp $(ECO_DB) $(RESULTS)/5_route.odb && cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc && \
 		$(FLOW) do-finish do-gds && \
 		klayout -b -r flow/gds_pins.py -rd gds=$(RESULTS)/6_final.gds)
 
@@ -151,28 +162,73 @@ timing-report: gds
 # that corner. The views are timed without set_driving_cell, which would
 # otherwise count the port driver into every arc of the model.
 HANDOFF = build/handoff
+VIEW_THREADS = 8
 # $(1) corner, $(2) 1 to write the abstract and the netlist too
 define handoff_corner
 	HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF)/scratch/func_views.sdc HANDOFF_CORNER=$(1) \
 		HANDOFF_LIBS="$(LIBS_$(1))" HANDOFF_RULES=$(RULES_$(1)) HANDOFF_DIR=$(HANDOFF) HANDOFF_ABSTRACT=$(2) \
-		$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/scratch/$(1).log 2>&1 \
+		$(PNR_EXE) -threads $(VIEW_THREADS) -exit flow/handoff.tcl > $(HANDOFF)/scratch/$(1).log 2>&1 \
 		|| { tail -20 $(HANDOFF)/scratch/$(1).log; exit 1; }
 	grep '^handoff:' $(HANDOFF)/scratch/$(1).log
 endef
 
+# The routed layout at the three corners, each with its own parasitics
+VIEW_SESSION = VIEW_DB=$(RESULTS)/6_final.odb VIEW_CORNERS="$(HANDOFF_CORNERS)" \
+	$(foreach corner,$(HANDOFF_CORNERS),VIEW_LIBS_$(corner)="$(LIBS_$(corner))" \
+		VIEW_SPEF_$(corner)=$(HANDOFF)/kowloon_skb_$(corner).spef)
+
+# Slack of the routed layout under the SDC $(2), into $(1).log and $(1).txt
+define sdc_slack
+	$(VIEW_SESSION) SLACK_SDC=$(2) $(PNR_EXE) -threads $(VIEW_THREADS) -exit scripts/sdc_slack.tcl \
+		> $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+	@echo "handoff: slack with $(2)"
+	@grep '^slack:' $(1).log | tee $(1).txt
+	@test $$(wc -l < $(1).txt) -gt 2 || { echo "handoff: no slack in $(1).log"; exit 1; }
+endef
+
+# Standalone SDC of mode $(1), and its slack against the project's SDC
+define handoff_sdc
+	$(VIEW_SESSION) SDC_SOURCE=constraints/$(1).sdc SDC_OUT=$(HANDOFF)/$(1).sdc \
+		$(PNR_EXE) -threads $(VIEW_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF)/scratch/$(1)_sdc.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/scratch/$(1)_sdc.log; exit 1; }
+	grep '^handoff_sdc:' $(HANDOFF)/scratch/$(1)_sdc.log
+	$(call sdc_slack,$(HANDOFF)/scratch/$(1)_project,constraints/$(1).sdc)
+	$(call sdc_slack,$(HANDOFF)/scratch/$(1)_standalone,$(HANDOFF)/$(1).sdc)
+	cmp -s $(HANDOFF)/scratch/$(1)_project.txt $(HANDOFF)/scratch/$(1)_standalone.txt \
+		|| { echo "handoff: $(HANDOFF)/$(1).sdc times the layout unlike constraints/$(1).sdc"; exit 1; }
+	@echo "handoff: $(HANDOFF)/$(1).sdc gives the slack of constraints/$(1).sdc"
+endef
+
 handoff: gds
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/scratch
 	grep -v 'set_driving_cell' constraints/func.sdc > $(HANDOFF)/scratch/func_views.sdc
 	$(call handoff_corner,ss_100C_1v60,1)
 	$(call handoff_corner,tt_025C_1v80,0)
 	$(call handoff_corner,ff_n40C_1v95,0)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/kowloon_skb.gds
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	$(call handoff_sdc,func)
+	$(call handoff_sdc,shift)
 	for file in kowloon_skb.gds kowloon_skb.lef kowloon_skb.v func.sdc shift.sdc \
 		$(foreach corner,$(HANDOFF_CORNERS),kowloon_skb_$(corner).lib kowloon_skb_$(corner).spef); do \
 		test -s $(HANDOFF)/$$file || { echo "handoff: $$file missing"; exit 1; }; \
 	done
 	@echo "handoff: views in $(HANDOFF)"
+
+# Read-back of the hand-off views
+# Every corner's views are read in fresh sessions, as a macro from the LEF
+# and Liberty and as the netlist with its parasitics, and timed in both modes
+# with the standalone SDC. Run it after make handoff, or name another folder
+# of views in CHECK_VIEWS_DIR.
+CHECK_VIEWS_DIR ?= $(HANDOFF)
+CHECK_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_KIT)/lef/$(SRAM_NAME).lef
+check-views:
+	rm -rf build/check_views
+	CHECK_TOOL="$(PNR_EXE) -threads $(VIEW_THREADS) -exit" CHECK_VIEWS=$(CHECK_VIEWS_DIR) \
+		CHECK_WORK=build/check_views CHECK_CORNERS="$(HANDOFF_CORNERS)" CHECK_LEFS="$(CHECK_LEFS)" \
+		$(foreach corner,$(HANDOFF_CORNERS),CHECK_LIBS_$(corner)="$(LIBS_$(corner))") \
+		bash scripts/check_views.sh
 
 images: placed-def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(WORK_HOME)/placed.def IMAGE_DIR=$(WORK_HOME)/images \
@@ -187,6 +243,14 @@ signoff: gds
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Recovery and removal report of the last whole sign-off run
+RECOVERY_RUN ?= build/signoff/kowloon_skb
+RECOVERY_RUN_NAME ?= unnamed
+RECOVERY_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+recovery-report:
+	python3 scripts/recovery_report.py $(RECOVERY_RUN) $(RECOVERY_RUN_NAME) $(RECOVERY_COMMIT)
 
 layout-image: gds
 	mkdir -p doc/images

@@ -2,8 +2,12 @@ Integration notes
 =================
 
 Kowloon-SKB is delivered as one hard block, ``kowloon_skb``, with its nine SRAMs inside.
+It takes the chip's core clock, three recovered link clocks and their resets, taps the three links, forwards a gated copy of each link clock, and passes the neighbour's result bus from its west edge to its east edge.
 This page tells you what the chip top must provide around it and which views you get.
-The ports and the host protocol are in *Kowloon-SKB interface*. The reasons behind the numbers are in *Kowloon-SKB specification*.
+The ports and the host protocol are in *Kowloon-SKB interface*. The reasons behind the numbers are in *Kowloon-SKB specification*, and the outline, pins and clock trees in *Kowloon-SKB floorplan and clocks*.
+
+Every figure of a layout on this page names the layout run that made it, which is described in ``runs/``.
+When a later run replaces that layout, take the new figures from the same source, as the last section lists.
 
 Views
 -----
@@ -25,7 +29,7 @@ They are built from the committed sources, so the commit named in the README ide
      - outline, pins and obstructions for the top's placement and routing
    * - Timing
      - ``kowloon_skb_ss_100C_1v60.lib``, ``kowloon_skb_ff_n40C_1v95.lib``, ``kowloon_skb_tt_025C_1v80.lib``
-     - one view per corner, each written in a session with only that corner loaded
+     - one model per corner of the functional mode, each written in a session with only that corner loaded
    * - Netlist
      - ``kowloon_skb.v``
      - routed netlist with scan, for gate-level simulation and equivalence
@@ -34,7 +38,153 @@ They are built from the committed sources, so the commit named in the README ide
      - for flat timing of the top
    * - Constraints
      - ``func.sdc``, ``shift.sdc``
-     - the block's own modes, for reference at the top
+     - the block's own modes in plain SDC, with the port budgets resolved on the routed layout
+
+Constraints
+~~~~~~~~~~~
+
+The project's own SDC files count their port budgets with procedures of the sign-off tools, which you do not have.
+``scripts/handoff_sdc.tcl`` therefore runs each of them on the routed layout, with all three corners and their parasitics loaded, and writes the commands that they give in plain SDC.
+Loops are written out, every object is named, and no line names a file.
+Every exception (false paths, maximum delays, case analysis, derates) keeps the comment that gives its reason, right above it.
+
+Each port budget counts from the clock arrival at one register clock pin of its clock (``-reference_pin``), the register nearest the mean arrival of that clock at every corner.
+A comment above the first budget of each clock names the register and gives the mean arrival at each corner.
+When you time the block by its Liberty model, that register is inside the model, so count the budget from the block's clock pin and add the clock arrival of the corner.
+
+``make handoff`` times the routed layout with the project's SDC and with the written SDC, at the three corners in one session, and fails unless the two tables of worst and total slack agree to 0.1 ps.
+Note that the reference registers are fixed in the written SDC.
+The project's SDC, read in a session of one corner, picks the register nearest that corner's mean, so port paths can then read a few picoseconds apart.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make check-views`` reads the views of ``build/handoff/`` again, in a fresh session for each corner, mode and kind below, and ends with a line of the form ``9 passed, 0 failed, 3 skipped``.
+Set ``CHECK_VIEWS_DIR`` to check another folder of views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reads
+     - Must show
+   * - Netlist
+     - cell and SRAM Liberty of the corner, ``kowloon_skb.v``, the corner's SPEF and the mode's SDC as written
+     - parasitics on every net that has a load, and the worst setup and hold slack of ``make handoff`` for that corner and mode
+   * - Macro
+     - technology LEF, ``kowloon_skb.lef``, ``kowloon_skb_<corner>.lib`` in a top of its own, and the mode's SDC
+     - a block whose pins are exactly the netlist's ports, timing arcs, and a timed path
+
+The check fails on a missing or empty view, on a view that does not read, on any warning or error while the views and the SDC are read, and on an SDC line that is not a plain constraint or names a file.
+The macro session reads a copy of the SDC in which each budget counts from the block's clock pin, with the clock arrival at its reference register that the netlist session measured added.
+The models hold the functional mode only, so the three macro sessions of the shift mode read the views and the SDC, time no path, and count as skipped.
+
+Routed ECO
+~~~~~~~~~~
+
+The last repair of the layout runs as a stage of its own, ``make eco``, between routing and the GDS.
+It reads the router's database, repairs slew, load, setup and hold on the extracted wires, routes the changed nets again and places the fillers.
+The GDS stage, and with it every view above, takes the database that it writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - The stage may
+     - The stage must leave
+   * - resize cells on data nets
+     - every cell on a clock net, its size and its connections
+   * - insert buffers on data nets
+     - the macros, where they are placed
+   * - route the changed nets again
+     - the block pins and their shapes
+   * - place the fillers
+     - the supply nets and their shapes
+
+The clock nets are marked so that the repair leaves them alone, and the stage compares the items in the right-hand column before and after the repair.
+It fails if any of them changed.
+Two changes remain that it reports only.
+The legalizer can shift a clock cell along its row to seat a new buffer, and the router can lay a clock wire anew beside a net that it routes again.
+The log of the stage (``5_3_eco.log``) lists each such cell and net, with the distance and the change of wire length.
+
+Corners
+-------
+
+The views are written at three corners of sky130_fd_sc_hd, each with the kit's extraction rules of its own corner, and the block is signed off at the same three.
+Every timing view and parasitics file belongs to one corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Extraction
+     - Mainly for
+   * - ss_100C_1v60
+     - slow, 1.60 V, 100 C
+     - maximum RC
+     - setup, recovery and the clock insertion budget
+   * - tt_025C_1v80
+     - typical, 1.80 V, 25 C
+     - nominal RC
+     - the clock pin slew, at most 150 ps
+   * - ff_n40C_1v95
+     - fast, 1.95 V, -40 C
+     - minimum RC
+     - hold and removal
+
+The SRAM has a typical view only (1.8 V, 25 C), which every corner uses.
+The block's constraints give the SRAM twice the cell derate (0.90 early, 1.10 late, against 0.95 and 1.05 for the other cells and the wires), so treat paths through an SRAM as estimates at ss and ff.
+Each corner's Liberty view is timed without the SDC's driving cells, so that your own drivers are counted once, at the top.
+The Liberty views of run ``d20-leaves`` have worst slacks of +1.63 ns setup at ss and +0.06 ns hold at ff.
+
+Pins and supplies
+-----------------
+
+The die is 3,254.56 x 2,041.60 um (run ``d20-leaves``), and its outline is fixed from the RTL freeze on.
+Signal pins are on met2 on the north and south edges and on met3 on the west and east edges.
+The layout carries every pin shape on both GDS datatypes 16 and 20, so your wires reach the pins whichever datatype your flow reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 10 42
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``core_clk``, ``scan_clk``
+     - north
+     - met2
+     - centre of the die, scan_clk 20 um west of core_clk
+   * - ``dclkn``, ``gclkn``
+     - north
+     - met2
+     - centre of third n of the north edge (dclk1 40 um east of it), gclkn 10 um east of dclkn
+   * - ``linkn_*``, ``drstn_n``
+     - north
+     - met2
+     - spread over third n, data bit 0 westmost
+   * - host, ``trigger``, ``core_rst_n``, ``test_mode``, ``scan_en``
+     - south
+     - met2
+     - spread over the middle third
+   * - ``scan_in``, ``scan_out``
+     - south
+     - met2
+     - middle third, placed after the chains are stitched
+   * - ``pass_in_*``
+     - west
+     - met3
+     - 620.4 to 981.9 um above the die's origin, bit 0 lowest
+   * - ``pass_out_*``
+     - east
+     - met3
+     - the same heights as pass_in
+
+The block has one supply pair, ``VDD`` and ``VSS``, and the SRAMs are on the same supplies.
+Its supply pins are the met5 straps of its grid, 1.6 um wide, running east to west at a pitch of 27.2 um.
+Below them, met4 straps of 1.6 um run north to south at a pitch of 27.14 um.
+Signals use met1 to met4 only, so you can route over the block on met5 between the straps.
 
 Clocks
 ------
@@ -54,27 +204,244 @@ Clocks
    * - ``scan_clk``
      - 40.0 ns
      - the test pin's shift clock; only used with ``test_mode`` = 1
-   * - ``gclk0`` to ``gclk2``
-     - as dclkn
-     - forwarded to each link's own logic; this is the clock that the link's logic must use, so that it sees exactly the edges that the tap records
 
-The four functional clocks are asynchronous to each other and must be kept in separate clock groups at the top, with the crossing bounds given in the block's SDC.
+The block's constraints apply an uncertainty of 0.36 ns for setup on core_clk, 0.6 ns on each dclk and 1.2 ns on scan_clk, and 0.05 ns for hold on every clock.
 
-Resets and static inputs
-------------------------
+Clock groups and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``core_rst_n`` and ``drstn_0`` to ``drstn_2`` are asynchronous, active low, and must meet the minimum lengths in the interface.
-``test_mode`` and ``scan_en`` must be tied to 0 in functional operation.
+In functional mode the clocks form four groups that are asynchronous to each other: core_clk, and each dclkn with its forwarded copy (``dclk0`` with ``dclk0_gclk``, and so on).
+In shift mode scan_clk and its three forwarded copies form one group.
+
+The block does not declare the groups with ``set_clock_groups``.
+Each crossing between core_clk and a dclk is held to a maximum delay without clock latency, and has no hold check.
+Keep the same exceptions when you time the block flat at the top.
+A ``set_clock_groups -asynchronous`` between these clocks leaves the crossings untimed, because it cuts every path between the groups whatever maximum delay is set on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - From
+     - To
+     - Bound
+     - Signals
+   * - core_clk
+     - each dclkn
+     - 10.0 ns, no hold
+     - stop request and FIFO read pointer into their synchronizers, and the Gray timestamp that each FIFO entry samples
+   * - each dclkn
+     - core_clk
+     - 10.0 ns, no hold
+     - FIFO write pointer, change count, activity toggle and overflow flag into their synchronizers, and the FIFO words, which are read only after the write pointer has passed its two synchronizer stages
+   * - ``core_rst_n``, ``drstn_0`` to ``drstn_2``
+     - every register
+     - 10.0 ns, no hold
+     - asynchronous resets, released through synchronizers
+
+Every synchronizer has two stages, and the pointers crossing a FIFO are Johnson codes that change one bit per step.
+The 10 ns bound is one core period less the skew at both ends and the capture window.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+``gclk0`` to ``gclk2`` are the gated copies of the link clocks, forwarded to each link's own logic.
+The link's logic must use this clock, so that it sees the very edges that the tap records.
+``gclkn`` carries whole pulses of dclkn only, and it is low while the domain is stopped or dclkn is stopped.
+Define it at the top as the block's SDC does, as a generated clock at the block's ``gclkn`` pin with dclkn as its source and a division of 1.
+When dclkn starts while the domain's reset is asserted, and again after ``core_rst_n`` falls, up to three pulses can pass before the gate closes, so the link's logic must accept them.
+In shift mode the same pins carry scan_clk.
+
+In run ``d20-leaves`` at ss the forwarded clocks reach ``gclk0`` to ``gclk2`` 1.21 to 1.49 ns after their dclk pins, and 1.93 to 1.99 ns after scan_clk in shift mode.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock.
+The budget is 3.5 ns of insertion for every clock at ss, and a skew of 0.6 ns on core_clk and 0.5 ns on each dclk.
+scan_clk has no skew limit, because no scan chain crosses a domain.
+The figures of run ``d20-leaves``, with extracted parasitics, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss insertion
+     - ss skew
+     - tt insertion
+     - tt skew
+     - ff insertion
+     - ff skew
+   * - core_clk
+     - 3.369
+     - 0.416
+     - 1.924
+     - 0.224
+     - 1.353
+     - 0.162
+   * - dclk0
+     - 2.454
+     - 0.251
+     - 1.324
+     - 0.123
+     - 0.897
+     - 0.095
+   * - dclk1
+     - 2.597
+     - 0.171
+     - 1.417
+     - 0.093
+     - 0.960
+     - 0.077
+   * - dclk2
+     - 2.700
+     - 0.238
+     - 1.480
+     - 0.153
+     - 1.005
+     - 0.113
+   * - scan_clk
+     - 3.404
+     - 0.482
+     - 1.944
+     - 0.319
+     - 1.366
+     - 0.272
+
+At ss most of the core_clk skew is the derate, because the earliest arrival is taken 5% early and the latest 5% late over a tree of about 3 ns.
+
+Resets
+------
+
+``core_rst_n`` and ``drstn_0`` to ``drstn_2`` are asynchronous and active low.
+You need no timing relation between them and any clock at the top, but each low pulse must last at least as long as the table gives, or it may be ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it does
+   * - ``core_rst_n``
+     - 4 core_clk cycles and 4 cycles of each running dclkn
+     - clears the rings, the FIFOs, the timestamp count and every register, and stops every domain
+   * - ``drstn_n``
+     - 4 cycles of its dclkn
+     - stops domain n through its synchronizer and resets nothing
+
+``core_rst_n`` asserts at once and is released through a reset synchronizer in each of the four clock domains.
+``drstn_n`` resets no register. It is sampled by a two-flop synchronizer on the free-running dclkn and stops the domain like a stop request.
+A domain whose clock does not run during a core reset is reset as its clock starts.
+
+Every release is checked for recovery and removal from the synchronizer's second stage.
+In run ``d20-leaves`` the worst recovery slack is +2.462 ns at ss and the worst removal slack +0.153 ns at ff, by the sign-off run's own timing.
+The report *Recovery and removal* in the sign-off reports lists the checks of each reset and corner, and ``scripts/recovery_report.py`` writes it from the timing reports of a sign-off run.
 
 Pass-through bus
 ----------------
 
 ``pass_in_valid`` and ``pass_in_data`` enter on the west edge, and ``pass_out_valid`` and ``pass_out_data`` leave on the east edge, exactly two core_clk cycles later.
-The block budgets 6.6 ns of the 12 ns cycle outside it at each end. Pins are placed in bit order, so the neighbour's bus can run straight.
+The bus is registered at both ends, and the block budgets 6.6 ns of the 12 ns cycle outside it at each end.
+The budgets count from the mean arrival of core_clk at the block's port registers, so when you balance the bus against the neighbour, count the block's own core_clk insertion delay (3.369 ns at ss in run ``d20-leaves``).
+Pins are placed in bit order, so the neighbour's bus can run straight.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's supplies are ``VDD`` and ``VSS`` on horizontal met5 straps, which are also its supply pins. The SRAMs are on the same supplies.
-Signals use met1 to met4 only, so the top can route over the block on met5 between the straps.
-The static IR drop inside the block is budgeted at 3% of the supply per rail, counted from its met5 pins. The top's own drop adds to it.
+   * - Port group
+     - Clock
+     - Budget outside the block
+   * - ``host_cmd_valid``, ``host_cmd_data``, ``host_out_ready``
+     - core_clk
+     - 5.4 ns in
+   * - ``host_cmd_ready``, ``host_out_valid``, ``host_out_data``
+     - core_clk
+     - 6.0 ns out
+   * - ``trigger``
+     - core_clk
+     - 4.8 ns in
+   * - ``pass_in_*``, ``pass_out_*``
+     - core_clk
+     - 6.6 ns in and out
+   * - ``linkn_*``
+     - dclkn
+     - 9.0 ns in
+
+Every budget is met in run ``d20-leaves``, with a port register skew of 0.284 ns.
+
+Power and IR drop
+-----------------
+
+The static IR drop inside the block is budgeted at 3% of the supply per rail.
+It is computed with the grid fed at every met5 supply pin at once, so it is the block's own share only.
+The drop of your grid from the pads to the block's met5 pins adds to it, and the sum must fit your chip's own budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run ``d20-leaves``)
+     - Value
+   * - worst static IR drop, either rail
+     - 0.025% (0.45 mV)
+   * - power at the workload
+     - 112.2 mW, of which 47.9 mW is the SRAM estimate
+
+Both figures are estimates for the SRAMs, whose only power data are their typical view and the specification's allowance of 3 mW for each macro.
+
+Test mode and scan
+------------------
+
+In functional operation ``test_mode`` and ``scan_en`` must be held at 0.
+``test_mode`` is static. The tester sets it once, before functional or test operation.
+With ``test_mode`` at 1, every clock root takes scan_clk and every reset synchronizer is bypassed, so the reset pins act on the registers directly.
+``scan_en`` at 1 opens every clock gate and selects the scan inputs of the flip-flops. It is held at 1 for the whole shift.
+
+The sixteen scan chains never cross a clock domain, and each holds at most 1,000 flops.
+``scan_in[15:0]`` and ``scan_out[15:0]`` are live in the hand-off netlist, because the chains are stitched in the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Functional mode budget
+   * - 0 to 6
+     - core_clk
+     - 6.0 ns in and out, against core_clk
+   * - 7 to 9
+     - dclk0
+     - 6.0 ns in and out, against dclk0
+   * - 10 to 12
+     - dclk1
+     - 6.0 ns in and out, against dclk1
+   * - 13 to 15
+     - dclk2
+     - 6.0 ns in and out, against dclk2
+
+In shift mode the tester drives and reads every pin from scan_clk, the resets among them, with 16.0 ns of the 40 ns period outside the block at each pin.
+
+Refreshing the figures
+----------------------
+
+The figures on this page come from layout run ``d20-leaves`` of commit 668d32d and its whole sign-off run.
+When you take the views of a later run, refresh each figure from the source below and name the new run beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Source
+   * - insertion delay and skew
+     - the clock insertion and skew report (``make clock-report``) on the routed layout
+   * - forwarded clock delays
+     - the clock arrival at each ``gclkn`` pin in the sign-off run's timing reports
+   * - recovery and removal slacks
+     - the sign-off run's timing reports, through ``scripts/recovery_report.py``
+   * - Liberty view slacks
+     - the log of each corner in ``make handoff``
+   * - IR drop and power
+     - the sign-off run's IR drop and power checks
+   * - port budgets
+     - the sign-off run's slack check
+
+The die size does not change between runs, because the outline is fixed from the RTL freeze on.

@@ -73,7 +73,6 @@ export HOLD_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 
 # run
 export NUM_CORES = 8
