@@ -41,7 +41,7 @@ HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
 .PHONY: layout-image all synth views floorplan place cts grt route eco gds signoff ci model bench \
 	check-floorplan check-constraints placed-def placed-netlist images equivalence early \
-	lock-design-bench timing-report handoff check-views recovery-report
+	lock-design-bench timing-report handoff check-views recovery-report buffer-count
 
 all: gds
 
@@ -243,6 +243,10 @@ signoff: gds
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Buffers, inverters, delay and tie cells of the layout by cause
+buffer-count: gds
+	scripts/buffer_count.sh $(RESULTS)
 
 # Recovery and removal report of the last whole sign-off run
 RECOVERY_RUN ?= build/signoff/kowloon_skb

@@ -182,13 +182,14 @@ foreach inst $roots {
 
 # Drive the scan_clk trunks to the clock muxes
 # scan_clk is no clock in the functional constraints, so the tree builder
-# leaves it alone. The port drives only the core mux and one small buffer
-# beside the pin, so that the core tree sees nearly the edge it has under
-# core_clk. That buffer drives a buffer for the dclk1 mux a few hundred
-# microns away and one strong buffer for each of the two long wires to the
-# dclk0 and dclk2 muxes, which have time to spare in shift mode. One buffer
-# is faster there than a chain of two, because a wire of 1 mm on met3 and
-# met4 adds little delay.
+# leaves it alone. The port drives only the core mux and one buffer beside
+# the pin, so that the core tree sees nearly the edge it has under
+# core_clk. That buffer drives one strong buffer for each dclk mux, a few
+# hundred microns away for dclk1 and about 1 mm for dclk0 and dclk2. One
+# buffer is faster there than a chain of two, because a wire of 1 mm on
+# met3 and met4 adds little delay. The root is a clkbuf_16 and the trunks
+# are buf_16, which took 0.1 ns off the dclk0 path in shift mode against a
+# clkbuf_4 root and clkbuf_16 trunks.
 proc trunk_buffer {name point input_net {master_name sky130_fd_sc_hd__clkbuf_16}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -242,12 +243,10 @@ set pin_box [[$block findBTerm scan_clk] getBBox]
 set core_top [[$block getCoreArea] yMax]
 set pin_point [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {$core_top / double($dbu) - 6.0}]]
 reconnect [[root_mux core_clk] findITerm A1] $scan_net
-set trunk_net [trunk_buffer scan_trunk_root $pin_point $scan_net sky130_fd_sc_hd__clkbuf_4]
-reconnect [[root_mux dclk1] findITerm A1] \
-    [trunk_buffer scan_trunk_1 $pin_point $trunk_net sky130_fd_sc_hd__clkbuf_8]
-foreach domain {0 2} {
+set trunk_net [trunk_buffer scan_trunk_root $pin_point $scan_net]
+foreach domain {0 1 2} {
     set input [[root_mux dclk$domain] findITerm A1]
-    reconnect $input [trunk_buffer scan_trunk_$domain $pin_point $trunk_net]
+    reconnect $input [trunk_buffer scan_trunk_$domain $pin_point $trunk_net sky130_fd_sc_hd__buf_16]
     set mux_box [[$input getInst] getBBox]
     puts [format "cts_pre: scan_clk trunk for dclk%d, %.0f um to its mux" $domain \
               [expr {abs([$mux_box xCenter] / double($dbu) - [lindex $pin_point 0])
@@ -286,8 +285,10 @@ foreach iterm [$core_net getITerms] {
     lappend region_sinks($column,$row) $iterm
 }
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::region_buffers {}
 foreach key [lsort [array names region_sinks]] {
     set name core_region_[string map {, _} $key]
+    lappend ::region_buffers $name
     set inst [odb::dbInst_create $block $master $name]
     set region_net [odb::dbNet_create $block ${name}_out]
     $region_net setSigType CLOCK

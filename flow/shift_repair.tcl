@@ -54,6 +54,12 @@ proc report_scenes {label} {
 report_scenes before
 report_check_types -max_slew -max_capacitance -violators
 
+# Note the cells that stand before the repairs
+set standing [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set standing [$inst getName] 1
+}
+
 # Repair the scan enable tree
 # Both modes hold scan_en at a constant, so no repair of the flow looks at
 # its tree, while the tester switches it at the start and the end of every
@@ -76,6 +82,20 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
 check_placement
+
+# Name the new cells after this step
+# The prefix shift_ tells the cell counts which buffers the shift mode
+# alone asked for.
+set added 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $standing [$inst getName]]} {
+        if {![$inst rename shift_[$inst getName]]} {
+            error "shift_repair: cannot name [$inst getName] shift_[$inst getName]"
+        }
+        incr added
+    }
+}
+puts "shift_repair: $added cells added, named shift_*"
 
 estimate_parasitics -global_routing
 report_scenes after

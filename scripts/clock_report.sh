@@ -52,13 +52,16 @@ fi
 mkdir -p "$out"
 table=$out/clock_report.tsv
 printf "mode\tcorner\tclock\tbranch\tsinks\tmin_ns\tmean_ns\tmax_ns\tskew_ns\tmax_insertion_ns\tmax_skew_ns\tresult\n" > "$table"
+split_table=$out/clock_split.tsv
+printf "mode\tcorner\tclock\tmux\troot\tsink\tpin_to_mux_ns\tmux_to_root_ns\troot_to_branch_ns\tbranch_to_leaf_ns\tkept_to_leaf_ns\ttotal_ns\ttrunk_cells\ttree_cells\n" > "$split_table"
 
 failures=0
 for mode in $modes; do
   for corner in $corners; do
     rows=$out/${mode}_${corner}.tsv
+    split_rows=$out/${mode}_${corner}.split.tsv
     log=$out/${mode}_${corner}.log
-    rm -f "$rows"
+    rm -f "$rows" "$split_rows"
     spef=none
     if [ -n "$spef_pattern" ]; then
       spef=${spef_pattern//%c/$corner}
@@ -69,19 +72,20 @@ for mode in $modes; do
     echo "clock_report: $mode at $corner, log in $log"
     status=0
     (cd "$out" && CLOCK_DB=$database CLOCK_SDC=$constraints/$mode.sdc CLOCK_MODE=$mode \
-       CLOCK_CORNER=$corner CLOCK_SPEF=$spef CLOCK_ROWS=$rows \
+       CLOCK_CORNER=$corner CLOCK_SPEF=$spef CLOCK_ROWS=$rows CLOCK_SPLIT_ROWS=$split_rows \
        $tool "$root/scripts/clock_report.tcl") > "$log" 2>&1 || status=$?
-    grep -E '^clock_report: |^clock +branch|^[^ ]+ +(free|gated|sram|port|all) ' "$log" || true
-    if [ "$status" -ne 0 ] || [ ! -s "$rows" ]; then
+    grep -E '^clock_report: |^clock +branch|^[^ ]+ +(free|gated|sram|port|all) |^split ' "$log" || true
+    if [ "$status" -ne 0 ] || [ ! -s "$rows" ] || [ ! -s "$split_rows" ]; then
       grep -E 'ERROR|^Error' "$log" | tail -5 || true
       echo "clock_report: $mode at $corner failed (exit code $status)"
       failures=$((failures + 1))
     fi
     [ -f "$rows" ] && cat "$rows" >> "$table"
+    [ -f "$split_rows" ] && cat "$split_rows" >> "$split_table"
   done
 done
 
-echo "clock_report: table in $table"
+echo "clock_report: table in $table, split of the latest paths in $split_table"
 if [ "$failures" -eq 0 ]; then
   echo "CLOCK REPORT PASS"
 else

@@ -24,6 +24,7 @@ set corner [setting CLOCK_CORNER]
 set database [need_file [setting CLOCK_DB]]
 set sdc [need_file [setting CLOCK_SDC]]
 set rows_file [setting CLOCK_ROWS]
+set split_file [setting CLOCK_SPLIT_ROWS [file rootname $rows_file].split.tsv]
 set spef [setting CLOCK_SPEF none]
 set platform [setting CLOCK_PLATFORM $::env(FLOW_HOME)/platforms/sky130hd]
 
@@ -177,6 +178,7 @@ foreach cell [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *] {
 
 set rows {}
 set failures 0
+array set sink_latencies {}
 
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
@@ -239,6 +241,7 @@ foreach clock [all_clocks] {
             incr unknown
             continue
         }
+        lappend sink_latencies($clock_name) [list $name $latency]
         if {$earliest eq "" || $latency < [lindex $earliest 0]} {
             set earliest [list $latency $name]
         }
@@ -292,6 +295,235 @@ foreach clock [all_clocks] {
     lappend rows [list $clock_name all {*}$figures $insertion_target $skew_target $result]
 }
 
+# Split of the latest path
+# Each sink is traced back to its clock port, and the latest sink behind
+# each clock mux is split at the mux, at the root (the first clock gate
+# after the mux, else the mux itself) and at the first net of the path
+# that has more than one load. The time below the last kept cell, such as
+# an entry gate copy, is given too, from a database that keeps dont_touch.
+# A cell that is no buffer, inverter, mux or clock gate fails the report,
+# since the split would not hold.
+proc clock_cell_kind {ref} {
+    if {[regexp {__mux2_\d+$} $ref]} {
+        return mux
+    } elseif {[regexp {__mux2i_\d+$} $ref]} {
+        return inverting_mux
+    } elseif {[regexp {__s?dlclkp_\d+$} $ref]} {
+        return gate
+    } elseif {[regexp {__(clk)?inv_\d+$|__clkinvlp_\d+$|__bufinv_\d+$} $ref]} {
+        return inverter
+    } elseif {[regexp {__(clk)?buf_\d+$|__bufbuf_\d+$|__clkdlybuf4s\d+_\d+$|__dlygate4sd\d_\d+$|__dlymetal6s\ds_\d+$} $ref]} {
+        return buffer
+    }
+    return ""
+}
+
+# Input pin of a cell that carries the clock
+proc clock_input {cell clock_name} {
+    set found {}
+    foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {[lsearch -exact [clock_names $input] $clock_name] >= 0} {
+            lappend found $input
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[get_full_name $cell] has [llength $found] inputs that carry $clock_name"
+    }
+    return [lindex $found 0]
+}
+
+proc net_loads {net} {
+    return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                  + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+}
+
+# Clock mux ahead of a net, kept for each net
+array set mux_memo {}
+
+proc mux_ahead {net clock_name depth} {
+    global mux_memo
+    set name [get_full_name $net]
+    if {[info exists mux_memo($clock_name,$name)]} {
+        return $mux_memo($clock_name,$name)
+    }
+    if {$depth > 100} {
+        error "no clock port within 100 cells of $name"
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 0} {
+        set result ""
+    } elseif {[llength $drivers] > 1} {
+        error "$name has [llength $drivers] drivers"
+    } else {
+        set cell [get_cells -of_objects [lindex $drivers 0]]
+        set kind [clock_cell_kind [get_property $cell ref_name]]
+        if {$kind eq ""} {
+            error "[get_full_name $cell] ([get_property $cell ref_name]) stands in the path of $clock_name"
+        }
+        if {[string match *mux $kind]} {
+            set result [get_full_name $cell]
+        } else {
+            set input [clock_input $cell $clock_name]
+            set result [mux_ahead [get_nets -of_objects $input] $clock_name [expr {$depth + 1}]]
+        }
+    }
+    set mux_memo($clock_name,$name) $result
+    return $result
+}
+
+# Pins from the clock port to a sink, with the edge that each one sees
+proc clock_path {sink clock_name} {
+    set pin [get_pins $sink]
+    set edge [expr {[string match *_N [get_property $pin lib_pin_name]] ? "fall" : "rise"}]
+    set stops [list [list $pin $edge sink ""]]
+    for {set depth 0} {$depth <= 100} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            error "[get_full_name $pin] is on no net"
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] == 0} {
+            set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $ports] != 1} {
+                error "[get_full_name $net] has no driver and no input port"
+            }
+            return [linsert $stops 0 [list [lindex $ports 0] $edge port ""]]
+        }
+        set driver [lindex $drivers 0]
+        set cell [get_cells -of_objects $driver]
+        set kind [clock_cell_kind [get_property $cell ref_name]]
+        if {$kind eq ""} {
+            error "[get_full_name $cell] ([get_property $cell ref_name]) stands in the path of $clock_name"
+        }
+        set stops [linsert $stops 0 [list $driver $edge $kind [get_full_name $cell]]]
+        if {$kind in {inverter inverting_mux}} {
+            set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+        }
+        set pin [clock_input $cell $clock_name]
+        set stops [linsert $stops 0 [list $pin $edge $kind [get_full_name $cell]]]
+    }
+    error "no clock port within 100 cells of $sink"
+}
+
+proc stop_arrival {object edge} {
+    set arrival [get_property $object arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "no arrival at [get_full_name $object]"
+    }
+    return $arrival
+}
+
+# Split one path into its four parts
+proc split_path {stops clock} {
+    lassign [lindex $stops 0] port edge
+    set waveform [$clock waveform]
+    set origin [sta::time_sta_ui [lindex $waveform [expr {$edge eq "fall"}]]]
+
+    # cells of the path, each with its arrivals and its output's loads
+    set cells {}
+    foreach {input output} [lrange $stops 1 end-1] {
+        lassign $input input_pin input_edge kind name
+        lassign $output output_pin output_edge
+        lappend cells [list $kind $name [stop_arrival $input_pin $input_edge] \
+                           [stop_arrival $output_pin $output_edge] [net_loads [get_nets -of_objects $output_pin]]]
+    }
+    lassign [lindex $stops end] sink sink_edge
+    set sink_arrival [stop_arrival $sink $sink_edge]
+
+    # mux, root and first branch
+    set mux -1
+    for {set index 0} {$index < [llength $cells]} {incr index} {
+        if {[string match *mux [lindex $cells $index 0]]} {
+            set mux $index
+            break
+        }
+    }
+    if {$mux < 0} {
+        error "no clock mux on the path to [get_full_name $sink]"
+    }
+    set root $mux
+    if {[lindex $cells [expr {$mux + 1}] 0] eq "gate"} {
+        set root [expr {$mux + 1}]
+    }
+    set branch [expr {[llength $cells] - 1}]
+    for {set index $root} {$index < [llength $cells]} {incr index} {
+        if {[lindex $cells $index 4] > 1} {
+            set branch $index
+            break
+        }
+    }
+
+    # last kept cell below the branch, such as a region buffer or a gate copy
+    set kept_leaf -
+    set block [ord::get_db_block]
+    for {set index [expr {[llength $cells] - 1}]} {$index > $branch} {incr index -1} {
+        set inst [$block findInst [lindex $cells $index 1]]
+        if {$inst ne "NULL" && [$inst isDoNotTouch]} {
+            set kept_leaf [expr {$sink_arrival - [lindex $cells $index 2]}]
+            break
+        }
+    }
+
+    set mux_in [lindex $cells $mux 2]
+    set root_out [lindex $cells $root 3]
+    set branch_out [lindex $cells $branch 3]
+    return [list [lindex $cells $mux 1] [lindex $cells $root 1] \
+                [expr {$mux_in - $origin}] [expr {$root_out - $mux_in}] [expr {$branch_out - $root_out}] \
+                [expr {$sink_arrival - $branch_out}] $kept_leaf [expr {$sink_arrival - $origin}] \
+                [expr {$branch - $root}] [expr {[llength $cells] - 1 - $branch}]]
+}
+
+# Write one path pin by pin to the log
+proc print_path {stops} {
+    foreach stop $stops {
+        lassign $stop object edge kind name
+        set ref ""
+        if {$name ne ""} {
+            set ref [get_property [get_cells $name] ref_name]
+        }
+        puts [format "path %-64s %-4s %8.3f  %s" [get_full_name $object] $edge [stop_arrival $object $edge] $ref]
+    }
+}
+
+set split_rows {}
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    if {![info exists sink_latencies($clock_name)]} {
+        continue
+    }
+
+    # latest sink behind each clock mux
+    array unset latest_behind
+    if {[catch {
+        foreach entry $sink_latencies($clock_name) {
+            lassign $entry name latency
+            set mux [mux_ahead [get_nets -of_objects [get_pins $name]] $clock_name 0]
+            if {![info exists latest_behind($mux)] || $latency > [lindex $latest_behind($mux) 1]} {
+                set latest_behind($mux) $entry
+            }
+        }
+    } message]} {
+        puts "clock_report: split of $clock_name failed: $message"
+        incr failures
+        continue
+    }
+
+    foreach mux [lsort [array names latest_behind]] {
+        set sink [lindex $latest_behind($mux) 0]
+        if {[catch {
+            set stops [clock_path $sink $clock_name]
+            set parts [split_path $stops $clock]
+        } message]} {
+            puts "clock_report: split of $clock_name at $sink failed: $message"
+            incr failures
+            continue
+        }
+        puts "path $clock_name, latest sink behind [lindex $parts 0]"
+        print_path $stops
+        lappend split_rows [list $clock_name $sink {*}$parts]
+    }
+}
+
 # table
 set handle [open $rows_file w]
 puts [format "%-16s %-6s %7s %8s %8s %8s %8s %7s %6s %s" \
@@ -308,6 +540,24 @@ foreach row $rows {
     puts [format "%-16s %-6s %7s %8s %8s %8s %8s %7s %6s %s" \
               $clock_name $branch $count {*}$numbers $insertion $skew_target $result]
     puts $handle [join [list $mode $corner $clock_name $branch $count {*}$numbers $insertion $skew_target $result] "\t"]
+}
+close $handle
+
+# split table
+set handle [open $split_file w]
+puts [format "%-5s %-10s %-26s %8s %8s %8s %8s %9s %8s %5s %4s" \
+          split clock mux pin_mux mux_root root_br br_leaf kept_leaf total trunk tree]
+foreach row $split_rows {
+    lassign $row clock_name sink mux root pin_mux mux_root root_branch branch_leaf kept_leaf total trunk tree
+    set numbers {}
+    foreach value [list $pin_mux $mux_root $root_branch $branch_leaf $kept_leaf $total] {
+        if {[string is double -strict $value]} {
+            set value [format %.3f $value]
+        }
+        lappend numbers $value
+    }
+    puts [format "%-5s %-10s %-26s %8s %8s %8s %8s %9s %8s %5d %4d" split $clock_name $mux {*}$numbers $trunk $tree]
+    puts $handle [join [list $mode $corner $clock_name $mux $root $sink {*}$numbers $trunk $tree] "\t"]
 }
 close $handle
 
