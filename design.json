@@ -44,6 +44,7 @@
       "+test=random +seed=3",
       "+test=resets",
       "+test=dead",
+      "+test=dead_race",
       "+test=time",
       "+test=commands",
       "+test=gaps",

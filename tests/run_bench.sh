@@ -17,6 +17,7 @@ runs=(
   "+test=random +seed=3"
   "+test=resets"
   "+test=dead"
+  "+test=dead_race"
   "+test=time"
   "+test=commands"
   "+test=gaps"
