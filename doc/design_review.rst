@@ -155,12 +155,12 @@ Each counterexample below changed the specification, and the RTL follows it.
      - high
      - A clock returning in the cycle of the dead declaration moved the dead domain's stop point past a beat still crossing in its FIFO.
      - A toggle withdraws the declaration, and the declaration counts only after four quiet cycles.
-     - sequencer model; no bench case yet (needs the exact cycle at which DEAD_TIME runs out)
+     - sequencer model; bench run ``test=dead_race`` (the first toggle seen at DEAD_TIME + 1, swept over the cycles around it)
    * - M5
      - high
      - A toggle still in its synchronizer when DEAD_TIME runs out let the dump start while a beat before the stop point was still crossing.
-     - As M4. The trace in which the clock returns within the four quiet cycles of a domain whose reset release was still in its synchronizer still fails in the sequencer model and is open.
-     - sequencer model (fails); no bench case yet
+     - As M4, and a stop point taken by a dead declaration is withdrawn by any toggle seen before the dump starts, after which the domain settles again. A beat that the core cannot yet see when the dump starts belongs to the next snapshot. This closes the later trace, in which the clock returns within the four quiet cycles of a domain whose reset release was still in its synchronizer, and which failed on the frozen RTL (one RTL change after the freeze, named in the specification).
+     - sequencer model (passes, and fails with the withdrawal turned off); bench run ``test=dead_race``, which failed on the frozen RTL and passes on the fixed one
    * - M6
      - medium
      - A domain that ran only at the third edge after a stopped-clock reset was never seen running by its count, so its recorded stop point was left out.

@@ -168,6 +168,8 @@ The request is set at the first core_clk edge that samples ``trigger`` high, and
 *Dead domain.* If a domain's clock does not run when the core requests stop, the core waits ``DEAD_TIME`` core cycles without seeing a dclkn edge, then declares the domain dead.
 A dead domain that was running when its clock stopped has as its stop point the time at which the core last saw a dclkn edge. One that had stopped before keeps that stop point.
 Beats accepted after the clock returns carry later timestamps and are trimmed from the snapshot.
+If the core sees the returning clock before the dump starts, the declaration and the stop point taken from it are withdrawn, and the domain settles again from its toggles, so its real stop point is taken.
+A beat at an edge that the core has not yet seen when the dump starts, up to four core_clk cycles before it, belongs to the next snapshot. It is newer than every stop point, so it matters only when no domain has a stop point and the header reads all ones.
 
 *Domain reset.* A low on ``drstn_n`` stops the domain like a stop request: its stop point is the last ``gclkn`` edge before the gate closes, which is at most three dclkn edges after ``drstn_n`` falls.
 Beats accepted before it are kept; the domain's FIFO and ring are not cleared.

@@ -7,6 +7,7 @@ When the prototype's trigger fires, it stops the three design clocks, keeps ever
 The block is one flat level, ``kowloon_skb``, on sky130hd at 83.3 MHz (12.0 ns) on core_clk at the ss corner (1.60 V, 100 C).
 The ports, commands, registers and the dump format are given in *Kowloon-SKB interface*, and the outline, bands, pins, power grid and clock trees in *Kowloon-SKB floorplan and clocks*.
 The RTL is frozen at the commit that re-armed the overflow bit after CLEAR (see the README). Any later RTL change names the report, review finding or failing test that calls for it.
+One change has been made since. A stop point that a domain takes by its dead declaration is now withdrawn by a toggle seen before the dump starts (see *Request, settling and dead domains*). The sequencer model's finding 5 and the testbench run ``dead_race`` showed that a beat at the real stop point of a domain whose clock returned during the four quiet cycles could be left in the FIFO while the domain was taken as never run.
 
 Two invariants hold:
 
@@ -192,6 +193,12 @@ The declaration counts only after four more quiet cycles, and any toggle withdra
 A toggle can still be in its synchronizer when the time runs out, with its beat still crossing in the FIFO, so a clock that returns just then settles by its toggles and no beat before its stop point is left behind.
 The core never forces a domain's stop register. A dead domain whose clock returns stops by its own synchronized request within three edges.
 
+A stop point taken because the declaration counted stays valid only while the domain shows no activity.
+Any toggle of that domain seen before the dump starts withdraws the stop point along with the declaration, and the domain settles again, by its count of eight toggles, which goes on from where it stood, or by a new declaration.
+No such stop point is taken, and the dump does not start, in a cycle that sees a toggle of the domain.
+A clock that returns during the four quiet cycles, or after them, therefore cannot leave a beat at its real stop point in the FIFO while the domain is taken as dead or as never run.
+A stop point taken after eight toggles is never withdrawn.
+
 Stop point of each domain, taken when it has settled and its FIFO is empty:
 
 - count odd (running) and declared dead: the wide time of the last toggle seen;
@@ -210,6 +217,12 @@ Beats are kept by position once the first kept beat is found, so a beat is never
 Each ring reports its kept count, and the framer sends the header.
 The aligner then merges the three streams, newest first, with ties in domain order 0, 1, 2, and the framer sends two beats for each entry and the trailer.
 Draining waits during the dump, and the FIFOs hold whatever a returning dead domain writes.
+
+The core sees a dclk edge only once its toggle and its write pointer have crossed, up to four core cycles after the edge.
+A beat accepted at an edge that the core has not yet seen when the dump starts stays in the FIFO, drains into the ring after the dump and belongs to the next snapshot.
+Every stop point that is taken lies well before the dump starts: a domain settled by toggles passed its stop point at least two dclk edges and one toggle crossing before it settled, and a dead domain's stop point is at least DEAD_TIME old.
+Such a beat is therefore newer than the common stop point, except when no domain has a stop point and the header reads all ones.
+In that case alone, a domain released just before the dump can leave a beat of its last four core cycles for the next snapshot, and the snapshot is the empty one that the header states.
 
 Throughput
 ~~~~~~~~~~

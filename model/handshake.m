@@ -14,7 +14,7 @@ const
   -- Resolutions of the findings in README.rst.  The earlier text is
   -- COUNT_REALIGNS false, RESET_PULSES 0, EMPTY_STOP_POINT false,
   -- NO_DEAD_ON_TOGGLE false, DEAD_QUIET_CYCLES 0, TOGGLE_WITHDRAWS_DEAD
-  -- false and RAN_FROM_RING false.
+  -- false, RAN_FROM_RING false and POINT_WITHDRAWS false.
   COUNT_REALIGNS: true;
   RESET_PULSES: 3;
   EMPTY_STOP_POINT: true;
@@ -22,6 +22,7 @@ const
   DEAD_QUIET_CYCLES: 4;
   TOGGLE_WITHDRAWS_DEAD: true;
   RAN_FROM_RING: true;
+  POINT_WITHDRAWS: true;
 
 type
   ahead_t: 0..DEPTH;
@@ -328,12 +329,14 @@ var
   read: boolean;
   old_dead: boolean;
   confirmed: boolean;
+  held_back: boolean;
   has_run: boolean;
 begin
   toggle_seen := toggle_differs[3];
   old_dead := dead;
   confirmed := dead & dead_quiet = DEAD_QUIET_CYCLES;
   settled := settle_count = SETTLE_TOGGLES | confirmed;
+  held_back := POINT_WITHDRAWS & confirmed & settle_count < SETTLE_TOGGLES & toggle_seen;
   fifo_empty := wr_s[2] = 0;
   read := false;
   drain_empty := !drain_valid;
@@ -419,8 +422,10 @@ begin
     just_restarted := changed & !req;
 
     -- step the sequencer
+    -- The stop point is taken at the dump's edge, so a toggle that would
+    -- withdraw a point taken by declaration only holds the dump back.
     if phase = settle & !trigger_now then
-      if settled & fifo_empty & drain_empty then
+      if settled & fifo_empty & drain_empty & !held_back then
         dump_with_drst := drst_low;
         has_run := RAN_FROM_RING ? ring_has_stop : ran;
         dumped_dead := confirmed;

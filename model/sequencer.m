@@ -9,13 +9,16 @@ const
   RESET_EDGES: 4;
 
   -- Resolutions of the findings in README.rst.  The earlier text has
-  -- NO_DEAD_ON_TOGGLE, EMPTY_STOP_POINT, TOGGLE_WITHDRAWS_DEAD and
-  -- RAN_FROM_RING false and DEAD_QUIET_CYCLES 0.
+  -- NO_DEAD_ON_TOGGLE, EMPTY_STOP_POINT, TOGGLE_WITHDRAWS_DEAD,
+  -- RAN_FROM_RING and POINT_WITHDRAWS false, and DEAD_QUIET_CYCLES and
+  -- CROSSING_CYCLES 0.
   NO_DEAD_ON_TOGGLE: true;
   EMPTY_STOP_POINT: true;
   DEAD_QUIET_CYCLES: 4;
   TOGGLE_WITHDRAWS_DEAD: true;
   RAN_FROM_RING: true;
+  POINT_WITHDRAWS: true;
+  CROSSING_CYCLES: 4;
 
 type
   ahead_t: 0..DEPTH;
@@ -75,6 +78,7 @@ var
   phase: phase_t;
   drain_wait: 0..WAIT_LIMIT;
   point_taken: boolean;
+  point_declared: boolean;
   point_has: boolean;
   point_age: age_t;
   other_settled: boolean;
@@ -88,17 +92,20 @@ var
   dead_returned: boolean;
   dump_with_drst: boolean;
   dump_dead_running: boolean;
+  point_withdrawn: boolean;
+  beat_left: boolean;
 
 function older(age: age_t): age_t;
 begin
   return age < AGE_MAX ? age + 1 : AGE_MAX;
 end;
 
+-- count the cycles after both domains have settled
 procedure wait_step();
 begin
   if isundefined(drain_wait) then
     drain_wait := 0;
-  else
+  elsif other_settled then
     assert drain_wait < WAIT_LIMIT "sequencer does not reach the dump";
     drain_wait := drain_wait + 1;
   endif;
@@ -130,6 +137,7 @@ begin
   phase := capture;
   undefine drain_wait;
   point_taken := false;
+  point_declared := false;
   undefine point_has;
   undefine point_age;
   other_settled := false;
@@ -140,6 +148,8 @@ begin
   dead_returned := false;
   dump_with_drst := false;
   dump_dead_running := false;
+  point_withdrawn := false;
+  beat_left := false;
 
   -- set the domain state left by the start
   switch start
@@ -214,10 +224,10 @@ begin
   undefine drst_low_edges;
 end;
 
--- The abstract second domain settles at any time, but no later than
--- domain 0 once domain 0 has settled.  Its stop point is taken as no
--- earlier than domain 0's, the case in which domain 0 sets the common stop
--- point.
+-- The abstract second domain settles at any time, so the dump may start
+-- at any edge after domain 0 is ready.  Its stop point is taken as no
+-- earlier than domain 0's, or, when domain 0 has none, as CROSSING_CYCLES
+-- old at the dump.
 rule "domain 1 settles"
   !finished & phase = settle & !other_settled
 ==>
@@ -295,8 +305,7 @@ endruleset;
 
 ruleset trig: boolean; cmd: cmd_t; late_wr: boolean do
 rule "core_clk edge"
-  !finished & (fresh | !late_wr) &
-  (other_settled | phase != settle | isundefined(drain_wait))
+  !finished & (fresh | !late_wr)
 ==>
 var
   toggle_seen: boolean;
@@ -313,6 +322,7 @@ var
   old_quiet: 0..DEAD_QUIET_CYCLES;
   old_dead: boolean;
   confirmed: boolean;
+  by_declaration: boolean;
   has_run: boolean;
   seen_age: age_t;
 begin
@@ -323,11 +333,13 @@ begin
   toggle_seen := toggle_differs[3];
   confirmed := dead & dead_quiet = DEAD_QUIET_CYCLES;
   settled := settle_count = SETTLE_TOGGLES | confirmed;
+  by_declaration := confirmed & settle_count < SETTLE_TOGGLES;
   fifo_empty := wr_s[2] = 0;
   drain_empty := !drain_valid;
   read := false;
   restart_cancelled := false;
   dead_returned := false;
+  point_withdrawn := false;
 
   -- age every recorded time
   for i: slot_t do
@@ -418,9 +430,22 @@ begin
   endif;
   just_restarted := changed & !req;
 
+  -- withdraw a stop point taken by declaration
+  -- The core can't yet see the edges of the last few cycles, so a toggle
+  -- seen before the dump discards the point, and the domain settles again.
+  if phase = settle & !trigger_now & POINT_WITHDRAWS & point_taken & point_declared & toggle_seen then
+    point_taken := false;
+    point_declared := false;
+    undefine point_has;
+    undefine point_age;
+    undefine drain_wait;
+    point_withdrawn := true;
+
   -- take the stop point once settled and drained
-  if phase = settle & !trigger_now & !point_taken & settled & fifo_empty & drain_empty then
+  elsif phase = settle & !trigger_now & !point_taken & settled & fifo_empty & drain_empty &
+        !(POINT_WITHDRAWS & by_declaration & toggle_seen) then
     point_taken := true;
+    point_declared := by_declaration;
     point_has := true;
     has_run := RAN_FROM_RING ? !isundefined(ring_stop_age) : ran;
     if EMPTY_STOP_POINT & !RAN_FROM_RING & !has_run then
@@ -451,11 +476,15 @@ begin
     if !point_has then
       assert !ring_beats "domain without a stop point has beats in its ring";
     endif;
-    common_age := point_has ? point_age : 0;
+    -- Without a point of domain 0, the common stop point is domain 1's,
+    -- which is older than the crossing, or all ones.  A beat that the core
+    -- can't see yet belongs to the next snapshot in both cases.
+    common_age := point_has ? point_age : CROSSING_CYCLES;
     for i: slot_t do
       if !isundefined(fifo[i].beat) then
         assert !fifo[i].beat | fifo[i].age < common_age
           "beat before the common stop point left in the FIFO";
+        if fifo[i].beat & !point_has then beat_left := true; endif;
       endif;
     endfor;
     phase := dump;
@@ -465,6 +494,7 @@ begin
     if !settled & !point_taken then
       assert settle_count > old_count | dead_timer > old_timer |
              dead_quiet > old_quiet | (dead & !old_dead) "settle makes no progress";
+      undefine drain_wait;
     else
       wait_step();
     endif;
@@ -515,3 +545,5 @@ cover "restart cancelled one cycle later by a trigger" restart_cancelled;
 cover "dead domain clock returns during a snapshot" dead_returned;
 cover "dump with drstn_n held low" dump_with_drst;
 cover "dump of a dead domain that reads running" dump_dead_running;
+cover "stop point withdrawn before the dump" point_withdrawn;
+cover "beat left in the FIFO for the next snapshot" beat_left;

@@ -110,6 +110,10 @@ module skb_cmd (
   sequence_t   state_q;
   logic        capture;
   logic [2:0]  point_valid_q;
+  logic [2:0]  point_dead_q;
+  logic [2:0]  by_declaration;
+  logic [2:0]  withdraw;
+  logic [2:0]  take;
   logic [47:0] point_q [3];
   logic        dump_ready;
   logic        dump_start_q;
@@ -340,12 +344,25 @@ module skb_cmd (
   assign req_stop = request_q;
 
   // snapshot sequencer
-  assign dump_ready = (&point_valid_q) & (&drained);
+  // A domain settled by its dead declaration may have a returning edge that
+  // the core can't see yet. Any toggle seen before the dump starts withdraws
+  // its stop point, and neither a point nor the dump is taken in that cycle.
+  always_comb begin
+    for (int domain = 0; domain < 3; domain++) begin
+      by_declaration[domain] = ~toggle_count_q[domain][3];
+      withdraw[domain] = point_valid_q[domain] & point_dead_q[domain] & toggle[domain];
+      take[domain] = ~point_valid_q[domain] & settled[domain] & drained[domain]
+                   & ~(by_declaration[domain] & toggle[domain]);
+    end
+  end
+
+  assign dump_ready = (&point_valid_q) & (&drained) & ~(|(point_dead_q & toggle));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= CAPTURE;
       point_valid_q <= '0;
+      point_dead_q <= '0;
       dump_start_q <= 1'b0;
       hold_q <= '0;
       dump_number_q <= '0;
@@ -360,8 +377,11 @@ module skb_cmd (
         end
         SETTLE: begin
           for (int domain = 0; domain < 3; domain++) begin
-            if (settled[domain] && drained[domain]) begin
+            if (withdraw[domain]) begin
+              point_valid_q[domain] <= 1'b0;
+            end else if (take[domain]) begin
               point_valid_q[domain] <= 1'b1;
+              point_dead_q[domain] <= by_declaration[domain];
             end
           end
           if (dump_ready) begin
@@ -388,7 +408,7 @@ module skb_cmd (
   // it has no stop point. It takes the largest time and never sets the minimum.
   always_ff @(posedge clk) begin
     for (int domain = 0; domain < 3; domain++) begin
-      if (state_q == SETTLE && !point_valid_q[domain] && settled[domain] && drained[domain]) begin
+      if (state_q == SETTLE && take[domain]) begin
         if (running[domain] && toggled_q[domain]) begin
           point_q[domain] <= last_toggle_q[domain];
         end else if (stop_seen[domain]) begin
