@@ -267,17 +267,46 @@ Any depth in the allowed range covers both with margin, so the depth is chosen f
    :header-rows: 1
 
    * - FIFO_DEPTH
-     - Cells after synthesis
-     - Flops
+     - Standard cells after synthesis
+     - Standard cells as placed
+     - Run
+   * - 10
+     - 18,930
+     - 32,623
+     - ``size-d10``
+   * - 11
+     - 19,699
+     - 33,509
+     - ``d11-ports``
+   * - 12
+     - 19,980
+     - 35,018
+     - ``size-d12``
+   * - 13
+     - 20,698
+     - 35,827
+     - ``size-d13``
+   * - 14
+     - 20,939
+     - 37,056
+     - ``size-d14``
    * - 16
-     - 21,989
-     - 11,042
+     - 22,045
+     - 38,108
+     - ``size-d16``
    * - 20
-     - 24,463
-     - 12,290
+     - 24,311
+     - 41,475
+     - ``fix-drivers``
 
-The planned size is about 34,000 placed cells. Synthesis falls short of it at every depth, so the largest depth, 20, is used, and nothing is added to reach a size.
-Most of the flops are the FIFO entries (3 x 20 x 98), the rings' drain, walk and prefetch registers, and the pass-through bus.
+The planned size is about 34,000 standard cells as placed, so the depth is set by the placed count.
+Both columns leave out the nine SRAMs, and the placed count also leaves out tap and fill cells, so it counts the logic with its clock trees, repair buffers and hold cells, of which buffers, inverters and delay cells are about 43%.
+All runs are of the RTL after the change in the freeze note, with the outline frozen, and the placed counts come from the routed layouts.
+The runs at other depths than 11 used the flow before its last two steps, on weak upper clock tree cells and port buffers, which moved the count at depth 11 from 33,504 to 33,509.
+At FIFO_DEPTH = 11 the block has 33,509 placed cells, the count nearest the plan, so the RTL's default is 11.
+The depth 20 of the earlier layouts gave 40,553 placed cells (run ``d20-leaves``, 24,171 after synthesis), 19% above the plan. The earlier text of this section compared the synthesized count with the planned placed count.
+Nothing is added to reach a size.
+Of the 9,497 flops at FIFO_DEPTH = 11, 3,234 are the FIFO entries (3 x 11 x 98), and most of the rest are the rings' drain, walk and prefetch registers and the pass-through bus.
 
 Scan
 ----

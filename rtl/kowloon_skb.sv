@@ -3,7 +3,7 @@
 `default_nettype none
 
 module kowloon_skb #(
-  parameter int FIFO_DEPTH = 20
+  parameter int FIFO_DEPTH = 11
 ) (
   input  wire          core_clk,
   input  wire          core_rst_n,
