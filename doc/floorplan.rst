@@ -16,6 +16,7 @@ Rounded to whole rows and sites the core is 3,234.26 x 2,018.24 um (742 rows of 
 
 That outline is frozen from the RTL freeze on.
 The flow sets the die and the core by their corners (``DIE_AREA`` and ``CORE_AREA``), so a later netlist keeps them, and the sign-off goal on the die area holds it within 1%.
+At the FIFO_DEPTH of 11 that the size correction of the specification set, the netlist starts at 43.98% of the same core (floorplan check of run ``d11-ports``).
 
 Bands and macros
 ----------------
@@ -163,21 +164,24 @@ Clock structure
    * - core_clk
      - mux under the pin
      - ``u_core_clk_mux``
-     - a buffer at the centre of the registers of each of twelve regions (four columns by three rows of the die), a tree under each and one to the twelve; each SRAM has its own leaf beside its clock pin, a copy of the nearest register leaf on the same input
+     - a tree under each of twelve regions (four columns by three rows of the die) and one to the twelve; each SRAM has its own leaf beside its clock pin, a copy of the nearest register leaf on the same input
    * - dclkn
      - port wire of 240 to 440 um
      - mux and root gate side by side at the centre of the gate's loads
      - gated tree to the entry gate copies and the other gated registers, one leaf level behind each copy; a short free branch to the stop controller; ``gclkn`` driven by its own buffer beside the gate
    * - scan_clk
-     - the core mux directly, and a small buffer under the pin that drives a buffer for each of the dclk0 and dclk2 muxes (0.9 to 1.3 mm) and one for dclk1 (about 450 um)
+     - the core mux directly, and a clkbuf_16 under the pin that drives a buf_16 for each dclk mux (about 450 um for dclk1, 0.9 to 1.3 mm for dclk0 and dclk2)
      - the four muxes above
      - the functional trees
 
 The tree builder balances each clock to within 0.2 ns and aims at a slew of 0.25 ns at the registers.
-Its cells run at most 500 um apart and its leaf clusters span at most 200 um.
-As one tree over the whole die the core tree took 3.4 ns before routing (run ``d20-rtl3``), and under the twelve region buffers it takes 3.0 ns.
-The region buffers are kept as placed, because left free to the tree builder they gave 3.6 ns.
-After the trees are built, leaves of size 4 or less that drive more than four registers take size 8, so that every register clock pin stays under 150 ps at tt.
+Its cells run at most 1,000 um apart and its leaf clusters span at most 200 um.
+As one tree over the whole die the core tree took 3.4 ns before routing (run ``d20-rtl3``).
+The flow therefore puts a buffer at the centre of the registers of each region before the tree is built, so that the builder makes a tree under each and one to the twelve.
+Once the trees are built the region buffers are taken out, because each only repeated the upper tree's leaf in front of it.
+The cells that drove them take size 16, and every other upper-tree cell of size 4 or less takes size 8, because the builder balances the regions with cells as small as size 1 to 4 whose delay grows once the long wires are routed.
+Leaves of size 4 or less that drive more than four registers take size 8, and so does a leaf driver shared with an SRAM's leaf copy, so that every register clock pin stays under 150 ps at tt.
+The tree builder's result moves by up to 0.9 ns on core_clk for a change of a few cells in the netlist (``runs/d11-ports.rst``), so every new netlist needs the clock report.
 bufinv cells are kept out of the trees, because as a root one cost 0.5 ns at ss.
 The scan_clk trunk buffers are not clocks of the functional constraints, so the flow builds and keeps them by hand.
 In shift mode the paths between the functional domains get a hold check of their own. The flow repairs it after global routing with both modes timed together, so that the repair costs no functional setup.
@@ -186,7 +190,7 @@ Insertion budget
 ----------------
 
 Every clock has at most 3.5 ns of insertion delay at ss, and the skew is at most 0.6 ns on core_clk and 0.5 ns on each dclk.
-The table gives the latest path of each clock in run ``d20-leaves``, at ss with the 5% late derate and extracted parasitics, in ns.
+The table gives the latest path of each clock in run ``d11-ports``, at ss with the 5% late derate and extracted parasitics, in ns, as the clock report splits it.
 
 .. list-table::
    :header-rows: 1
@@ -197,56 +201,50 @@ The table gives the latest path of each clock in run ``d20-leaves``, at ss with 
      - Gate
      - Tree
      - Total
-   * - core_clk, ring 0 register
+   * - core_clk, FIFO 0 write pointer synchronizer
      - 0.02
-     - 0.35
+     - 0.39
      - -
-     - 2.99 (region buffer 0.26)
-     - 3.37
+     - 2.31 (8 cells)
+     - 2.72
    * - dclk0, FIFO entry
-     - 0.13
-     - 0.36
-     - 0.38
-     - 1.59 (entry gate copy 0.40)
-     - 2.45
+     - 0.14
+     - 0.75, with the gate
+     -
+     - 1.40 (entry gate copy 0.80)
+     - 2.29
    * - dclk1, FIFO entry
-     - 0.21
-     - 0.41
-     - 0.40
-     - 1.58 (entry gate copy 0.37)
-     - 2.60
+     - 0.20
+     - 0.80, with the gate
+     -
+     - 1.44 (entry gate copy 0.81)
+     - 2.44
    * - dclk2, FIFO entry
-     - 0.25
-     - 0.44
-     - 0.40
-     - 1.61 (entry gate copy 0.40)
-     - 2.70
-   * - scan_clk, ring 0 register
-     - 0.05
-     - 0.36
+     - 0.18
+     - 0.78, with the gate
+     -
+     - 1.33 (entry gate copy 0.73)
+     - 2.29
+   * - scan_clk, core register
+     - 0.07
+     - 0.41
      - -
-     - 2.99
-     - 3.40
+     - 2.31
+     - 2.79
    * - scan_clk, FIFO 0 entry
-     - 0.74
-     - 0.47
-     - 0.38
-     - 1.59
-     - 3.17
-   * - scan_clk, FIFO 2 entry
-     - 0.73
-     - 0.47
-     - 0.40
-     - 1.61
-     - 3.21
+     - 0.70
+     - 0.77, with the gate
+     -
+     - 1.40
+     - 2.86
 
-On this path the core tree has 11 cells between the mux and the region buffer and 4 below the region buffer.
-In shift mode the scan_clk trunks make the dclk paths 0.51 to 0.72 ns longer, and the core tree sees nearly the edge it has under core_clk.
+On this path the core tree has 8 cells after the mux.
+In shift mode the scan_clk trunks make the dclk paths 0.40 to 0.58 ns longer, and the core tree sees nearly the edge it has under core_clk.
 
 Measured clocks
 ---------------
 
-Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``d20-leaves`` with extracted parasitics.
+Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``d11-ports`` with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -259,41 +257,41 @@ Insertion is the latest clock arrival at a register or SRAM clock pin, and skew 
      - ff insertion
      - ff skew
    * - core_clk
-     - 3.369
-     - 0.416
-     - 1.924
-     - 0.224
-     - 1.353
-     - 0.162
-   * - dclk0
-     - 2.454
-     - 0.251
-     - 1.324
-     - 0.123
-     - 0.897
-     - 0.095
-   * - dclk1
-     - 2.597
-     - 0.171
-     - 1.417
-     - 0.093
-     - 0.960
-     - 0.077
-   * - dclk2
-     - 2.700
+     - 2.724
+     - 0.563
+     - 1.583
+     - 0.327
+     - 1.123
      - 0.238
-     - 1.480
-     - 0.153
-     - 1.005
-     - 0.113
+   * - dclk0
+     - 2.287
+     - 0.186
+     - 1.219
+     - 0.077
+     - 0.815
+     - 0.052
+   * - dclk1
+     - 2.442
+     - 0.139
+     - 1.310
+     - 0.053
+     - 0.877
+     - 0.033
+   * - dclk2
+     - 2.288
+     - 0.139
+     - 1.229
+     - 0.061
+     - 0.829
+     - 0.047
    * - scan_clk
-     - 3.404
-     - 0.482
-     - 1.944
-     - 0.319
-     - 1.366
-     - 0.272
+     - 2.864
+     - 0.638
+     - 1.621
+     - 0.327
+     - 1.148
+     - 0.238
 
-The forwarded clocks reach ``gclk0`` to ``gclk2`` 1.21 to 1.49 ns after their dclk pins at ss, and 1.93 to 1.99 ns after scan_clk in shift mode.
-At ss most of the core_clk skew is the derate, because the earliest arrival is taken 5% early and the latest 5% late over a tree of about 3 ns.
+The forwarded clocks reach ``gclk0`` to ``gclk2`` 1.22 to 1.35 ns after their dclk pins at ss, and 1.75 to 1.87 ns after scan_clk in shift mode.
+At ss much of the core_clk skew is the derate, because the earliest arrival is taken 5% early and the latest 5% late over a tree of about 2.7 ns. The core_clk skew of 0.563 ns leaves 37 ps to its limit.
 scan_clk has no skew limit, because no scan chain crosses a domain.

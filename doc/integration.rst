@@ -135,12 +135,12 @@ Every timing view and parasitics file belongs to one corner.
 The SRAM has a typical view only (1.8 V, 25 C), which every corner uses.
 The block's constraints give the SRAM twice the cell derate (0.90 early, 1.10 late, against 0.95 and 1.05 for the other cells and the wires), so treat paths through an SRAM as estimates at ss and ff.
 Each corner's Liberty view is timed without the SDC's driving cells, so that your own drivers are counted once, at the top.
-The Liberty views of run ``d20-leaves`` have worst slacks of +1.63 ns setup at ss and +0.06 ns hold at ff.
+Read back as a macro, the Liberty views of run ``d11-ports`` give worst slacks of +1.47 ns setup at ss and +0.128 ns hold at ff (``make check-views``).
 
 Pins and supplies
 -----------------
 
-The die is 3,254.56 x 2,041.60 um (run ``d20-leaves``), and its outline is fixed from the RTL freeze on.
+The die is 3,254.56 x 2,041.60 um, and its outline is fixed from the RTL freeze on.
 Signal pins are on met2 on the north and south edges and on met3 on the west and east edges.
 The layout carries every pin shape on both GDS datatypes 16 and 20, so your wires reach the pins whichever datatype your flow reads.
 
@@ -252,7 +252,7 @@ Define it at the top as the block's SDC does, as a generated clock at the block'
 When dclkn starts while the domain's reset is asserted, and again after ``core_rst_n`` falls, up to three pulses can pass before the gate closes, so the link's logic must accept them.
 In shift mode the same pins carry scan_clk.
 
-In run ``d20-leaves`` at ss the forwarded clocks reach ``gclk0`` to ``gclk2`` 1.21 to 1.49 ns after their dclk pins, and 1.93 to 1.99 ns after scan_clk in shift mode.
+In run ``d11-ports`` at ss the forwarded clocks reach ``gclk0`` to ``gclk2`` 1.22 to 1.35 ns after their dclk pins, and 1.75 to 1.87 ns after scan_clk in shift mode (clock report).
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +260,7 @@ Insertion delay and skew
 Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock.
 The budget is 3.5 ns of insertion for every clock at ss, and a skew of 0.6 ns on core_clk and 0.5 ns on each dclk.
 scan_clk has no skew limit, because no scan chain crosses a domain.
-The figures of run ``d20-leaves``, with extracted parasitics, in ns:
+The figures of run ``d11-ports``, from the clock report with extracted parasitics, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -273,40 +273,40 @@ The figures of run ``d20-leaves``, with extracted parasitics, in ns:
      - ff insertion
      - ff skew
    * - core_clk
-     - 3.369
-     - 0.416
-     - 1.924
-     - 0.224
-     - 1.353
-     - 0.162
-   * - dclk0
-     - 2.454
-     - 0.251
-     - 1.324
-     - 0.123
-     - 0.897
-     - 0.095
-   * - dclk1
-     - 2.597
-     - 0.171
-     - 1.417
-     - 0.093
-     - 0.960
-     - 0.077
-   * - dclk2
-     - 2.700
+     - 2.724
+     - 0.563
+     - 1.583
+     - 0.327
+     - 1.123
      - 0.238
-     - 1.480
-     - 0.153
-     - 1.005
-     - 0.113
+   * - dclk0
+     - 2.287
+     - 0.186
+     - 1.219
+     - 0.077
+     - 0.815
+     - 0.052
+   * - dclk1
+     - 2.442
+     - 0.139
+     - 1.310
+     - 0.053
+     - 0.877
+     - 0.033
+   * - dclk2
+     - 2.288
+     - 0.139
+     - 1.229
+     - 0.061
+     - 0.829
+     - 0.047
    * - scan_clk
-     - 3.404
-     - 0.482
-     - 1.944
-     - 0.319
-     - 1.366
-     - 0.272
+     - 2.864
+     - 0.638
+     - 1.621
+     - 0.327
+     - 1.148
+     - 0.238
 
 At ss most of the core_clk skew is the derate, because the earliest arrival is taken 5% early and the latest 5% late over a tree of about 3 ns.
 
@@ -334,7 +334,7 @@ You need no timing relation between them and any clock at the top, but each low 
 A domain whose clock does not run during a core reset is reset as its clock starts.
 
 Every release is checked for recovery and removal from the synchronizer's second stage.
-In run ``d20-leaves`` the worst recovery slack is +2.462 ns at ss and the worst removal slack +0.153 ns at ff, by the sign-off run's own timing.
+In run ``d11-ports`` the worst recovery slack is +1.924 ns at ss and the worst removal slack +0.149 ns at ff, by the sign-off run's own timing.
 The report *Recovery and removal* in the sign-off reports lists the checks of each reset and corner, and ``scripts/recovery_report.py`` writes it from the timing reports of a sign-off run.
 
 Pass-through bus
@@ -342,7 +342,7 @@ Pass-through bus
 
 ``pass_in_valid`` and ``pass_in_data`` enter on the west edge, and ``pass_out_valid`` and ``pass_out_data`` leave on the east edge, exactly two core_clk cycles later.
 The bus is registered at both ends, and the block budgets 6.6 ns of the 12 ns cycle outside it at each end.
-The budgets count from the mean arrival of core_clk at the block's port registers, so when you balance the bus against the neighbour, count the block's own core_clk insertion delay (3.369 ns at ss in run ``d20-leaves``).
+The budgets count from the mean arrival of core_clk at the block's port registers, so when you balance the bus against the neighbour, count the block's own core_clk insertion delay (2.724 ns at ss in run ``d11-ports``).
 Pins are placed in bit order, so the neighbour's bus can run straight.
 
 .. list-table::
@@ -367,7 +367,7 @@ Pins are placed in bit order, so the neighbour's bus can run straight.
      - dclkn
      - 9.0 ns in
 
-Every budget is met in run ``d20-leaves``, with a port register skew of 0.284 ns.
+Every budget is met in run ``d11-ports``, with a port register skew of 0.361 ns.
 
 Power and IR drop
 -----------------
@@ -379,12 +379,12 @@ The drop of your grid from the pads to the block's met5 pins adds to it, and the
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ``d20-leaves``)
+   * - Figure (run ``d11-ports``)
      - Value
    * - worst static IR drop, either rail
      - 0.025% (0.45 mV)
    * - power at the workload
-     - 112.2 mW, of which 47.9 mW is the SRAM estimate
+     - 110.5 mW, of which 47.9 mW is the SRAM estimate
 
 Both figures are estimates for the SRAMs, whose only power data are their typical view and the specification's allowance of 3 mW for each macro.
 
@@ -423,7 +423,7 @@ In shift mode the tester drives and reads every pin from scan_clk, the resets am
 Refreshing the figures
 ----------------------
 
-The figures on this page come from layout run ``d20-leaves`` of commit 668d32d and its whole sign-off run.
+The figures on this page come from layout run ``d11-ports`` (its sources at commit ee47af1) and its whole sign-off run.
 When you take the views of a later run, refresh each figure from the source below and name the new run beside it.
 
 .. list-table::

@@ -1,7 +1,8 @@
 Layout runs
 ===========
 
-Each run below is a layout of ``kowloon_skb`` at FIFO_DEPTH = 20 unless its name says otherwise, made with ``make`` from the scripts in ``flow/``.
+Each run below is a layout of ``kowloon_skb`` at FIFO_DEPTH = 20 unless its row says otherwise, made with ``make`` from the scripts in ``flow/``.
+The runs from ``fix-d20`` on take the RTL after the sequencer change of the specification's freeze note, and their hold column is the worst hold at ff of the functional mode alone where the shift mode was not timed.
 ``d20-rtl`` and ``d20-slew`` take a revised RTL, whose synthesis has 24,281 cells in place of 24,463, and ``d20-rtl3``, ``d20-split`` and ``d20-leaves`` a later one with 24,180 cells.
 Runs that decided something have a record of their own in this folder.
 The layouts before ``d20-split`` were not committed when they were made, so their rows read "uncommitted". ``d20-split`` is the layout of commit a6b11b5, whose whole sign-off run is excerpted in ``signoff/reports/``. ``d20-leaves`` was not committed when it was made.
@@ -135,6 +136,123 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 957
      - 0
      - 3,227,234 (49.4%)
+   * - ``d20-insertion``
+     - uncommitted
+     - GDS, frozen RTL
+     - +1.556
+     - 0
+     - +0.054
+     - 931
+     - 0
+     - -
+   * - ``fix-d20``
+     - uncommitted
+     - GDS, fixed RTL
+     - +1.207
+     - 0
+     - +0.085
+     - -
+     - -
+     - -
+   * - ``fix-insertion``
+     - uncommitted
+     - GDS, fixed RTL
+     - +1.212
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - ``fix-upper16``
+     - uncommitted
+     - GDS, fixed RTL
+     - +1.492
+     - 0
+     - +0.061
+     - -
+     - -
+     - -
+   * - ``fix-trunk``
+     - uncommitted
+     - GDS, fixed RTL
+     - +0.661
+     - 0
+     - +0.059
+     - -
+     - -
+     - -
+   * - ``fix-trunk2``
+     - uncommitted
+     - GDS, fixed RTL
+     - +0.630
+     - 0
+     - +0.058
+     - -
+     - -
+     - -
+   * - ``fix-drivers``
+     - uncommitted
+     - GDS, fixed RTL
+     - +1.233
+     - 0
+     - -0.016
+     - -
+     - -
+     - -
+   * - ``fix-noins``
+     - uncommitted
+     - GDS, fixed RTL
+     - +1.959
+     - 0
+     - +0.127
+     - -
+     - -
+     - -
+   * - ``fix-util``
+     - uncommitted
+     - GDS, fixed RTL
+     - +0.837
+     - 0
+     - +0.056
+     - -
+     - -
+     - die 3,255.16 x 2,041.98 um
+   * - ``size-d10`` to ``size-d16``
+     - uncommitted
+     - GDS, FIFO_DEPTH = 10 to 16
+     - -
+     - -
+     - -
+     - -
+     - -
+     - placed cells in the specification's Size section
+   * - ``d11-drivers``
+     - uncommitted
+     - GDS, FIFO_DEPTH = 11
+     - +1.559
+     - 0
+     - +0.126
+     - -
+     - -
+     - -
+   * - ``d11-upper``
+     - uncommitted
+     - GDS, FIFO_DEPTH = 11
+     - +1.400
+     - 0
+     - +0.048
+     - -
+     - -
+     - -
+   * - ``d11-ports``
+     - see the README
+     - GDS and hand-off views, FIFO_DEPTH = 11
+     - +1.389
+     - 0
+     - +0.119
+     - 310
+     - 0
+     - 33,509 cells and 9 SRAMs
 
 ``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
 The trial routes of ``d20-place`` come from the picture step (``make images``).
@@ -152,4 +270,6 @@ Records
 - ``d20-rtl.rst``: the revised RTL, and why the core clock tree missed its insertion limit.
 - ``d20-slew.rst``: the core tree with a slew aim of 0.25 ns, and what its sign-off run found.
 - ``d20-split.rst``: the core tree under twelve region buffers, a shift mode repair that times both modes, and what its sign-off run found.
-- ``d20-leaves.rst``: the present layout, with stronger clock leaves and a tighter routed slew repair. The documents quote its figures.
+- ``d20-leaves.rst``: stronger clock leaves and a tighter routed slew repair, the layout signed off before the sequencer change.
+- ``d20-insertion.rst``: the split of the clock insertion, the buffers by cause, and a shorter core tree on the frozen RTL.
+- ``d11-ports.rst``: the fixed RTL, the upper core tree, the size correction to FIFO_DEPTH = 11 and the present layout. The documents quote its figures.

@@ -3,7 +3,7 @@ d20-insertion: a shorter core clock tree and fewer shift hold cells
 
 ``d20-insertion`` is a layout of the present scripts from the floorplan to the GDS, made in the worktree of this change on the frozen RTL whose synthesis has 24,180 cells.
 Every figure below comes from that run, and from a run of the scripts of ``d20-leaves`` in the same worktree, which gave the figures of ``d20-leaves`` again.
-The integrator will rerun the layout on the fixed RTL, so the figures are a draft.
+The same scripts on the fixed RTL reached 4.21 ns on core_clk, and the layout of the fixed RTL is ``d11-ports``, with a record of its own.
 
 Cause and fix
 -------------

@@ -1,15 +1,40 @@
 name,figure,value
 kowloon_skb,bench_dump_cycles,3075
-kowloon_skb,cell_area_um2,601098
+kowloon_skb,bench_random_dumps_command,2
+kowloon_skb,bench_random_dumps_pin,8
+kowloon_skb,bench_random_gclk0_half_period_ps,16000
+kowloon_skb,bench_random_gclk0_high_min_ps,16000
+kowloon_skb,bench_random_gclk0_low_min_ps,16000
+kowloon_skb,bench_random_gclk1_half_period_ps,16000
+kowloon_skb,bench_random_gclk1_high_min_ps,16000
+kowloon_skb,bench_random_gclk1_low_min_ps,16000
+kowloon_skb,bench_random_gclk2_half_period_ps,12000
+kowloon_skb,bench_random_gclk2_high_min_ps,12000
+kowloon_skb,bench_random_gclk2_low_min_ps,12000
+kowloon_skb,bench_random_restarts_dclk0,60
+kowloon_skb,bench_random_restarts_dclk1,60
+kowloon_skb,bench_random_restarts_dclk2,65
+kowloon_skb,bench_random_snapshots_compared,10
+kowloon_skb,bench_random_snapshots_matched,10
+kowloon_skb,bench_random_stop_bound_dclk0_ps,172000
+kowloon_skb,bench_random_stop_bound_dclk1_ps,172000
+kowloon_skb,bench_random_stop_bound_dclk2_ps,132000
+kowloon_skb,bench_random_stop_latency_dclk0_ps,105000
+kowloon_skb,bench_random_stop_latency_dclk1_ps,101000
+kowloon_skb,bench_random_stop_latency_dclk2_ps,81000
+kowloon_skb,bench_random_stops_dclk0,63
+kowloon_skb,bench_random_stops_dclk1,63
+kowloon_skb,bench_random_stops_dclk2,60
+kowloon_skb,cell_area_um2,480730
 kowloon_skb,core_area_um2,6.52751e+06
 kowloon_skb,die_area_um2,6.64451e+06
-kowloon_skb,excepted_endpoints,3792
+kowloon_skb,excepted_endpoints,2388
 kowloon_skb,exceptions,10
-kowloon_skb,hold_slack_ns,0.05001
+kowloon_skb,hold_slack_ns,0.113344
 kowloon_skb,max_delays_ns,10
 kowloon_skb,period_ns,12
-kowloon_skb,power_mw,112.249
-kowloon_skb,setup_slack_ns,1.69196
-kowloon_skb,synth_cells,24171
-kowloon_skb,timed_endpoints,62124
-kowloon_skb,wire_length_um,5.0239e+06
+kowloon_skb,power_mw,110.531
+kowloon_skb,setup_slack_ns,1.36199
+kowloon_skb,synth_cells,19699
+kowloon_skb,timed_endpoints,50214
+kowloon_skb,wire_length_um,4.33738e+06

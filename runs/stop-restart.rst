@@ -1,0 +1,67 @@
+Stop and restart result
+=======================
+
+The random run of the testbench (``+test=random``, seeds 1 to 3) stops and restarts each domain by STOP and RESTART commands at random while the other two run, and triggers ten dumps, by the pin and by the TRIGGER command.
+It prints the figures below as ``FIGURE`` lines at its end and fails if any of them misses its bar (``tb/README.rst``, *Figures*).
+A STOP or RESTART is counted only when both other domains were running at the time.
+
+The figures come from the whole sign-off run of layout ``d11-ports``, on the RTL of commit ee47af1 (FIFO_DEPTH = 11), which runs the bench on the RTL in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - STOPs, domains 0 / 1 / 2 (at least 50)
+     - 63 / 63 / 60
+     - 64 / 60 / 62
+     - 61 / 60 / 62
+   * - RESTARTs, domains 0 / 1 / 2 (at least 50)
+     - 60 / 60 / 65
+     - 60 / 64 / 60
+     - 60 / 60 / 60
+   * - dumps by pin / by command (ten in all)
+     - 8 / 2
+     - 8 / 2
+     - 8 / 2
+   * - shortest gclk0 high / low, against half its period, ps
+     - 16,000 / 16,000, 16,000
+     - 20,000 / 20,000, 20,000
+     - 16,000 / 16,000, 16,000
+   * - shortest gclk1 high / low, against half its period, ps
+     - 16,000 / 16,000, 16,000
+     - 16,000 / 16,000, 16,000
+     - 20,000 / 20,000, 20,000
+   * - shortest gclk2 high / low, against half its period, ps
+     - 12,000 / 12,000, 12,000
+     - 10,000 / 10,000, 10,000
+     - 12,000 / 12,000, 12,000
+   * - worst stop latency against its bound, dclk0, ps
+     - 105,000 of 172,000
+     - 129,000 of 212,000
+     - 101,000 of 172,000
+   * - worst stop latency against its bound, dclk1, ps
+     - 101,000 of 172,000
+     - 101,000 of 172,000
+     - 117,000 of 212,000
+   * - worst stop latency against its bound, dclk2, ps
+     - 81,000 of 132,000
+     - 69,000 of 112,000
+     - 81,000 of 132,000
+   * - snapshots compared / matched with the reference model
+     - 10 / 10
+     - 10 / 10
+     - 10 / 10
+
+The stop latency is the last gated edge after a rise of the trigger pin, and its bound is one core cycle plus five cycles of the domain's dclk, at the period that the run gave that dclk.
+No gated pulse is shorter than half a period, because the gate passes whole pulses only.
+
+Routed netlist
+--------------
+
+The sign-off command's gate-level check runs every bench run, the three random runs among them, on the routed netlist of ``d11-ports`` with the kit's cells and no delays, four times each: from three random starts and from all ones.
+It reseeds the bench's random numbers, so those runs draw other command sequences than the RTL runs above, and their figures differ.
+All twelve random runs on the routed netlist passed with every bar met: at least 60 STOPs and 60 RESTARTs of each domain, 8 dumps by pin and 2 by command, no gated pulse shorter than half a period, at most 0.62 of the stop-latency bound, and 10 of 10 snapshots matched.
