@@ -1,0 +1,38 @@
+Kowloon-SKB release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of ``kowloon_skb`` to chip integration.
+The README names its commit and the clean-checkout sign-off run that confirmed it.
+
+Contents
+~~~~~~~~
+
+- The RTL at FIFO_DEPTH = 11, with one change after the freeze: a stop point taken from a dead declaration is withdrawn at any activity toggle seen before the dump starts (*Kowloon-SKB specification*, freeze note).
+- The reference model and the testbench of twelve runs, among them ``dead_race`` for the sequencer trace and the random run that prints the stop and restart figures, and the two Murphi models of the stop protocol.
+- Constraints for the functional and shift modes, the layout flow with its routed ECO stage, and layout ``d11-ports``: 3,254.56 x 2,041.60 um, 33,509 placed cells and nine SRAMs, closed at 12.0 ns on core_clk at ss.
+- The hand-off views of ``make handoff``: GDS, LEF, Liberty and SPEF for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the routed netlist with scan, and standalone SDC for both modes, with their read-back check (``make check-views``).
+- *Integration notes* for the chip top, the recovery and removal report and the verdict lines of the sign-off run in ``signoff/reports/``, and the run records in ``runs/``.
+
+Changes since layout d20-leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The sequencer change above, with the bench run and the model runs that show it.
+- FIFO_DEPTH 11 in place of 20, the depth nearest the planned 34,000 placed cells.
+- The outline frozen by its corners, and a die-area goal in the locked limits.
+- A shorter core clock tree (2.72 ns in place of 3.37 ns at ss) and a clock report that splits each clock's insertion.
+- The routed repair as a stage of its own, and hand-off SDC that needs none of this machine's files.
+
+Left open
+~~~~~~~~~
+
+Nothing is listed in ``signoff/pending``. The known weaknesses are:
+
+- The core_clk skew at ss is 0.563 ns against a limit of 0.6 ns, and the clock tree builder's result moves by up to 0.9 ns of insertion for small netlist changes.
+- Every figure on an SRAM read or write path, and the SRAM power, rests on the macro's typical-only timing view and is an estimate at ss and ff.
+- The timing models hold the functional mode only. Time scan shift at the top with the netlist and its parasitics.
+- The IR drop is the block's own share, with its grid fed at every met5 pin.
+- Survivors of mutant draws other than the default have reasons from reading the RTL only (``tb/README.rst``).
+- The exact dump timing that the ``dead_race`` run checks was measured on the RTL and is not part of the interface.
