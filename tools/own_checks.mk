@@ -19,9 +19,13 @@ SCAN_SIM ?= poppy sim --threads $(OWN_CHECK_THREADS) --build-threads $(OWN_CHECK
 # Run the clock report in the place-and-route tool, the only one that reads its .odb.
 CLOCK_REPORT_TOOL ?= laypnr -exit -no_init -no_splash -threads $(OWN_CHECK_THREADS)
 
+# router logs of global routing and of the shift repairs after it
+OWN_LOGS ?= build/flow/logs/sky130hd/kowloon_skb/base
+GRT_LOGS ?= $(OWN_LOGS)/5_1_grt.log $(OWN_LOGS)/5_1_shift_repair.log
+
 export XPROP_SIM SCAN_SIM CLOCK_REPORT_TOOL
 
-.PHONY: xprop xprop-netlist scan-shift clock-report own-checks
+.PHONY: xprop xprop-netlist scan-shift clock-report grt-overflow own-checks
 
 xprop:
 	tests/xprop/run.sh
@@ -35,7 +39,10 @@ scan-shift:
 clock-report:
 	scripts/clock_report.sh $(if $(OWN_SPEF),-s $(OWN_SPEF)) $(OWN_LAYOUT)
 
-own-checks: xprop xprop-netlist scan-shift clock-report
+grt-overflow:
+	tools/grt_overflow.sh $(GRT_LOGS)
+
+own-checks: xprop xprop-netlist scan-shift clock-report grt-overflow
 
 own-print-%:
 	@echo '$($*)'
