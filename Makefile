@@ -41,7 +41,7 @@ HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
 .PHONY: layout-image all synth views floorplan place cts grt route eco gds signoff ci model bench \
 	check-floorplan check-constraints placed-def placed-netlist images equivalence early \
-	lock-design-bench timing-report handoff check-views recovery-report buffer-count
+	lock-design-bench timing-report handoff check-views recovery-report buffer-count power-classes
 
 all: gds
 
@@ -103,7 +103,9 @@ grt: cts
 		$(FLOW) do-grt && \
 		STAGE_DB=$(RESULTS)/5_1_grt.odb FUNC_SDC=$(FLOW_SDC) SHIFT_SDC=constraints/shift.sdc \
 		HOLD_SLACK_MARGIN=$(HOLD_MARGIN) \
-		$(CORNER_LIBS) FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit flow/shift_repair.tcl)
+		$(CORNER_LIBS) FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit flow/shift_repair.tcl \
+		> $(WORK_HOME)/logs/sky130hd/kowloon_skb/base/5_1_shift_repair.log 2>&1 || \
+		{ tail -n 20 $(WORK_HOME)/logs/sky130hd/kowloon_skb/base/5_1_shift_repair.log; exit 1; })
 
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(FLOW_SETTINGS),$(RESULTS)/5_2_route.odb,$(FLOW) do-5_2_route)
@@ -255,6 +257,15 @@ RECOVERY_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 recovery-report:
 	python3 scripts/recovery_report.py $(RECOVERY_RUN) $(RECOVERY_RUN_NAME) $(RECOVERY_COMMIT)
+
+# Power of a whole sign-off run by cell class
+SIGNOFF_OUT ?= build/signoff/kowloon_skb
+POWER_CLASSES_TABLE ?= $(SIGNOFF_OUT)/power_classes.rst
+POWER_RUN_NAME ?=
+
+power-classes:
+	POWER_RUN=$(SIGNOFF_OUT) POWER_RUN_NAME="$(POWER_RUN_NAME)" POWER_TABLE=$(POWER_CLASSES_TABLE) \
+		openroad -threads 4 -no_init -no_splash -exit scripts/power_classes.tcl
 
 layout-image: gds
 	mkdir -p doc/images

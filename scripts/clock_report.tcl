@@ -36,8 +36,10 @@ set lef_files [setting CLOCK_LEFS \
     "$platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef $sram_kit/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
 
 # Insertion target on every clock, skew targets by clock name
-set insertion_target 3.5
-set skew_targets {core_clk 0.6 dclk0 0.5 dclk1 0.5 dclk2 0.5}
+# These are the release 1.1 targets, tighter than the specification's
+# limits of 3.5 ns insertion and 0.6 ns core skew.
+set insertion_target 3.2
+set skew_targets {core_clk 0.5 dclk0 0.5 dclk1 0.5 dclk2 0.5}
 
 # read the layout
 foreach file $liberty_files {

@@ -143,3 +143,18 @@ reason = "held at 0 in functional operation"
 
 [power]
 workload = "test=workload"
+
+# Release 1.1 targets: standard-cell power on the workload, cell area and
+# setup slack at the slow corner
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 50.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 450000
+
+[[goal]]
+figure = "setup_slack_func_ss_100C_1v60_ns"
+min = 0.60
