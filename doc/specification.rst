@@ -7,7 +7,10 @@ When the prototype's trigger fires, it stops the three design clocks, keeps ever
 The block is one flat level, ``kowloon_skb``, on sky130hd at 83.3 MHz (12.0 ns) on core_clk at the ss corner (1.60 V, 100 C).
 The ports, commands, registers and the dump format are given in *Kowloon-SKB interface*, and the outline, bands, pins, power grid and clock trees in *Kowloon-SKB floorplan and clocks*.
 The RTL is frozen at the commit that re-armed the overflow bit after CLEAR (see the README). Any later RTL change names the report, review finding or failing test that calls for it.
-One change has been made since. A stop point that a domain takes by its dead declaration is now withdrawn by a toggle seen before the dump starts (see *Request, settling and dead domains*). The sequencer model's finding 5 and the testbench run ``dead_race`` showed that a beat at the real stop point of a domain whose clock returned during the four quiet cycles could be left in the FIFO while the domain was taken as never run.
+Two changes have been made since.
+A stop point that a domain takes by its dead declaration is now withdrawn by a toggle seen before the dump starts (see *Request, settling and dead domains*). The sequencer model's finding 5 and the testbench run ``dead_race`` showed that a beat at the real stop point of a domain whose clock returned during the four quiet cycles could be left in the FIFO while the domain was taken as never run.
+For release 1.1 the core-domain registers that load under an enable are clocked through clock gates (see *Core clock gates*). The power report of release 1.0 showed that the core registers, which had no gate below the root mux, drew 26.4 mW of the 62.65 mW of standard-cell power on the workload, and that 4,328 of them were scan flops with an enable, each of 36.3 um2 against 26.3 um2 for a scan flop without one.
+Every output is unchanged cycle by cycle, and no register changes its reset or width.
 
 Two invariants hold:
 
@@ -55,6 +58,201 @@ Capture in test is not a timed mode.
 A clock mux (``skb_clk_mux``) at the root of each functional clock selects scan_clk when test_mode is 1.
 In each domain the mux output is the free branch. The root gate (``skb_icg``, a latch-based gate with its test enable on scan_en) follows it and drives the gated branch and the ``gclkn`` port.
 Generated clocks keep their master's name as a prefix (``dclk0_gclk`` on ``gclk0``).
+
+Core clock gates
+~~~~~~~~~~~~~~~~
+
+In the core domain, every group of four or more register bits that load under one enable condition is clocked through its own ``skb_icg``, with the enable on the gate and scan_en on its test enable.
+The registers behind a gate load at every gated edge.
+A register keeps a data multiplexer only where it chooses between sources, such as a prefetch queue slot that either fills or shifts.
+Registers that load in every cycle stay on the free core clock, and so do the pass-through pipeline and the timestamp count, which never holds.
+
+The ring's store and read-back registers meet SRAM slices that lie about 1.7 mm apart, so each such group has one gate per slice, which keeps the registers behind a gate within about 200 um.
+Where the registers of any other gate still spread out, the layout must copy the gate by location, as it does the FIFO entry gates.
+Each gate instance is named ``u_gate_<group>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 40 14 12
+
+   * - Module
+     - Group
+     - Enable
+     - Bits
+     - Gates
+   * - skb_ring
+     - drain
+     - ``fifo_pop``
+     - 98
+     - 1
+   * - skb_ring
+     - store_slice0, store_slice1, store_slice2
+     - ``drain_valid``
+     - 32, 32, 58
+     - 3
+   * - skb_ring
+     - write (pointer, gap flags)
+     - ``store_write``
+     - 13
+     - 1
+   * - skb_ring
+     - newest
+     - ``store_write``
+     - 48
+     - 1
+   * - skb_ring
+     - count
+     - ``store_write`` while the entry count is below 512
+     - 10
+     - 1
+   * - skb_ring
+     - stop
+     - ``store_valid`` with ``store_last``
+     - 49
+     - 1
+   * - skb_ring
+     - gap
+     - ``store_write`` on a long gap
+     - 228
+     - 1
+   * - skb_ring
+     - walk
+     - ``rb_start``
+     - 48
+     - 1
+   * - skb_ring
+     - issue
+     - ``rb_start`` or a read issued
+     - 10
+     - 1
+   * - skb_ring
+     - read
+     - ``rb_start`` or ``read_request``
+     - 9
+     - 1
+   * - skb_ring
+     - rebuilt_slice0, rebuilt_slice1, rebuilt_slice2
+     - ``dout_valid``
+     - 32, 32, 81
+     - 3
+   * - skb_ring
+     - rebuilt_high
+     - ``dout_valid`` on the first read, a gap hit or a wrap
+     - 24
+     - 1
+   * - skb_ring
+     - filter
+     - ``rb_start`` or ``rebuilt_valid``
+     - 10
+     - 1
+   * - skb_ring
+     - kept
+     - ``rb_start``, or the first beat in range
+     - 10
+     - 1
+   * - skb_ring
+     - queue0 to queue2
+     - the slot fills, or the queue pops
+     - 120 each
+     - 3
+   * - skb_ring
+     - queue3
+     - the slot fills
+     - 120
+     - 1
+   * - skb_aligner
+     - minimum, csp
+     - state FIRST_MIN, state SECOND_MIN
+     - 48, 48
+     - 2
+   * - skb_aligner
+     - kept, one per ring
+     - the ring's count is taken in state COUNT
+     - 10 each
+     - 3
+   * - skb_aligner
+     - remaining, one per ring
+     - the ring's count is taken, or its entry is taken
+     - 10 each
+     - 3
+   * - skb_aligner
+     - sent
+     - state SECOND_MIN, or ``take``
+     - 11
+     - 1
+   * - skb_aligner
+     - entry
+     - ``take``
+     - 122
+     - 1
+   * - skb_framer
+     - output
+     - a beat loads the output register
+     - 64
+     - 1
+   * - skb_framer
+     - entry
+     - ``entry_take``
+     - 122
+     - 1
+   * - skb_cmd
+     - stops, one per domain
+     - the synchronized change count moves
+     - 16 each
+     - 3
+   * - skb_cmd
+     - toggle_count, one per domain
+     - the request changes, or a toggle below eight
+     - 4 each
+     - 3
+   * - skb_cmd
+     - idle, one per domain
+     - a toggle, or the idle count below all ones
+     - 24 each
+     - 3
+   * - skb_cmd
+     - last_toggle, one per domain
+     - a toggle
+     - 48 each
+     - 3
+   * - skb_cmd
+     - point, one per domain
+     - the domain's stop point is taken in state SETTLE
+     - 48 each
+     - 3
+   * - skb_cmd
+     - dump_number
+     - the dump starts
+     - 8
+     - 1
+   * - skb_cmd
+     - word
+     - ``accept``
+     - 32
+     - 1
+   * - skb_cmd
+     - write_address
+     - a command word is accepted
+     - 8
+     - 1
+   * - skb_cmd
+     - dead_time, ts_high
+     - a data word to DEAD_TIME, to TS_HI
+     - 24, 16
+     - 2
+   * - skb_cmd
+     - response
+     - ``read_exec``
+     - 56
+     - 1
+
+Each ring has 22 gates over 1,304 of its 1,336 register bits, the aligner 10 over 289 of 306, the framer 2 over 186 of 192 and the command unit 21 over 564 bits.
+With the three rings that is 99 core gates over 4,951 bits, beside the 33 FIFO entry gates and the three root gates.
+
+A gate whose registers have a reset also opens while the core reset is asserted, in addition to the enable in the table.
+Those registers take their reset values at the clock edges during reset even in a two-state simulator, which sees no reset edge when the reset is already low at time zero. The silicon is unaffected, because the reset holds the registers whatever their clock does.
+Registers with a reset and registers without one never share a gate, so no data register loads during reset.
+The high half of the ring's rebuilt wide time has a gate of its own because it changes only at the first read, a gap hit or a wrap. If it shared the slice 2 gate, synthesis would infer a gate there with its test enable tied off, and the scan chain would stop at those registers.
 
 Units
 -----
@@ -231,6 +429,15 @@ Each SRAM read returns data one cycle after its address is registered, in the re
 Each ring prefetches into a short queue, so that the aligner can take one entry every two cycles.
 A full dump of 1,536 entries is 3,075 beats and takes 3,075 cycles with the host ready.
 
+Power
+-----
+
+In release 1.0 the core registers were clocked at every core_clk edge, and on the workload they drew 26.4 mW of the 62.65 mW of standard-cell power.
+The core clock gates (see *Core clock gates*) stop the clock of a group in every cycle in which its enable is low, so the registers of the rings, the aligner, the framer and the command unit are clocked only when they load.
+The gates also take the enable out of the flops.
+After synthesis the gated RTL has no enable flop left, against 4,328 ``edfxtp`` cells in release 1.0. At FIFO_DEPTH = 11 the standard cells after synthesis, without buffers and ties, fall from 19,681 to 19,176, with 135 clock gates in place of 36.
+The power of the gated layout is measured by the sign-off run on the workload.
+
 Resets
 ------
 
@@ -301,7 +508,7 @@ Any depth in the allowed range covers both with margin, so the depth is chosen f
 
 The planned size is about 34,000 standard cells as placed, so the depth is set by the placed count.
 Both columns leave out the nine SRAMs, and the placed count also leaves out tap and fill cells, so it counts the logic with its clock trees, repair buffers and hold cells, of which buffers, inverters and delay cells are about 43%.
-All runs are of the RTL after the change in the freeze note, with the outline frozen, and the placed counts come from the routed layouts.
+All runs are of the RTL after the first change in the freeze note and before the core clock gates, with the outline frozen, and the placed counts come from the routed layouts.
 The runs at other depths than 11 used the flow before its last two steps, on weak upper clock tree cells and port buffers, which moved the count at depth 11 from 33,504 to 33,509.
 At FIFO_DEPTH = 11 the block has 33,509 placed cells, the count nearest the plan, so the RTL's default is 11.
 The depth 20 of the earlier layouts gave 40,553 placed cells (run ``d20-leaves``, 24,171 after synthesis), 19% above the plan. The earlier text of this section compared the synthesized count with the planned placed count.

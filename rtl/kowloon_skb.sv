@@ -439,7 +439,8 @@ module kowloon_skb #(
     .done_valid     (done_valid),
     .done_total     (done_total),
     .done_ready     (done_ready),
-    .busy           (aligner_busy)
+    .busy           (aligner_busy),
+    .scan_en        (scan_en)
   );
 
   // framer
@@ -482,7 +483,8 @@ module kowloon_skb #(
     .host_out_valid (host_out_valid),
     .host_out_data  (host_out_data),
     .host_out_ready (host_out_ready),
-    .dump_active    (dump_active)
+    .dump_active    (dump_active),
+    .scan_en        (scan_en)
   );
 
   // command unit
@@ -521,7 +523,8 @@ module kowloon_skb #(
     .resp_tag        (resp_tag),
     .resp_data       (resp_data),
     .resp_ready      (resp_ready),
-    .fifo_depth      (8'(FIFO_DEPTH))
+    .fifo_depth      (8'(FIFO_DEPTH)),
+    .scan_en         (scan_en)
   );
 
   // pass-through

@@ -41,7 +41,8 @@ module skb_aligner (
   output logic        done_valid,
   output logic [10:0] done_total,
   input  wire         done_ready,
-  output logic        busy
+  output logic        busy,
+  input  wire         scan_en
 );
 
   typedef enum logic [2:0] {
@@ -82,6 +83,16 @@ module skb_aligner (
   logic [7:0]  ent_side_q;
   logic [63:0] ent_data_q;
   logic [10:0] sent_q;
+  logic        sent_clear;
+
+  // gated clocks
+  logic        minimum_clk;
+  logic        csp_clk;
+  logic [2:0]  kept_load;
+  logic [2:0]  kept_clk;
+  logic [2:0]  remaining_clk;
+  logic        sent_clk;
+  logic        entry_clk;
 
   // header and trailer
   logic        hdr_valid_q;
@@ -93,13 +104,26 @@ module skb_aligner (
   assign rb_kept[2] = rb_kept2;
 
   // common stop point over two cycles
-  always_ff @(posedge clk) begin
-    if (state_q == FIRST_MIN) begin
-      min_q <= (stop_point1 < stop_point0) ? stop_point1 : stop_point0;
-    end
-    if (state_q == SECOND_MIN) begin
-      csp_q <= (stop_point2 < min_q) ? stop_point2 : min_q;
-    end
+  skb_icg u_gate_minimum (
+    .clk  (clk),
+    .en   (state_q == FIRST_MIN),
+    .se   (scan_en),
+    .gclk (minimum_clk)
+  );
+
+  skb_icg u_gate_csp (
+    .clk  (clk),
+    .en   (state_q == SECOND_MIN),
+    .se   (scan_en),
+    .gclk (csp_clk)
+  );
+
+  always_ff @(posedge minimum_clk) begin
+    min_q <= (stop_point1 < stop_point0) ? stop_point1 : stop_point0;
+  end
+
+  always_ff @(posedge csp_clk) begin
+    csp_q <= (stop_point2 < min_q) ? stop_point2 : min_q;
   end
 
   // A ring keeps the count of the last dump valid until it sees rb_start,
@@ -143,10 +167,40 @@ module skb_aligner (
   end
 
   // latch each ring's kept count
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int ring = 0; ring < 3; ring++) begin
-      if (state_q == COUNT && rb_start_q == '0 && !count_known_q[ring] && rb_count_valid[ring]) begin
-        kept_q[ring] <= rb_kept[ring];
+      kept_load[ring] = (state_q == COUNT) & (rb_start_q == '0) & ~count_known_q[ring]
+                      & rb_count_valid[ring];
+    end
+  end
+
+  for (genvar ring = 0; ring < 3; ring++) begin : gen_ring_count
+    skb_icg u_gate_kept (
+      .clk  (clk),
+      .en   (kept_load[ring]),
+      .se   (scan_en),
+      .gclk (kept_clk[ring])
+    );
+
+    always_ff @(posedge kept_clk[ring]) begin
+      kept_q[ring] <= rb_kept[ring];
+    end
+
+    // entries still to take from the ring
+    skb_icg u_gate_remaining (
+      .clk  (clk),
+      .en   (kept_load[ring] | (take & pick_q[ring]) | ~rst_n),
+      .se   (scan_en),
+      .gclk (remaining_clk[ring])
+    );
+
+    always_ff @(posedge remaining_clk[ring] or negedge rst_n) begin
+      if (!rst_n) begin
+        remaining_q[ring] <= '0;
+      end else if (kept_load[ring]) begin
+        remaining_q[ring] <= rb_kept[ring];
+      end else begin
+        remaining_q[ring] <= remaining_q[ring] - 10'd1;
       end
     end
   end
@@ -187,10 +241,6 @@ module skb_aligner (
       compared_q <= 1'b0;
       pick_q <= '0;
       ent_valid_q <= 1'b0;
-      sent_q <= '0;
-      for (int ring = 0; ring < 3; ring++) begin
-        remaining_q[ring] <= '0;
-      end
     end else begin
       if (compare) begin
         compared_q <= 1'b1;
@@ -203,38 +253,51 @@ module skb_aligner (
       end else if (ent_ready) begin
         ent_valid_q <= 1'b0;
       end
-      if (state_q == SECOND_MIN) begin
-        sent_q <= '0;
-      end else if (take) begin
-        sent_q <= sent_q + 11'd1;
-      end
-      for (int ring = 0; ring < 3; ring++) begin
-        if (state_q == COUNT && rb_start_q == '0 && !count_known_q[ring] && rb_count_valid[ring]) begin
-          remaining_q[ring] <= rb_kept[ring];
-        end else if (take && pick_q[ring]) begin
-          remaining_q[ring] <= remaining_q[ring] - 10'd1;
-        end
-      end
+    end
+  end
+
+  // count the entries sent
+  assign sent_clear = state_q == SECOND_MIN;
+
+  skb_icg u_gate_sent (
+    .clk  (clk),
+    .en   (sent_clear | take | ~rst_n),
+    .se   (scan_en),
+    .gclk (sent_clk)
+  );
+
+  always_ff @(posedge sent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_q <= '0;
+    end else if (sent_clear) begin
+      sent_q <= '0;
+    end else begin
+      sent_q <= sent_q + 11'd1;
     end
   end
 
   // take the picked head
-  always_ff @(posedge clk) begin
-    if (take) begin
-      ent_domain_q <= {pick_q[2], pick_q[1]};
-      if (pick_q[0]) begin
-        ent_wide_q <= rb_wide0;
-        ent_side_q <= rb_side0;
-        ent_data_q <= rb_data0;
-      end else if (pick_q[1]) begin
-        ent_wide_q <= rb_wide1;
-        ent_side_q <= rb_side1;
-        ent_data_q <= rb_data1;
-      end else begin
-        ent_wide_q <= rb_wide2;
-        ent_side_q <= rb_side2;
-        ent_data_q <= rb_data2;
-      end
+  skb_icg u_gate_entry (
+    .clk  (clk),
+    .en   (take),
+    .se   (scan_en),
+    .gclk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    ent_domain_q <= {pick_q[2], pick_q[1]};
+    if (pick_q[0]) begin
+      ent_wide_q <= rb_wide0;
+      ent_side_q <= rb_side0;
+      ent_data_q <= rb_data0;
+    end else if (pick_q[1]) begin
+      ent_wide_q <= rb_wide1;
+      ent_side_q <= rb_side1;
+      ent_data_q <= rb_data1;
+    end else begin
+      ent_wide_q <= rb_wide2;
+      ent_side_q <= rb_side2;
+      ent_data_q <= rb_data2;
     end
   end
 

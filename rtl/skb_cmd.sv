@@ -37,7 +37,8 @@ module skb_cmd (
   output logic [15:0] resp_tag,
   output logic [31:0] resp_data,
   input  wire         resp_ready,
-  input  wire  [7:0]  fifo_depth
+  input  wire  [7:0]  fifo_depth,
+  input  wire         scan_en
 );
 
   localparam logic [3:0] OP_WRITE   = 4'h1;
@@ -166,6 +167,19 @@ module skb_cmd (
   logic [15:0] resp_tag_q;
   logic [31:0] resp_data_q;
 
+  // gated clocks
+  logic [2:0]  stops_clk;
+  logic [2:0]  toggle_count_clk;
+  logic [2:0]  idle_clk;
+  logic [2:0]  last_toggle_clk;
+  logic [2:0]  point_clk;
+  logic        dump_number_clk;
+  logic        word_clk;
+  logic        write_address_clk;
+  logic        dead_time_clk;
+  logic        ts_high_clk;
+  logic        response_clk;
+
   // synchronize domain state
   skb_sync #(.WIDTH(2)) u_count_sync0 (
     .clk   (clk),
@@ -219,16 +233,29 @@ module skb_cmd (
     if (!rst_n) begin
       for (int domain = 0; domain < 3; domain++) begin
         count_seen_q[domain] <= 2'b00;
-        stops_q[domain] <= '0;
       end
     end else begin
       for (int domain = 0; domain < 3; domain++) begin
         count_seen_q[domain] <= count_sync[domain];
-        if (count_sync[domain] == ~count_seen_q[domain]) begin
-          stops_q[domain] <= stops_q[domain] + 16'd2;
-        end else if (count_sync[domain] != count_seen_q[domain]) begin
-          stops_q[domain] <= stops_q[domain] + 16'd1;
-        end
+      end
+    end
+  end
+
+  for (genvar domain = 0; domain < 3; domain++) begin : gen_stops
+    skb_icg u_gate_stops (
+      .clk  (clk),
+      .en   ((count_sync[domain] != count_seen_q[domain]) | ~rst_n),
+      .se   (scan_en),
+      .gclk (stops_clk[domain])
+    );
+
+    always_ff @(posedge stops_clk[domain] or negedge rst_n) begin
+      if (!rst_n) begin
+        stops_q[domain] <= '0;
+      end else if (count_sync[domain] == ~count_seen_q[domain]) begin
+        stops_q[domain] <= stops_q[domain] + 16'd2;
+      end else begin
+        stops_q[domain] <= stops_q[domain] + 16'd1;
       end
     end
   end
@@ -254,24 +281,12 @@ module skb_cmd (
       toggled_q <= '0;
       dead_q <= '0;
       for (int domain = 0; domain < 3; domain++) begin
-        toggle_count_q[domain] <= 4'd8;
         dead_quiet_q[domain] <= '0;
-        idle_cycles_q[domain] <= '0;
       end
     end else begin
       activity_seen_q <= activity_sync;
       toggled_q <= toggled_q | toggle;
       for (int domain = 0; domain < 3; domain++) begin
-        if (request_change[domain]) begin
-          toggle_count_q[domain] <= 4'd0;
-        end else if (toggle[domain] && !toggle_count_q[domain][3]) begin
-          toggle_count_q[domain] <= toggle_count_q[domain] + 4'd1;
-        end
-        if (toggle[domain]) begin
-          idle_cycles_q[domain] <= '0;
-        end else if (idle_cycles_q[domain] != '1) begin
-          idle_cycles_q[domain] <= idle_cycles_q[domain] + 24'd1;
-        end
         if (request_change[domain] || toggle[domain]) begin
           dead_q[domain] <= 1'b0;
         end else if (!toggle_count_q[domain][3] && idle_expired[domain]) begin
@@ -290,12 +305,53 @@ module skb_cmd (
     end
   end
 
-  // record the time of each toggle
-  always_ff @(posedge clk) begin
-    for (int domain = 0; domain < 3; domain++) begin
-      if (toggle[domain]) begin
-        last_toggle_q[domain] <= now;
+  for (genvar domain = 0; domain < 3; domain++) begin : gen_activity
+    // count toggles up to eight
+    skb_icg u_gate_toggle_count (
+      .clk  (clk),
+      .en   (request_change[domain] | (toggle[domain] & ~toggle_count_q[domain][3]) | ~rst_n),
+      .se   (scan_en),
+      .gclk (toggle_count_clk[domain])
+    );
+
+    always_ff @(posedge toggle_count_clk[domain] or negedge rst_n) begin
+      if (!rst_n) begin
+        toggle_count_q[domain] <= 4'd8;
+      end else if (request_change[domain]) begin
+        toggle_count_q[domain] <= 4'd0;
+      end else begin
+        toggle_count_q[domain] <= toggle_count_q[domain] + 4'd1;
       end
+    end
+
+    // count idle cycles, holding at all ones
+    skb_icg u_gate_idle (
+      .clk  (clk),
+      .en   (toggle[domain] | (idle_cycles_q[domain] != '1) | ~rst_n),
+      .se   (scan_en),
+      .gclk (idle_clk[domain])
+    );
+
+    always_ff @(posedge idle_clk[domain] or negedge rst_n) begin
+      if (!rst_n) begin
+        idle_cycles_q[domain] <= '0;
+      end else if (toggle[domain]) begin
+        idle_cycles_q[domain] <= '0;
+      end else begin
+        idle_cycles_q[domain] <= idle_cycles_q[domain] + 24'd1;
+      end
+    end
+
+    // record the time of each toggle
+    skb_icg u_gate_last_toggle (
+      .clk  (clk),
+      .en   (toggle[domain]),
+      .se   (scan_en),
+      .gclk (last_toggle_clk[domain])
+    );
+
+    always_ff @(posedge last_toggle_clk[domain]) begin
+      last_toggle_q[domain] <= now;
     end
   end
 
@@ -365,7 +421,6 @@ module skb_cmd (
       point_dead_q <= '0;
       dump_start_q <= 1'b0;
       hold_q <= '0;
-      dump_number_q <= '0;
     end else begin
       dump_start_q <= 1'b0;
       case (state_q)
@@ -388,7 +443,6 @@ module skb_cmd (
             state_q <= DUMP;
             dump_start_q <= 1'b1;
             hold_q <= '1;
-            dump_number_q <= dump_number_q + 8'd1;
           end
         end
         default: begin
@@ -401,21 +455,42 @@ module skb_cmd (
     end
   end
 
+  // number the dumps
+  skb_icg u_gate_dump_number (
+    .clk  (clk),
+    .en   (((state_q == SETTLE) & dump_ready) | ~rst_n),
+    .se   (scan_en),
+    .gclk (dump_number_clk)
+  );
+
+  always_ff @(posedge dump_number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_number_q <= '0;
+    end else begin
+      dump_number_q <= dump_number_q + 8'd1;
+    end
+  end
+
   // take each stop point once settled and drained
   // A dead domain that is still running gets the time of its last toggle,
   // and it is taken at once so that beats from a returning clock stay out.
   // A domain whose ring has seen no stop since the core reset has not run, so
   // it has no stop point. It takes the largest time and never sets the minimum.
-  always_ff @(posedge clk) begin
-    for (int domain = 0; domain < 3; domain++) begin
-      if (state_q == SETTLE && take[domain]) begin
-        if (running[domain] && toggled_q[domain]) begin
-          point_q[domain] <= last_toggle_q[domain];
-        end else if (stop_seen[domain]) begin
-          point_q[domain] <= stop_wide[domain];
-        end else begin
-          point_q[domain] <= '1;
-        end
+  for (genvar domain = 0; domain < 3; domain++) begin : gen_point
+    skb_icg u_gate_point (
+      .clk  (clk),
+      .en   ((state_q == SETTLE) & take[domain]),
+      .se   (scan_en),
+      .gclk (point_clk[domain])
+    );
+
+    always_ff @(posedge point_clk[domain]) begin
+      if (running[domain] && toggled_q[domain]) begin
+        point_q[domain] <= last_toggle_q[domain];
+      end else if (stop_seen[domain]) begin
+        point_q[domain] <= stop_wide[domain];
+      end else begin
+        point_q[domain] <= '1;
       end
     end
   end
@@ -518,13 +593,26 @@ module skb_cmd (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      word_q <= host_cmd_data;
-    end
-    if (accept && !data_next_q) begin
-      write_address_q <= host_cmd_data[23:16];
-    end
+  skb_icg u_gate_word (
+    .clk  (clk),
+    .en   (accept),
+    .se   (scan_en),
+    .gclk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_q <= host_cmd_data;
+  end
+
+  skb_icg u_gate_write_address (
+    .clk  (clk),
+    .en   (accept & ~data_next_q),
+    .se   (scan_en),
+    .gclk (write_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    write_address_q <= host_cmd_data[23:16];
   end
 
   assign ts_preset_value = {ts_high_q, word_q};
@@ -536,15 +624,38 @@ module skb_cmd (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trigger_enable_q <= 1'b1;
+    end else if (data_write && write_address_q == ADDR_CONTROL) begin
+      trigger_enable_q <= word_q[0];
+    end
+  end
+
+  skb_icg u_gate_dead_time (
+    .clk  (clk),
+    .en   ((data_write & (write_address_q == ADDR_DEAD_TIME)) | ~rst_n),
+    .se   (scan_en),
+    .gclk (dead_time_clk)
+  );
+
+  always_ff @(posedge dead_time_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dead_time_q <= DEAD_TIME_RESET;
+    end else begin
+      dead_time_q <= word_q[23:0];
+    end
+  end
+
+  skb_icg u_gate_ts_high (
+    .clk  (clk),
+    .en   ((data_write & (write_address_q == ADDR_TS_HI)) | ~rst_n),
+    .se   (scan_en),
+    .gclk (ts_high_clk)
+  );
+
+  always_ff @(posedge ts_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ts_high_q <= '0;
-    end else if (data_write) begin
-      case (write_address_q)
-        ADDR_CONTROL: trigger_enable_q <= word_q[0];
-        ADDR_DEAD_TIME: dead_time_q <= word_q[23:0];
-        ADDR_TS_HI: ts_high_q <= word_q[15:0];
-        default: ;
-      endcase
+    end else begin
+      ts_high_q <= word_q[15:0];
     end
   end
 
@@ -609,12 +720,17 @@ module skb_cmd (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_exec) begin
-      resp_addr_q <= address;
-      resp_tag_q <= word_q[15:0];
-      resp_data_q <= read_value;
-    end
+  skb_icg u_gate_response (
+    .clk  (clk),
+    .en   (read_exec),
+    .se   (scan_en),
+    .gclk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    resp_addr_q <= address;
+    resp_tag_q <= word_q[15:0];
+    resp_data_q <= read_value;
   end
 
   assign resp_valid = resp_valid_q;

@@ -31,7 +31,8 @@ module skb_framer (
   output logic        host_out_valid,
   output logic [63:0] host_out_data,
   input  wire         host_out_ready,
-  output logic        dump_active
+  output logic        dump_active,
+  input  wire         scan_en
 );
 
   typedef enum logic [1:0] {
@@ -64,6 +65,10 @@ module skb_framer (
   logic        beat_load;
   logic        beat_response;
   logic [63:0] beat;
+
+  // gated clocks
+  logic        output_clk;
+  logic        entry_clk;
 
   // A beat moves on whenever the output register is empty or being taken.
   assign out_load = ~out_valid_q | host_out_ready;
@@ -134,10 +139,15 @@ module skb_framer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load && beat_load) begin
-      out_data_q <= beat;
-    end
+  skb_icg u_gate_output (
+    .clk  (clk),
+    .en   (out_load & beat_load),
+    .se   (scan_en),
+    .gclk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_data_q <= beat;
   end
 
   // packet sequence
@@ -187,13 +197,18 @@ module skb_framer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_take) begin
-      entry_domain_q <= ent_domain;
-      entry_wide_q <= ent_wide;
-      entry_side_q <= ent_side;
-      entry_data_q <= ent_data;
-    end
+  skb_icg u_gate_entry (
+    .clk  (clk),
+    .en   (entry_take),
+    .se   (scan_en),
+    .gclk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_domain_q <= ent_domain;
+    entry_wide_q <= ent_wide;
+    entry_side_q <= ent_side;
+    entry_data_q <= ent_data;
   end
 
   assign host_out_valid = out_valid_q;

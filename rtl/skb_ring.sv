@@ -23,9 +23,7 @@ module skb_ring (
   output logic [63:0] rb_data,
   input  wire         rb_pop,
   output logic        rb_exhausted,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  wire         scan_en
-  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int GAPS = 4;
@@ -103,6 +101,26 @@ module skb_ring (
   logic [9:0]  filter_left;
   logic        count_valid;
 
+  // gated clocks
+  logic        drain_clk;
+  logic [2:0]  store_clk;
+  logic        write_clk;
+  logic        newest_clk;
+  logic        count_clk;
+  logic        stop_clk;
+  logic        gap_clk;
+  logic        walk_clk;
+  logic        issue_clk;
+  logic        read_clk;
+  logic [2:0]  rebuilt_clk;
+  logic        rebuilt_high_load;
+  logic        rebuilt_high_clk;
+  logic        filter_clk;
+  logic        kept_clk;
+  logic        kept_load;
+  logic [QUEUE_DEPTH-1:0] queue_clk;
+  logic [QUEUE_DEPTH-1:0] queue_fill;
+
   // prefetch queue
   logic [2:0]  queue_count;
   logic        queue_pop;
@@ -122,14 +140,19 @@ module skb_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      drain_last <= fifo_rdata[97];
-      drain_beat <= fifo_rdata[96];
-      drain_gray <= fifo_rdata[95:72];
-      drain_side <= fifo_rdata[71:64];
-      drain_data <= fifo_rdata[63:0];
-    end
+  skb_icg u_gate_drain (
+    .clk  (clk),
+    .en   (fifo_pop),
+    .se   (scan_en),
+    .gclk (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    drain_last <= fifo_rdata[97];
+    drain_beat <= fifo_rdata[96];
+    drain_gray <= fifo_rdata[95:72];
+    drain_side <= fifo_rdata[71:64];
+    drain_data <= fifo_rdata[63:0];
   end
 
   // convert Gray to binary
@@ -152,44 +175,107 @@ module skb_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_valid) begin
-      store_last <= drain_last;
-      store_beat <= drain_beat;
-      store_wide <= drain_wide;
-      store_side <= drain_side;
-      store_data <= drain_data;
-    end
+  // One gate for each SRAM slice that the store registers feed, because the
+  // slices lie far apart. The third also clocks the flags and the high time.
+  skb_icg u_gate_store_slice0 (
+    .clk  (clk),
+    .en   (drain_valid),
+    .se   (scan_en),
+    .gclk (store_clk[0])
+  );
+
+  skb_icg u_gate_store_slice1 (
+    .clk  (clk),
+    .en   (drain_valid),
+    .se   (scan_en),
+    .gclk (store_clk[1])
+  );
+
+  skb_icg u_gate_store_slice2 (
+    .clk  (clk),
+    .en   (drain_valid),
+    .se   (scan_en),
+    .gclk (store_clk[2])
+  );
+
+  always_ff @(posedge store_clk[0]) begin
+    store_data[31:0] <= drain_data[31:0];
+  end
+
+  always_ff @(posedge store_clk[1]) begin
+    store_data[63:32] <= drain_data[63:32];
+  end
+
+  always_ff @(posedge store_clk[2]) begin
+    store_last <= drain_last;
+    store_beat <= drain_beat;
+    store_wide <= drain_wide;
+    store_side <= drain_side;
   end
 
   assign store_write = store_valid & store_beat;
   assign drained = fifo_empty & ~drain_valid & ~store_valid;
 
-  // advance pointer and count
-  always_ff @(posedge clk or negedge rst_n) begin
+  // advance pointer and gap flags
+  // Every gate in front of registers with a reset also opens while the reset
+  // is asserted. A two-state simulator sees no reset edge at time zero, and
+  // those registers take their reset values only at a clock edge.
+  skb_icg u_gate_write (
+    .clk  (clk),
+    .en   (store_write | ~rst_n),
+    .se   (scan_en),
+    .gclk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       wptr <= '0;
-      entry_count <= '0;
-    end else if (store_write) begin
+    end else begin
       wptr <= wptr + 9'd1;
-      if (!entry_count[9]) begin
-        entry_count <= entry_count + 10'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_write) begin
-      newest_wide <= store_wide;
+  // keep the newest wide time
+  skb_icg u_gate_newest (
+    .clk  (clk),
+    .en   (store_write),
+    .se   (scan_en),
+    .gclk (newest_clk)
+  );
+
+  always_ff @(posedge newest_clk) begin
+    newest_wide <= store_wide;
+  end
+
+  // count entries up to 512
+  skb_icg u_gate_count (
+    .clk  (clk),
+    .en   ((store_write & ~entry_count[9]) | ~rst_n),
+    .se   (scan_en),
+    .gclk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_count <= '0;
+    end else begin
+      entry_count <= entry_count + 10'd1;
     end
   end
 
   // keep the latest stop point
-  always_ff @(posedge clk or negedge rst_n) begin
+  skb_icg u_gate_stop (
+    .clk  (clk),
+    .en   ((store_valid & store_last) | ~rst_n),
+    .se   (scan_en),
+    .gclk (stop_clk)
+  );
+
+  always_ff @(posedge stop_clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_wide <= '0;
       stop_seen <= 1'b0;
-    end else if (store_valid && store_last) begin
+    end else begin
       stop_wide <= store_wide;
       stop_seen <= 1'b1;
     end
@@ -205,27 +291,30 @@ module skb_ring (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_valid <= '0;
-    end else if (store_write) begin
-      if (gap_long) begin
-        gap_valid <= {gap_kept[GAPS-2:0], 1'b1};
-      end else begin
-        gap_valid <= gap_kept;
-      end
+    end else if (gap_long) begin
+      gap_valid <= {gap_kept[GAPS-2:0], 1'b1};
+    end else begin
+      gap_valid <= gap_kept;
     end
   end
 
   // record newest gap first
-  always_ff @(posedge clk) begin
-    if (store_write && gap_long) begin
-      gap_address[0] <= wptr;
-      gap_wide[0] <= newest_wide;
-      for (int index = 1; index < GAPS; index++) begin
-        gap_address[index] <= gap_address[index-1];
-        gap_wide[index] <= gap_wide[index-1];
-      end
+  skb_icg u_gate_gap (
+    .clk  (clk),
+    .en   (store_write & gap_long),
+    .se   (scan_en),
+    .gclk (gap_clk)
+  );
+
+  always_ff @(posedge gap_clk) begin
+    gap_address[0] <= wptr;
+    gap_wide[0] <= newest_wide;
+    for (int index = 1; index < GAPS; index++) begin
+      gap_address[index] <= gap_address[index-1];
+      gap_wide[index] <= gap_wide[index-1];
     end
   end
 
@@ -263,10 +352,15 @@ module skb_ring (
 
   // rb_start must come while hold is set and the ring is drained, because
   // a store would take the SRAM port and move the pointer under the walk.
-  always_ff @(posedge clk) begin
-    if (rb_start) begin
-      walk_csp <= rb_csp;
-    end
+  skb_icg u_gate_walk (
+    .clk  (clk),
+    .en   (rb_start),
+    .se   (scan_en),
+    .gclk (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    walk_csp <= rb_csp;
   end
 
   // A read is issued only while the queue has room for it and for every
@@ -277,30 +371,48 @@ module skb_ring (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_left <= '0;
       issue_first <= 1'b0;
       read_request <= 1'b0;
     end else begin
       read_request <= issue;
       if (rb_start) begin
-        issue_left <= entry_count;
         issue_first <= 1'b1;
-      end else begin
-        if (issue) begin
-          issue_left <= issue_left - 10'd1;
-        end
-        if (read_request) begin
-          issue_first <= 1'b0;
-        end
+      end else if (read_request) begin
+        issue_first <= 1'b0;
       end
     end
   end
 
+  // count reads left to issue
+  skb_icg u_gate_issue (
+    .clk  (clk),
+    .en   (rb_start | issue | ~rst_n),
+    .se   (scan_en),
+    .gclk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_left <= '0;
+    end else if (rb_start) begin
+      issue_left <= entry_count;
+    end else begin
+      issue_left <= issue_left - 10'd1;
+    end
+  end
+
   // step back one address per read
-  always_ff @(posedge clk) begin
+  skb_icg u_gate_read (
+    .clk  (clk),
+    .en   (rb_start | read_request),
+    .se   (scan_en),
+    .gclk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (rb_start) begin
       read_address <= wptr - 9'd1;
-    end else if (read_request) begin
+    end else begin
       read_address <= read_address - 9'd1;
     end
   end
@@ -343,26 +455,67 @@ module skb_ring (
   assign rebuilt_high_less = rebuilt_wide[47:24] - 24'd1;
 
   // rebuild the older wide time
+  // The high half changes only at the first read, a gap hit or a wrap, and
+  // its own gate holds it otherwise. A hold in its data would let synthesis
+  // infer a gate there, with the test enable tied off.
+  assign rebuilt_high_load = dout_valid & (dout_first | rebuilt_gap_hit | dout_wraps);
+
   always_comb begin
     if (dout_first) begin
       dout_wide = newest_wide;
     end else if (rebuilt_gap_hit) begin
       dout_wide = rebuilt_gap_wide;
-    end else if (dout_wraps) begin
-      dout_wide = {rebuilt_high_less, dout_timestamp};
     end else begin
-      dout_wide = {rebuilt_wide[47:24], dout_timestamp};
+      dout_wide = {rebuilt_high_less, dout_timestamp};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dout_valid) begin
-      rebuilt_wide <= dout_wide;
-      rebuilt_side <= slice2_dout[31:24];
-      rebuilt_data <= {slice1_dout, slice0_dout};
-      rebuilt_gap_hit <= dout_gap_hit;
-      rebuilt_gap_wide <= dout_gap_wide;
-    end
+  // take the read data, one gate beside each slice
+  skb_icg u_gate_rebuilt_slice0 (
+    .clk  (clk),
+    .en   (dout_valid),
+    .se   (scan_en),
+    .gclk (rebuilt_clk[0])
+  );
+
+  skb_icg u_gate_rebuilt_slice1 (
+    .clk  (clk),
+    .en   (dout_valid),
+    .se   (scan_en),
+    .gclk (rebuilt_clk[1])
+  );
+
+  skb_icg u_gate_rebuilt_slice2 (
+    .clk  (clk),
+    .en   (dout_valid),
+    .se   (scan_en),
+    .gclk (rebuilt_clk[2])
+  );
+
+  always_ff @(posedge rebuilt_clk[0]) begin
+    rebuilt_data[31:0] <= slice0_dout;
+  end
+
+  always_ff @(posedge rebuilt_clk[1]) begin
+    rebuilt_data[63:32] <= slice1_dout;
+  end
+
+  skb_icg u_gate_rebuilt_high (
+    .clk  (clk),
+    .en   (rebuilt_high_load),
+    .se   (scan_en),
+    .gclk (rebuilt_high_clk)
+  );
+
+  always_ff @(posedge rebuilt_high_clk) begin
+    rebuilt_wide[47:24] <= dout_wide[47:24];
+  end
+
+  always_ff @(posedge rebuilt_clk[2]) begin
+    rebuilt_wide[23:0] <= dout_wide[23:0];
+    rebuilt_side <= slice2_dout[31:24];
+    rebuilt_gap_hit <= dout_gap_hit;
+    rebuilt_gap_wide <= dout_gap_wide;
   end
 
   // skip beats after the stop point
@@ -373,13 +526,10 @@ module skb_ring (
     if (!rst_n) begin
       found <= 1'b0;
       count_valid <= 1'b0;
-      filter_left <= '0;
     end else if (rb_start) begin
       found <= 1'b0;
       count_valid <= (entry_count == 10'd0);
-      filter_left <= entry_count;
     end else if (rebuilt_valid) begin
-      filter_left <= filter_left - 10'd1;
       if (rebuilt_in_range) begin
         found <= 1'b1;
       end
@@ -389,11 +539,38 @@ module skb_ring (
     end
   end
 
+  // count beats left to filter
+  skb_icg u_gate_filter (
+    .clk  (clk),
+    .en   (rb_start | rebuilt_valid | ~rst_n),
+    .se   (scan_en),
+    .gclk (filter_clk)
+  );
+
+  always_ff @(posedge filter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_left <= '0;
+    end else if (rb_start) begin
+      filter_left <= entry_count;
+    end else begin
+      filter_left <= filter_left - 10'd1;
+    end
+  end
+
   // count kept beats from the first
-  always_ff @(posedge clk) begin
+  assign kept_load = rb_start | (rebuilt_valid & ~found & rebuilt_in_range);
+
+  skb_icg u_gate_kept (
+    .clk  (clk),
+    .en   (kept_load),
+    .se   (scan_en),
+    .gclk (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
     if (rb_start) begin
       rb_kept <= '0;
-    end else if (rebuilt_valid && !found && rebuilt_in_range) begin
+    end else begin
       rb_kept <= filter_left;
     end
   end
@@ -412,23 +589,59 @@ module skb_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
-      if (keep && queue_slot == 3'(index)) begin
+  always_comb begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      queue_fill[index] = keep & (queue_slot == 3'(index));
+    end
+  end
+
+  // one gate per slot; the last slot only fills
+  skb_icg u_gate_queue0 (
+    .clk  (clk),
+    .en   (queue_fill[0] | queue_pop),
+    .se   (scan_en),
+    .gclk (queue_clk[0])
+  );
+
+  skb_icg u_gate_queue1 (
+    .clk  (clk),
+    .en   (queue_fill[1] | queue_pop),
+    .se   (scan_en),
+    .gclk (queue_clk[1])
+  );
+
+  skb_icg u_gate_queue2 (
+    .clk  (clk),
+    .en   (queue_fill[2] | queue_pop),
+    .se   (scan_en),
+    .gclk (queue_clk[2])
+  );
+
+  skb_icg u_gate_queue3 (
+    .clk  (clk),
+    .en   (queue_fill[3]),
+    .se   (scan_en),
+    .gclk (queue_clk[3])
+  );
+
+  for (genvar index = 0; index < QUEUE_DEPTH - 1; index++) begin : gen_queue_shift
+    always_ff @(posedge queue_clk[index]) begin
+      if (queue_fill[index]) begin
         queue_wide[index] <= rebuilt_wide;
         queue_side[index] <= rebuilt_side;
         queue_data[index] <= rebuilt_data;
-      end else if (queue_pop) begin
+      end else begin
         queue_wide[index] <= queue_wide[index+1];
         queue_side[index] <= queue_side[index+1];
         queue_data[index] <= queue_data[index+1];
       end
     end
-    if (keep && queue_slot == 3'(QUEUE_DEPTH - 1)) begin
-      queue_wide[QUEUE_DEPTH-1] <= rebuilt_wide;
-      queue_side[QUEUE_DEPTH-1] <= rebuilt_side;
-      queue_data[QUEUE_DEPTH-1] <= rebuilt_data;
-    end
+  end
+
+  always_ff @(posedge queue_clk[QUEUE_DEPTH-1]) begin
+    queue_wide[QUEUE_DEPTH-1] <= rebuilt_wide;
+    queue_side[QUEUE_DEPTH-1] <= rebuilt_side;
+    queue_data[QUEUE_DEPTH-1] <= rebuilt_data;
   end
 
   assign rb_count_valid = count_valid;

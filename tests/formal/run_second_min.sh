@@ -8,7 +8,7 @@ cd "$root"
 
 work=build/formal/second_min
 jobs=${FORMAL_JOBS:-3}
-line=206
+line=260
 tasks=("$@")
 [ ${#tasks[@]} -gt 0 ] || tasks=(survivor port bad_merge)
 
@@ -29,7 +29,8 @@ for tool in yosys yosys-abc yosys-smtbmc sby yices-smt2; do
   fi
 done
 for file in rtl/skb_sram.sv rtl/skb_aligner.sv rtl/skb_ring.sv rtl/skb_framer.sv \
-            tests/formal/second_min.sby tests/formal/second_min_miter.sv tests/formal/sram_any.sv; do
+            tests/formal/second_min.sby tests/formal/second_min_miter.sv tests/formal/sram_any.sv \
+            tests/formal/icg_latch.sv; do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     failed=$((failed + 1))
@@ -44,7 +45,7 @@ mkdir -p "$work"
 make_mutant() {
   local name=$1 compare=$2
   local copy=$work/$name.sv
-  if ! sed -n "${line}p" rtl/skb_aligner.sv | grep -q 'if (state_q == SECOND_MIN) begin'; then
+  if ! sed -n "${line}p" rtl/skb_aligner.sv | grep -q 'assign sent_clear = state_q == SECOND_MIN;'; then
     echo "$name: line $line of rtl/skb_aligner.sv is not the sent_q clear"
     return 1
   fi

@@ -5,28 +5,29 @@ bad_merge bad
 
 [options]
 survivor: mode prove
-survivor: depth 4
+survivor: depth 8
 bad_merge: mode bmc
-bad_merge: depth 40
+bad_merge: depth 80
 port: mode bmc
-port: depth 40
-multiclock off
+port: depth 80
+multiclock on
 
 [engines]
 survivor: smtbmc yices
-bad: abc bmc3
-port: abc bmc3
+bad: smtbmc yices
+port: smtbmc yices
 
 [script]
-survivor: read_slang sram_any.sv skb_sram.sv skb_ring.sv skb_aligner.sv skb_aligner_second_min.sv skb_framer.sv second_min_miter.sv --top second_min_miter
-bad: read_slang -D OUTPUTS_ONLY sram_any.sv skb_sram.sv skb_ring.sv skb_aligner.sv skb_aligner_second_min.sv skb_framer.sv second_min_miter.sv --top second_min_miter
-port: read_slang -D OUTPUTS_ONLY -D PORT_TOTAL sram_any.sv skb_sram.sv skb_ring.sv skb_aligner.sv skb_aligner_second_min.sv skb_framer.sv second_min_miter.sv --top second_min_miter
+survivor: read_slang sram_any.sv icg_latch.sv skb_sram.sv skb_ring.sv skb_aligner.sv skb_aligner_second_min.sv skb_framer.sv second_min_miter.sv --top second_min_miter
+bad: read_slang -D OUTPUTS_ONLY sram_any.sv icg_latch.sv skb_sram.sv skb_ring.sv skb_aligner.sv skb_aligner_second_min.sv skb_framer.sv second_min_miter.sv --top second_min_miter
+port: read_slang -D OUTPUTS_ONLY -D PORT_TOTAL sram_any.sv icg_latch.sv skb_sram.sv skb_ring.sv skb_aligner.sv skb_aligner_second_min.sv skb_framer.sv second_min_miter.sv --top second_min_miter
 prep -top second_min_miter
 setundef -undriven -anyseq
 memory_map
 
 [files]
 sram_any.sv
+icg_latch.sv
 second_min_miter.sv
 ../../rtl/skb_sram.sv
 ../../rtl/skb_ring.sv

@@ -1,6 +1,10 @@
-// SECOND_MIN mutant miter
+// Aligner mutant miter
 
 `default_nettype none
+
+`ifndef MUTANT
+`define MUTANT skb_aligner_second_min
+`endif
 
 module second_min_miter (
   input  wire         clk,
@@ -142,10 +146,11 @@ module second_min_miter (
     .done_valid     (done_valid[0]),
     .done_total     (done_total[0]),
     .done_ready     (done_ready[0]),
-    .busy           (busy[0])
+    .busy           (busy[0]),
+    .scan_en        (scan_en)
   );
 
-  skb_aligner_second_min u_mutant (
+  `MUTANT u_mutant (
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (start),
@@ -184,7 +189,8 @@ module second_min_miter (
     .done_valid     (done_valid[1]),
     .done_total     (done_total[1]),
     .done_ready     (done_ready[1]),
-    .busy           (busy[1])
+    .busy           (busy[1]),
+    .scan_en        (scan_en)
   );
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_framer
@@ -217,7 +223,8 @@ module second_min_miter (
       .host_out_valid (host_out_valid[copy]),
       .host_out_data  (host_out_data[copy]),
       .host_out_ready (host_out_ready),
-      .dump_active    (dump_active[copy])
+      .dump_active    (dump_active[copy]),
+      .scan_en        (scan_en)
     );
   end
 
@@ -228,6 +235,11 @@ module second_min_miter (
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
+  end
+
+  // Scan is held off, as in functional operation.
+  always_comb begin
+    assume (!scan_en);
   end
 
   always_comb begin
@@ -316,6 +328,18 @@ module second_min_miter (
                           && g_framer[0].u_framer.entry_data_q == g_framer[1].u_framer.entry_data_q);
   end
 
+`ifdef KEPT_COUNT
+  // sent_q always agrees, and a ring's count is taken only in COUNT: outside
+  // it every count is known, or no ring has started a walk since reset
+  always_comb begin
+    sent_match: assert (u_original.sent_q == u_mutant.sent_q);
+    counts_outside_count: assert (u_original.state_q == COUNT || u_original.count_known_q == 3'b111
+                                  || (rb_count_valid == 3'b000
+                                      && g_ring[0].u_ring.filter_left == 10'd0
+                                      && g_ring[1].u_ring.filter_left == 10'd0
+                                      && g_ring[2].u_ring.filter_left == 10'd0));
+  end
+`else
   // sent_q agrees from the first COUNT cycle to the end of the dump
   always_comb begin
     sent_original_count: assert (u_original.state_q != COUNT || u_original.sent_q == 11'd0);
@@ -323,6 +347,7 @@ module second_min_miter (
                                  || u_mutant.sent_q == 11'd0);
     sent_merge: assert (u_original.state_q != MERGE || u_original.sent_q == u_mutant.sent_q);
   end
+`endif
 
   // aligner sequence
   always_comb begin

@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# Kept-count gate enable mutant proof
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+work=build/formal/kept_count
+jobs=${FORMAL_JOBS:-2}
+pattern='kept_load\[ring\] = (state_q == COUNT) &'
+tasks=("$@")
+[ ${#tasks[@]} -gt 0 ] || tasks=(survivor bad_count)
+
+passed=0
+failed=0
+
+finish() {
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+  exit $?
+}
+
+# check tools and sources
+for tool in yosys yosys-abc yosys-smtbmc sby yices-smt2; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "missing tool $tool"
+    failed=$((failed + 1))
+  fi
+done
+for file in rtl/skb_sram.sv rtl/skb_aligner.sv rtl/skb_ring.sv rtl/skb_framer.sv \
+            tests/formal/kept_count.sby tests/formal/second_min_miter.sv tests/formal/sram_any.sv \
+            tests/formal/icg_latch.sv; do
+  if [ ! -f "$file" ]; then
+    echo "missing $file"
+    failed=$((failed + 1))
+  fi
+done
+[ "$failed" -eq 0 ] || finish
+mkdir -p "$work"
+
+# make one mutant copy
+# Exactly one line, found by its text, and the module name may change.
+make_mutant() {
+  local name=$1 compare=$2
+  local copy=$work/$name.sv
+  local line
+  line=$(grep -n "$pattern" rtl/skb_aligner.sv | cut -d: -f1)
+  if [ "$(echo "$line" | wc -w)" -ne 1 ]; then
+    echo "$name: no single kept_load line in rtl/skb_aligner.sv"
+    return 1
+  fi
+  sed -e "${line}s/(state_q == COUNT)/$compare/" \
+      -e 's/^module skb_aligner (/module skb_aligner_kept_count (/' \
+      rtl/skb_aligner.sv > "$copy"
+  local changed
+  changed=$(diff rtl/skb_aligner.sv "$copy" | grep -c '^>')
+  if [ "$changed" -ne 2 ]; then
+    echo "$name: expected 2 changed lines in the copy, found $changed"
+    return 1
+  fi
+  echo "$name: line $line reads '$(sed -n "${line}p" "$copy" | sed 's/^ *//')'"
+}
+
+# expected verdict of each task, and the assertion that must fail
+expect() {
+  case $1 in
+    survivor) echo PASS ;;
+    bad_count) echo FAIL output_hdr ;;
+    *) echo unknown ;;
+  esac
+}
+
+for task in "${tasks[@]}"; do
+  case $task in
+    survivor) make_mutant survivor "1'b1" ;;
+    bad_count) make_mutant bad_count "(state_q == MERGE)" ;;
+    *) echo "unknown task $task"; false ;;
+  esac || { failed=$((failed + 1)); finish; }
+done
+
+# run the tasks
+echo "running ${tasks[*]} with $jobs jobs"
+( cd tests/formal && sby -f -j "$jobs" --prefix "$root/$work/run" kept_count.sby "${tasks[@]}" ) \
+  > "$work/sby.log" 2>&1
+grep -E 'summary: (successful|engine_0|failed|counterexample)|DONE' "$work/sby.log"
+
+# judge each task by its own status file
+for task in "${tasks[@]}"; do
+  status_file=$work/run_$task/status
+  status=$( [ -f "$status_file" ] && cut -d' ' -f1 "$status_file" || echo MISSING )
+  failing=$(grep -o 'failed assertion second_min_miter\.[a-z_]* .* step [0-9]*' "$work/run_$task/logfile.txt" 2>/dev/null \
+            | sed 's/failed assertion second_min_miter\.\([a-z_]*\) .* step \([0-9]*\)/\1 at step \2/' | head -1)
+  read -r wanted_status wanted_assert <<< "$(expect "$task")"
+  found=$status
+  [ "$status" = FAIL ] && found="FAIL ${failing%% at *}"
+  wanted="$wanted_status${wanted_assert:+ $wanted_assert}"
+  if [ "$found" = "$wanted" ]; then
+    echo "$task: $status${failing:+ ($failing)} as expected"
+    passed=$((passed + 1))
+  else
+    echo "$task: $status${failing:+ ($failing)}, expected $wanted"
+    failed=$((failed + 1))
+  fi
+done
+
+finish
