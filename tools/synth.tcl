@@ -31,10 +31,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Infer more clock gates for registers with a shared enable. The instantiated
-# root and FIFO entry gates stay as written.
-set clock_gate sky130_fd_sc_hd__sdlclkp_1
-set_clock_gating -cells $clock_gate -min_bits 4
+# Infer no clock gates
+# The RTL gates every enable group through skb_icg. An inferred gate would
+# tie its test enable low and stop scan shift behind it.
 
 # sources
 set files {}
