@@ -68,7 +68,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/views $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk \
 	flow/plan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
 	flow/pdn.tcl flow/layers.tcl flow/domain_regions.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_roots.tcl flow/scan_stitch.tcl flow/scan_pins.tcl \
-	flow/pins.tcl flow/padding.tcl flow/place_post.tcl
+	flow/pins.tcl flow/padding.tcl flow/place_post.tcl flow/pass_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = $(STAMPS)/cts flow/global_route_pre.tcl flow/global_route_post.tcl \
 	flow/shift_repair.tcl constraints/shift.sdc

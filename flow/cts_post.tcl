@@ -38,14 +38,33 @@ dict for {name net_name} $::port_drivers {
 }
 
 # Give each SRAM a leaf of its own beside its clock pin
-# The new leaf copies the nearest leaf cell of the register tree and shares
-# its input, so the macro is clocked with the registers of that leaf and
-# no register leaf carries a long wire to the macro.
+# The new leaf copies the nearest leaf cell that clocks registers of the
+# macro's own slice and shares its input, so the macro is clocked with
+# those registers and no register leaf carries a long wire to the macro.
+# A leaf qualifies only through an ungated register of the slice, because
+# a clock gate's CLK pin sits on a net ahead of its gated leaves and would
+# clock the macro early.
+proc slice_registers {net prefix} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && [$master findMTerm Q] ne "NULL"
+            && [string first $prefix [$load getName]] == 0} {
+            lappend names [$load getName]
+        }
+    }
+    return $names
+}
+
 set dbu [$block getDbUnitsPerMicron]
+set core_root [[[$block findInst u_core_clk_mux.u_cell] findITerm X] getNet]
 dict for {name net_name} $::sram_clock_nets {
     set inst [$block findInst $name]
-    set root [$block findNet $net_name]
+    set root [expr {[string match core_region_* $net_name] ? $core_root : [$block findNet $net_name]}]
     set pin_box [[$inst findITerm clk0] getBBox]
+    set prefix [string range $name 0 [string last . $name]]
     set best ""
     set best_distance 0
     foreach leaf [tree_leaves $root 0] {
@@ -59,14 +78,7 @@ dict for {name net_name} $::sram_clock_nets {
                 set driver [$iterm getInst]
             }
         }
-        set rising 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-                set rising 1
-                break
-            }
-        }
-        if {$driver eq "" || !$rising} {
+        if {$driver eq "" || [llength [slice_registers $net $prefix]] == 0} {
             continue
         }
         set box [$driver getBBox]
@@ -74,11 +86,19 @@ dict for {name net_name} $::sram_clock_nets {
         if {$best eq "" || $distance < $best_distance} {
             set best $driver
             set best_distance $distance
+            set best_net $net
         }
     }
     if {$best eq ""} {
-        error "cts_post: no register leaf of $net_name for $name"
+        error "cts_post: no leaf of $net_name clocks an ungated register of ${prefix}*, for $name"
     }
+    set loads {}
+    foreach iterm [$best_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    puts "cts_post: $name takes the leaf of [$best getName], which drives [llength $loads] pins: [join $loads {, }]"
     foreach iterm [$best getITerms] {
         if {[$iterm isInputSignal]} {
             set input_pin [[$iterm getMTerm] getName]
@@ -154,9 +174,9 @@ foreach name $::region_buffers {
 }
 puts "cts_post: [llength $::region_buffers] region buffers taken out of the core tree, $strengthened of their drivers set to size 16"
 
-# Strengthen weak cells of the upper core tree
-# Cells of size 4 or less that the builder left between the clock mux and
-# the regions drive long wires, and one inv_4 there took 0.44 ns at ss on
+# Strengthen weak cells of the core tree above its leaves
+# Cells of size 6 or less that the builder left between the clock mux and
+# the leaves drive long wires, and one inv_4 there took 0.44 ns at ss on
 # the latest core path. They take the size 8 of their kind, as weak leaves
 # do below.
 proc upper_cells {net} {
@@ -175,7 +195,7 @@ proc upper_cells {net} {
                 set out_net [$out_iterm getNet]
             }
         }
-        if {$out_net eq "" || [string match *core_region_* [$out_net getName]]} {
+        if {$out_net eq ""} {
             continue
         }
         set drives_tree 0
@@ -193,17 +213,19 @@ proc upper_cells {net} {
 }
 set upsized 0
 foreach inst [upper_cells [[[$block findInst u_core_clk_mux.u_cell] findITerm X] getNet]] {
-    if {[regexp {^(sky130_fd_sc_hd__(clk)?(inv|buf))_[124]$} [[$inst getMaster] getName] -> kind]} {
+    if {[regexp {^(sky130_fd_sc_hd__(clk)?(inv|buf))_[1246]$} [[$inst getMaster] getName] -> kind]} {
         $inst swapMaster [[ord::get_db] findMaster ${kind}_8]
         incr upsized
     }
 }
-puts "cts_post: $upsized cells of size 4 or less in the upper core tree set to size 8"
+puts "cts_post: $upsized cells of size 6 or less in the core tree above its leaves set to size 8"
 
 # Strengthen weak leaves
 # The trees aim at 0.25 ns at the registers at ss. Leaves of size 4 or less
 # that drive more than four registers came out over the 150 ps that sign-off
-# allows at tt once routed, so they take the size 8 of their kind.
+# allows at tt once routed, so they take the size 8 of their kind. A
+# clkbuf_1 leaf with three registers reached 160 ps, so leaves of size 1
+# and 2 take size 4 whatever their load.
 set upsized 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]
@@ -219,9 +241,12 @@ foreach inst [$block getInsts] {
     if {$sinks > 4} {
         $inst swapMaster [[ord::get_db] findMaster ${kind}_8]
         incr upsized
+    } elseif {[regexp {_[12]$} [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster ${kind}_4]
+        incr upsized
     }
 }
-puts "cts_post: $upsized leaves of size 4 or less set to size 8"
+puts "cts_post: $upsized leaves of size 4 or less set to size 8, or of size 1 or 2 to size 4"
 global_connect
 detailed_placement
 

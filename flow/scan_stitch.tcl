@@ -1,5 +1,10 @@
 # Scan chain stitching
 
+# Place the pass-through stages first
+# The chains follow the places of the flops, and a chain stitched before
+# the stages part would run between the west and east edges.
+source [file join [file dirname [info script]] pass_place.tcl]
+
 set block [ord::get_db_block]
 set domains {core_clk dclk0 dclk1 dclk2}
 set chain_counts {core_clk 7 dclk0 3 dclk1 3 dclk2 3}

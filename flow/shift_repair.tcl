@@ -71,6 +71,15 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 1 [get_ports scan_en]
 
+# Take 0.15 ns more hold margin on the data inputs
+# Their registers stand against the pins at the die's edges, where the
+# routed tree clocks them up to 0.26 ns later than the estimate of global
+# routing does, and the margin of the whole repair did not cover that.
+# The extra margin is for this repair only.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -min -0.15 \
+    [get_ports {link* host_cmd_valid host_cmd_data[*] host_out_ready trigger pass_in*}]
+
 # Repair hold
 # scan_clk reaches the four trees through their muxes at different times,
 # so paths between the functional domains, which are bounded crossings in
