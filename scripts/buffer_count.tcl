@@ -126,6 +126,9 @@ proc cell_class {inst} {
             default { return "setup repair" }
         }
     }
+    if {[regexp {^pass_repeat_} $name]} {
+        return "pass-through middle repeaters"
+    }
     if {[regexp {^((input|output)\d+|port_mend_\d+)$} $name]} {
         return "port buffers"
     }
