@@ -166,3 +166,44 @@ Each counterexample below changed the specification, and the RTL follows it.
      - A domain that ran only at the third edge after a stopped-clock reset was never seen running by its count, so its recorded stop point was left out.
      - A domain counts as having run once its ring has drained a last-flagged entry since the core reset.
      - handshake model
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1 (power and area recovery) was reviewed from the plan alone before the work started.
+The figures in the last column come from the release 1.1 layout and its whole sign-off run, named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 33 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - The SRAM clock-leaf step accepted any leaf whose loads include a CLK pin. A clock gate's clock pin is also CLK, so a macro could land on a net ahead of a gate and be clocked 0.4 to 0.9 ns early.
+     - A leaf qualifies only through an ungated register of the macro's own slice (a cell with Q whose name starts with the slice's instance), and the step prints the leaf's loads.
+     - layout log of the clock tree stage (each SRAM's leaf and its loads); clock report, SRAM branch against the free and gated branches
+   * - P2
+     - serious
+     - One gate for the ring's store registers spans slices in three bands 1.7 mm apart, so the gate needs a tree of its own and its registers come 2.6 to 3.6 ns late.
+     - The RTL gives the ring's store and read-back groups one gate per slice, and the layout copies every core gate whose loads spread beyond 200 um by 200 um, one copy at the centre of each group.
+     - ``core_gate_spans.rpt`` of the clock tree stage (99 gates, each group at most 200 um after the copies); clock report insertion and split
+   * - P3
+     - serious
+     - Gates inferred by synthesis would be sdlclkp_1 without the test enable on scan_en, so gated registers would not shift.
+     - Every core gate is an ``skb_icg`` (sdlclkp_4, test enable on scan_en) in the RTL, and synthesis is asked for no inference (inferred gates tie their test enable low).
+     - scan shift through every chain of the routed netlist; sign-off clock slew at tt; synthesis report of inferred gates (none)
+   * - P4
+     - serious
+     - Repeating the 3 mm middle bus segment with buf_1 or inv_1 at their slew reach breaks the met3 antenna ratio.
+     - The repeater is chosen by slew and antenna together. At the 0.75 ns slew limit the slew sets the pitch: twelve inv_2 per bit, pieces of at most 268 um, well inside the 860 um that the met3 rule allows on an inv_2 input. The repeater count is 3,084, twice the review's estimate.
+     - sign-off antenna check; global-route antenna report; ``make buffer-count`` (class of the middle repeaters)
+   * - P5
+     - minor
+     - The plan's table and text: the wire switches on every bus word, stage 2 needs hold padding, the buffer and setup targets conflict, the power classes did not match the buffer census, and 1,138 counts bits.
+     - The power table is made by ``make power-classes`` with classes that add up to the report. The padding turned out to sit ahead of stage 1, not behind stage 2. The middle wire itself, not its repeaters, draws most of the pass-through power (about 12 mW on the workload), so moving the stages recovered area but no power.
+     - power by class of release 1.0 and 1.1; buffer count; timing report
