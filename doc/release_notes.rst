@@ -1,6 +1,32 @@
 Kowloon-SKB release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 recovers power and area on the function, outline, pins, macros, modes and limits of release 1.0.
+Its layout is ``g11-release``; the README names its commit and the clean-checkout runs that confirmed it.
+
+Changes
+~~~~~~~
+
+- The core-domain registers that load under an enable are clocked through 99 ``skb_icg`` gates (sdlclkp_4, test enable on scan_en), one per enable group of four or more bits, and one per SRAM slice for the ring's store and read-back groups. This is the second RTL change after the freeze, and the specification's freeze note gives its reason: the release 1.0 power report.
+- The layout copies every core gate whose registers spread beyond 200 um by 200 um (472 copies), hangs each SRAM clock on a leaf of ungated registers of its own slice, and drives the core registers under one region buffer in place of twelve.
+- Pass-through stage 1 stands against the west pins and stage 2 against the east pins, each bit in the row of its pin, and the middle wire is repeated with twelve inv_2 per bit.
+- Synthesis asks for no clock-gate inference; the tool notes record why it inferred none in release 1.0.
+- ``make power-classes`` splits a sign-off run's power by cell class, and ``make grt-overflow`` checks global routing.
+
+Results
+~~~~~~~
+
+Standard-cell power on the workload fell from 62.65 to 41.52 mW and cell area from 480,730 to 446,762 um2, with setup slack +1.075 ns at ss. The whole sign-off run gave SIGNOFF PASS with every goal met.
+
+Left open
+~~~~~~~~~
+
+Release 1.1 is not signed off on three of its own targets, which stand in ``signoff/pending``: core_clk skew (0.553 ns against 0.5) and insertion (3.657 ns against 3.2), scan_clk insertion (3.724 ns), and global-route overflow (245 tracks against 0).
+The README lists the known weaknesses, among them the clock pin slew of 149.7 ps against 150 ps at tt.
+
 Release 1.0
 -----------
 

@@ -272,4 +272,5 @@ Records
 - ``d20-split.rst``: the core tree under twelve region buffers, a shift mode repair that times both modes, and what its sign-off run found.
 - ``d20-leaves.rst``: stronger clock leaves and a tighter routed slew repair, the layout signed off before the sequencer change.
 - ``d20-insertion.rst``: the split of the clock insertion, the buffers by cause, and a shorter core tree on the frozen RTL.
-- ``d11-ports.rst``: the fixed RTL, the upper core tree, the size correction to FIFO_DEPTH = 11 and the present layout. The documents quote its figures.
+- ``d11-ports.rst``: the fixed RTL, the upper core tree, the size correction to FIFO_DEPTH = 11 and the layout of release 1.0.
+- ``g11-release.rst``: the runs of release 1.1 (gated RTL, pass-through placement), their table, and the layout ``g11-release`` that the documents quote.
