@@ -65,3 +65,9 @@ Routed netlist
 The sign-off command's gate-level check runs every bench run, the three random runs among them, on the routed netlist of ``d11-ports`` with the kit's cells and no delays, four times each: from three random starts and from all ones.
 It reseeds the bench's random numbers, so those runs draw other command sequences than the RTL runs above, and their figures differ.
 All twelve random runs on the routed netlist passed with every bar met: at least 60 STOPs and 60 RESTARTs of each domain, 8 dumps by pin and 2 by command, no gated pulse shorter than half a period, at most 0.62 of the stop-latency bound, and 10 of 10 snapshots matched.
+
+Release 1.1
+-----------
+
+In the whole sign-off run of layout ``g11-release`` (release 1.1, gated core clocks) every bench figure on the RTL, the 78 ``bench_*`` figures of the stop and restart runs among them, equals that of release 1.0, since the function and the bench are unchanged.
+The gate-level check passed its 24 items on the routed netlist of ``g11-release``, the twelve random runs among them; their own figures were not read out for this record.
