@@ -42,7 +42,30 @@ clock-report:
 grt-overflow:
 	tools/grt_overflow.sh $(GRT_LOGS)
 
-own-checks: xprop xprop-netlist scan-shift clock-report grt-overflow
+# Checks in turn
+# Every check of the list runs even after one has failed. The target prints
+# each result and fails at the end if any check failed.
+OWN_CHECK_LIST ?= xprop xprop-netlist scan-shift clock-report grt-overflow
+own_checks_makefile := $(firstword $(MAKEFILE_LIST))
+
+own-checks:
+	@summary=""; failed=0; count=0; \
+	for check in $(OWN_CHECK_LIST); do \
+		count=$$((count + 1)); \
+		echo "checks: running $$check"; \
+		if $(MAKE) --no-print-directory -f $(own_checks_makefile) $$check; then \
+			result=PASS; \
+		else \
+			result=FAIL; failed=$$((failed + 1)); \
+		fi; \
+		echo "checks: $$check $$result"; \
+		summary="$$summary$$check $$result\n"; \
+	done; \
+	[ $$count -gt 0 ] || { echo "checks: OWN_CHECK_LIST is empty"; exit 1; }; \
+	echo "checks: summary"; \
+	printf '%b' "$$summary" | sed 's/^/  /'; \
+	echo "checks: $$((count - failed)) of $$count passed"; \
+	[ $$failed -eq 0 ]
 
 own-print-%:
 	@echo '$($*)'
