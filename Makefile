@@ -40,7 +40,7 @@ HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
 .PHONY: layout-image all synth views floorplan place cts grt route eco gds signoff ci model bench \
-	check-floorplan check-constraints placed-def placed-netlist images equivalence early \
+	check-floorplan check-constraints signoff-run placed-def placed-netlist images equivalence early \
 	lock-design-bench timing-report handoff check-views recovery-report buffer-count power-classes
 
 all: gds
@@ -237,14 +237,14 @@ images: placed-def
 		SRAM_LEF=$(VIEWS)/$(SRAM_NAME).lef openroad -exit flow/save_images.tcl
 
 # Sign-off
-# The whole sign-off run first, then the project's own checks, each of which
-# runs even when an earlier one failed; the target fails if any did.
+# The whole sign-off run first, then the floorplan check and the other own
+# checks. Each runs even when an earlier one failed, and the target fails at
+# the end if any did.
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
 signoff: gds
-	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="signoff-run check-floorplan $(OWN_CHECK_LIST)"
 
 # Buffers, inverters, delay and tie cells of the layout by cause
 buffer-count: gds
