@@ -135,12 +135,18 @@ Pins
      - middle third, placed after the chains are stitched
    * - ``pass_in_*``
      - west
-     - 620.4 to 981.9 um, bit 0 lowest
+     - spread over 620.4 to 981.9 um, bit 0 lowest
    * - ``pass_out_*``
      - east
-     - the same heights as pass_in
+     - the height of the pass_in pin of the same bit
 
 Signal pins are on met2 (north and south edges) and met3 (west and east edges).
+
+Each edge spreads its pins between the pins already placed on that edge only.
+The two ends of the pass-through bus therefore take the same slots, at 621.86 to 980.22 um on the met3 tracks, and each bit runs straight across.
+The floorplan check fails if a pass_out pin lies more than one met3 track (0.68 um) above or below its pass_in pin.
+Neighbouring bus pins are at least two tracks apart, so that tolerance cannot match a pin to the row of another bit.
+Up to release 1.1 the spreader counted the pins of every edge as taken. The pass_in pins were then packed into the lower half of the stretch, and the pass_out pins were placed 178.16 um above them (*Integration notes*, *Pins and supplies*).
 
 Power grid
 ----------

@@ -175,11 +175,31 @@ The layout carries every pin shape on both GDS datatypes 16 and 20, so your wire
    * - ``pass_in_*``
      - west
      - met3
-     - 620.4 to 981.9 um above the die's origin, bit 0 lowest
+     - 621.86 to 980.22 um above the die's origin, bit 0 lowest, 1.36 to 2.04 um apart
    * - ``pass_out_*``
      - east
      - met3
-     - the same heights as pass_in
+     - the height of the pass_in pin of the same bit
+
+The pass-through heights above are those of the pin plan after release 1.1.
+The layout of release 1.1 (run ``g11-release``) has its pass-through pins elsewhere, and a straight bus does not reach its east edge.
+Release 1.0 was placed by the same pin script, and its pin heights were not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Release 1.1 (``g11-release``)
+     - After release 1.1
+   * - ``pass_in_*``
+     - 621.18 to 795.26 um, 0.68 um apart
+     - 621.86 to 980.22 um, 1.36 to 2.04 um apart
+   * - ``pass_out_*``
+     - 799.34 to 973.42 um, 0.68 um apart
+     - the heights of pass_in
+   * - pass_out above its pass_in pin
+     - 178.16 um for every data bit and for pass_out_valid
+     - 0
 
 The block has one supply pair, ``VDD`` and ``VSS``, and the SRAMs are on the same supplies.
 Its supply pins are the met5 straps of its grid, 1.6 um wide, running east to west at a pitch of 27.2 um.

@@ -8,14 +8,26 @@ source [file join [file dirname [info script]] clock_roots.tcl]
 set ::pin_plan [plan_derive]
 set block [ord::get_db_block]
 
-# Positions along the edges that placed pins already take
+# Positions along one edge that placed pins already take
+# Only pins on the same edge count, so that the pass_out pins take the rows
+# of their pass_in pins.
 proc pin_taken {edge} {
+    set die [[ord::get_db_block] getDieArea]
     set taken {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
             continue
         }
         set box [$bterm getBBox]
+        set on_edge [switch $edge {
+            top { expr {[$box yMax] == [$die yMax]} }
+            bottom { expr {[$box yMin] == [$die yMin]} }
+            left { expr {[$box xMin] == [$die xMin]} }
+            right { expr {[$box xMax] == [$die xMax]} }
+        }]
+        if {!$on_edge} {
+            continue
+        }
         if {$edge in {top bottom}} {
             lappend taken [plan_um [$box xCenter]]
         } else {

@@ -327,6 +327,40 @@ foreach bterm [$block getBTerms] {
 verdict [expr {$pin_count > 0 && [llength $misplaced] == 0}] "pin edges" \
     "$pin_count ports, [llength $misplaced] off their edge, third or layers: [lrange $misplaced 0 9]"
 
+# Pass-through pins in the rows of their inputs
+# The tolerance is one met3 track, the grid that both edges snap their pins
+# to. Neighbouring bus pins are at least two tracks apart, so a pin within
+# it cannot sit in the row of another bit.
+set track [[$tech findLayer met3] getPitchY]
+set pairs {}
+for {set bit 0} {$bit < 256} {incr bit} {
+    lappend pairs "pass_in_data\[$bit\]" "pass_out_data\[$bit\]"
+}
+lappend pairs pass_in_valid pass_out_valid
+set pair_count 0
+set shifted {}
+set worst 0
+foreach {in_name out_name} $pairs {
+    set in_port [$block findBTerm $in_name]
+    set out_port [$block findBTerm $out_name]
+    if {$in_port eq "NULL" || $out_port eq "NULL"
+        || [llength [$in_port getBPins]] == 0 || [llength [$out_port getBPins]] == 0} {
+        lappend shifted "$out_name (no pin pair)"
+        continue
+    }
+    incr pair_count
+    set offset [expr {[[$out_port getBBox] yCenter] - [[$in_port getBBox] yCenter]}]
+    if {abs($offset) > abs($worst)} {
+        set worst $offset
+    }
+    if {abs($offset) > $track} {
+        lappend shifted [format "%s %+.2f" $out_name [um $offset]]
+    }
+}
+verdict [expr {$pair_count == 257 && [llength $shifted] == 0}] "pass-through rows" \
+    [format "%d of 257 pass_out pins paired, %d more than %.2f um from their pass_in row, worst %+.2f um: %s" \
+         $pair_count [llength $shifted] [um $track] [um $worst] [lrange $shifted 0 4]]
+
 # Routing and grid layers
 puts "check_floorplan: layers"
 set max_level [$block getMaxRoutingLayer]
