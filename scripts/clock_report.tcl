@@ -35,11 +35,13 @@ set liberty_files [setting CLOCK_LIBS \
 set lef_files [setting CLOCK_LEFS \
     "$platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef $sram_kit/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
 
-# Insertion target on every clock, skew targets by clock name
-# These are the release 1.1 targets, tighter than the specification's
-# limits of 3.5 ns insertion and 0.6 ns core skew.
-set insertion_target 3.2
-set skew_targets {core_clk 0.5 dclk0 0.5 dclk1 0.5 dclk2 0.5}
+# The specification's limits decide the result, on insertion for every
+# clock and on skew by clock name. The aims of the release are reported
+# beside them and decide nothing.
+set insertion_target 3.5
+set skew_targets {core_clk 0.6 dclk0 0.5 dclk1 0.5 dclk2 0.5}
+set insertion_aim 3.2
+set skew_aims {core_clk 0.5}
 
 # read the layout
 foreach file $liberty_files {
@@ -295,6 +297,13 @@ foreach clock [all_clocks] {
         incr failures
     }
     lappend rows [list $clock_name all {*}$figures $insertion_target $skew_target $result]
+    puts [format "aim %-10s insertion %.3f ns against %.1f, %s" $clock_name [lindex $figures 3] $insertion_aim \
+              [expr {[lindex $figures 3] <= $insertion_aim ? "met" : "missed"}]]
+    if {[dict exists $skew_aims $clock_name]} {
+        set aim [dict get $skew_aims $clock_name]
+        puts [format "aim %-10s skew %.3f ns against %.1f, %s" $clock_name [lindex $figures 4] $aim \
+                  [expr {[lindex $figures 4] <= $aim ? "met" : "missed"}]]
+    }
 }
 
 # Split of the latest path
@@ -476,7 +485,7 @@ proc split_path {stops clock} {
 }
 
 # Write one path pin by pin to the log
-proc print_path {stops} {
+proc print_path {stops clock_name} {
     foreach stop $stops {
         lassign $stop object edge kind name
         set ref ""
@@ -484,6 +493,19 @@ proc print_path {stops} {
             set ref [get_property [get_cells $name] ref_name]
         }
         puts [format "path %-64s %-4s %8.3f  %s" [get_full_name $object] $edge [stop_arrival $object $edge] $ref]
+    }
+
+    # one line for each cell: its delay and the loads of its output
+    set level 0
+    foreach {input output} [lrange $stops 1 end-1] {
+        lassign $input input_pin input_edge kind name
+        lassign $output output_pin output_edge
+        set delay [expr {[stop_arrival $output_pin $output_edge] - [stop_arrival $input_pin $input_edge]}]
+        set wire [expr {[stop_arrival [lindex $stops [expr {2 * $level + 3}] 0] [lindex $stops [expr {2 * $level + 3}] 1]]
+                        - [stop_arrival $output_pin $output_edge]}]
+        puts [format "level %-10s %2d %-44s %-28s %-9s %7.3f %7.3f %5d" $clock_name $level $name \
+                  [get_property [get_cells $name] ref_name] $kind $delay $wire [net_loads [get_nets -of_objects $output_pin]]]
+        incr level
     }
 }
 
@@ -521,10 +543,91 @@ foreach clock [all_clocks] {
             continue
         }
         puts "path $clock_name, latest sink behind [lindex $parts 0]"
-        print_path $stops
+        print_path $stops $clock_name
         lappend split_rows [list $clock_name $sink {*}$parts]
     }
 }
+
+# Free against gated registers on each net of the level above the last
+# A gated register counts on the net at the clock pin of the nearest gate
+# above it, a free one on the net at the input of the cell that drives it.
+# Each net that carries both sides gives the difference of their mean
+# arrivals, free minus gated.
+proc upper_side {pin clock_name} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects [lindex $drivers 0]]
+        set kind [clock_cell_kind [get_property $cell ref_name]]
+        if {$kind eq "gate"} {
+            return [list gated [get_full_name [get_nets -of_objects [clock_input $cell $clock_name]]]]
+        }
+        if {$kind ni {buffer inverter}} {
+            return ""
+        }
+        set upstream [get_nets -of_objects [clock_input $cell $clock_name]]
+        if {$depth == 0} {
+            set free_net [get_full_name $upstream]
+        }
+        if {![net_is_gated $upstream 0]} {
+            return [list free $free_net]
+        }
+        set net $upstream
+    }
+    return ""
+}
+
+set upper_file [file rootname $rows_file].upper.tsv
+set handle [open $upper_file w]
+foreach clock_name [lsort [array names sink_latencies]] {
+    array unset side_arrivals
+    foreach entry $sink_latencies($clock_name) {
+        lassign $entry name latency
+        if {[dict exists $macro_clock_pins $name]} {
+            continue
+        }
+        if {[catch {upper_side [get_pins $name] $clock_name} side] || $side eq ""} {
+            continue
+        }
+        lappend side_arrivals([lindex $side 1],[lindex $side 0]) $latency
+    }
+    set nets [lsort -unique [lmap key [array names side_arrivals] {lindex [split $key ,] 0}]]
+    set differences {}
+    set shared 0
+    foreach net $nets {
+        set counts {}
+        set means {}
+        foreach side {gated free} {
+            if {[info exists side_arrivals($net,$side)]} {
+                lassign [statistics $side_arrivals($net,$side)] count - mean
+                lappend counts $count
+                lappend means $mean
+            } else {
+                lappend counts 0
+                lappend means -
+            }
+        }
+        set difference -
+        if {[lindex $counts 0] > 0 && [lindex $counts 1] > 0} {
+            set difference [format %.3f [expr {[lindex $means 1] - [lindex $means 0]}]]
+            lappend differences $difference
+            incr shared
+        }
+        puts $handle [join [list $mode $corner $clock_name $net {*}$counts \
+                                {*}[lmap value $means {expr {$value eq "-" ? "-" : [format %.3f $value]}}] $difference] "\t"]
+    }
+    if {$shared > 0} {
+        lassign [statistics $differences] - low mean high
+        puts [format "upper %-10s %4d nets, %4d with both sides, free minus gated %.3f to %.3f ns, mean %.3f" \
+                  $clock_name [llength $nets] $shared $low $high $mean]
+    } else {
+        puts [format "upper %-10s %4d nets, none with both sides" $clock_name [llength $nets]]
+    }
+}
+close $handle
 
 # table
 set handle [open $rows_file w]
