@@ -66,7 +66,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # libraries, the single core tree of run d20-slew had one level and 0.3 ns
 # less.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.2 \
-	-sink_clustering_max_diameter 200 -distance_between_buffers 1000 -max_slew 0.25
+	-sink_clustering_max_diameter 200 -distance_between_buffers 1000 -max_slew 0.25 \
+	-buf_list {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12 \
+	sky130_fd_sc_hd__clkbuf_16}
+# Last level of the core tree, built before the builder runs: each gate copy
+# or free cell drives at most this many registers and this estimated load,
+# with clock wire at this capacitance. The free side uses a clkbuf_4, whose
+# output slew follows that of the gate cell, sdlclkp_4, at every load.
+export CORE_LEAF_REGISTERS = 12
+export CORE_LEAF_LOAD_FF = 34
+export CORE_LEAF_WIRE_FF_PER_UM = 0.2
+export CORE_LEAF_FREE_CELL = sky130_fd_sc_hd__clkbuf_4
+export CORE_LEAF_GATE_CELLS = sdlclkp_4 sdlclkp_2
+export CORE_LEAF_FREE_CELLS = clkbuf_4 clkbuf_8 clkdlybuf4s15_2 clkdlybuf4s18_2 bufbuf_8
+export CORE_LEAF_INPUT_SLEW = 0.25
+export CORE_CTS_ARGS = -max_skew 0.35
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.15

@@ -262,143 +262,12 @@ foreach inst $::trunk_cells {
     $inst setDoNotTouch 1
 }
 
-# Split each core clock gate into one copy for every group of its loads
-# that fits in 200 um by 200 um
-# A gate whose registers spread over the die would need a tree of its own
-# below it, which puts its registers a millimetre of tree behind the
-# others. The loads are halved along their longer side until each group
-# fits, and each group gets a copy of the gate at its centre.
-proc load_groups {loads limit} {
-    set xs [lsort -integer [lmap entry $loads {lindex $entry 0}]]
-    set ys [lsort -integer [lmap entry $loads {lindex $entry 1}]]
-    set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {[llength $loads] < 2 || max($span_x, $span_y) <= $limit} {
-        return [list $loads]
-    }
-    set index [expr {$span_x >= $span_y ? 0 : 1}]
-    set sorted [lsort -integer -index $index $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [load_groups [lrange $sorted $half end] $limit]]
-}
-
-proc span_um {loads} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set xs [lsort -integer [lmap entry $loads {lindex $entry 0}]]
-    set ys [lsort -integer [lmap entry $loads {lindex $entry 1}]]
-    return [list [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}] \
-                 [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]]
-}
-
-set core_net [[[root_mux core_clk] findITerm X] getNet]
-set span_report [open $::env(REPORTS_DIR)/core_gate_spans.rpt w]
-puts $span_report [format "%-40s %6s %9s %9s %6s %9s" gate loads span_x_um span_y_um copies worst_um]
-set core_gates 0
-set copies 0
-foreach iterm [$core_net getITerms] {
-    set gate [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} {
-        continue
-    }
-    incr core_gates
-    set output_net [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach load [$output_net getITerms] {
-        if {[$load isInputSignal]} {
-            set box [[$load getInst] getBBox]
-            lappend loads [list [$box xCenter] [$box yCenter] $load]
-        }
-    }
-    if {[llength $loads] == 0} {
-        error "cts_pre: [$gate getName] drives nothing"
-    }
-    set groups [load_groups $loads [plan_dbu $gate_span]]
-    set worst 0.0
-    set part 0
-    foreach group $groups {
-        set worst [expr {max($worst, [tcl::mathfunc::max {*}[span_um $group]])}]
-        if {$part == 0} {
-            set copy $gate
-        } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$part"]
-            foreach pin {CLK GATE SCE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set copy_net [odb::dbNet_create $block "[$output_net getName]_part$part"]
-            $copy_net setSigType CLOCK
-            [$copy findITerm GCLK] connect $copy_net
-            foreach entry $group {
-                set load [lindex $entry 2]
-                $load disconnect
-                $load connect $copy_net
-            }
-            incr copies
-        }
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach entry $group {
-            set sum_x [expr {$sum_x + [lindex $entry 0]}]
-            set sum_y [expr {$sum_y + [lindex $entry 1]}]
-        }
-        move_to $copy [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
-        $copy setDoNotTouch 1
-        incr part
-    }
-    puts $span_report [format "%-40s %6d %9.1f %9.1f %6d %9.1f" [$gate getName] [llength $loads] \
-                           {*}[span_um $loads] [llength $groups] $worst]
-}
-close $span_report
-global_connect
-puts "cts_pre: $core_gates core clock gates, $copies copies added, spans in core_gate_spans.rpt"
-
-# Drive the core registers through one buffer for each region
-# The core registers cover the whole die. In one tree the builder balanced
-# every register to the farthest, through 14 levels and 3.4 ns, and took
-# registers beside the pin to the middle of the die and back. A buffer at
-# the centre of the registers of each of twelve regions, four columns by
-# three rows of the die, gave the builder a tree under each buffer and one
-# to the twelve, 3.0 ns in all. With the core clock gates in, the builder
-# padded the tree to the twelve buffers to balance their subtrees, and the
-# latest gated register came at 4.45 ns at placement. One region, a single
-# buffer at the centre of the gates and free registers, gave 3.44 ns.
-set core_net [[[root_mux core_clk] findITerm X] getNet]
-set die [$block getDieArea]
-set columns 1
-set rows 1
-array set region_sinks {}
-foreach iterm [$core_net getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
-    }
-    set box [[$iterm getInst] getBBox]
-    set column [expr {min($columns - 1, int($columns * [$box xCenter] / double([$die xMax])))}]
-    set row [expr {min($rows - 1, int($rows * [$box yCenter] / double([$die yMax])))}]
-    lappend region_sinks($column,$row) $iterm
-}
-set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set ::region_buffers {}
-foreach key [lsort [array names region_sinks]] {
-    set name core_region_[string map {, _} $key]
-    lappend ::region_buffers $name
-    set inst [odb::dbInst_create $block $master $name]
-    set region_net [odb::dbNet_create $block ${name}_out]
-    $region_net setSigType CLOCK
-    [$inst findITerm A] connect $core_net
-    [$inst findITerm X] connect $region_net
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $region_sinks($key) {
-        set box [[$iterm getInst] getBBox]
-        set sum_x [expr {$sum_x + [$box xCenter]}]
-        set sum_y [expr {$sum_y + [$box yCenter]}]
-        reconnect $iterm $region_net
-    }
-    set count [llength $region_sinks($key)]
-    move_to $inst [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
-    $inst setDoNotTouch 1
-    puts "cts_pre: $name drives $count core registers"
-}
+# Build the last level of the core tree
+# The gate copies and the free last-level cells are one level, built under
+# one load rule and kept from the tree builder, which builds only the levels
+# above. Each gated register then sees one stage below the upper tree, as a
+# free one does, where the builder put leaves of its own below every gate.
+source [file join [file dirname [info script]] core_leaves.tcl]
 global_connect
 detailed_placement
 
@@ -407,20 +276,33 @@ detailed_placement
 # inverter pair of the tree's own cells takes 0.3.
 set_dont_use {sky130_fd_sc_hd__bufinv_*}
 
-# Take the SRAM clock pins off the clock nets
-# The tree builder would give the macros a tree of their own, clocked well
-# before their registers. They go back onto the register tree after it.
-set ::sram_clock_nets [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
-        continue
+
+# Build the core tree to its last level, then keep it
+# The core tree's sinks are the inputs of its last level, whose cells are
+# matched by load, so this run ignores the time behind them. With that
+# time counted the builder built eleven levels and 4.5 ns. The design
+# clocks need it counted, or their free registers come 2 ns early, so the
+# flow's own run builds them afterwards and keeps the core tree, whose
+# cells and nets are dont_touch by then.
+set core_net [[[root_mux core_clk] findITerm X] getNet]
+clock_tree_synthesis {*}$::env(CTS_ARGS) {*}$::env(CORE_CTS_ARGS) -no_insertion_delay -clk_nets [list [$core_net getName]]
+proc keep_tree {net} {
+    $net setDoNotTouch 1
+    set count 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst in $::core_leaf_cells
+            || ![regexp {__(clk)?(buf|inv|bufbuf|invlp)_\d+$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        incr count
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                incr count [keep_tree [$output getNet]]
+            }
+        }
     }
-    set clock_pin [$inst findITerm clk0]
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} {
-        error "cts_pre: [$inst getName] has no clock"
-    }
-    dict set ::sram_clock_nets [$inst getName] [$net getName]
-    $clock_pin disconnect
-    puts "cts_pre: [$inst getName] clk0 taken off [$net getName]"
+    return $count
 }
+puts "cts_pre: core tree built and kept, [keep_tree $core_net] cells above its last level"
