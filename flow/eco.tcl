@@ -94,9 +94,13 @@ set_dont_touch $clock_nets
 # this session started from other figures than the routing session had
 # (setup slack 1.766 against 1.767), and its repair then sized another set
 # of nets.
+# Sign-off extracts the slow corner with the kit's maximum rules, which put
+# 49 fF on a 300 um net where the platform's rules put 38 fF, so its slew
+# came out at 0.778 ns against 0.625 ns (run r12-lib). The repair therefore
+# extracts with those rules.
 set_max_transition 0.65 [current_design]
 source $::env(ROUTED_REPAIR_TCL)
-routed_repair $::env(PLATFORM_DIR)/rcx_patterns.rules 10 10
+routed_repair $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre 10 10
 unset_dont_touch $clock_nets
 
 # Fill the rows

@@ -64,11 +64,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Both modes hold scan_en at a constant, so no repair of the flow looks at
 # its tree, while the tester switches it at the start and the end of every
 # shift. Its slew is repaired with the case analysis of the shift mode
-# lifted, to 80% of the limit, because routing adds to it.
+# lifted, to 70% of the limit, because routing adds to it. At 80% the
+# nets to the gate copies' test enables reached 0.765 ns once routed
+# (run r12-lib), with 1,043 copies on the tree.
 global_route -start_incremental
 set_mode shift
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 1 [get_ports scan_en]
 
 # Take 0.15 ns more hold margin on the data inputs

@@ -61,7 +61,7 @@ final=$results/6_final.odb
 status=0
 BUFFER_DB=$final BUFFER_STAGES="$stages" BUFFER_TABLE=$out/buffers.tsv \
   $tool "$root/scripts/buffer_count.tcl" > "$out/final.log" 2>&1 || status=$?
-grep -E '^buffer_count: |^class +cells|^[a-z].* +[0-9]+$' "$out/final.log" || true
+grep -E '^buffer_count: |^class +cells|^[a-z].* +[0-9]+( +[0-9.]+)?$' "$out/final.log" || true
 if [ "$status" -ne 0 ]; then
   grep -E 'ERROR|^Error' "$out/final.log" | tail -5 || true
   fail "classes of $final failed (exit code $status)"

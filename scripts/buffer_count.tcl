@@ -15,6 +15,7 @@ if {![file readable $database]} {
 }
 read_db $database
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 if {$block eq "NULL"} {
     puts "buffer_count: $database holds no design"
     exit 2
@@ -82,7 +83,7 @@ proc clock_root {net depth} {
             set pin A0
         } elseif {[regexp {__s?dlclkp_\d+$} $master]} {
             set pin CLK
-        } elseif {[regexp {__(clk)?(buf|inv)_\d+$|__clkinvlp_\d+$|__bufbuf_\d+$} $master]} {
+        } elseif {[regexp {__(clk)?(buf|inv)_\d+$|__clkinvlp_\d+$|__bufbuf_\d+$|__clkdlybuf4s\d+_\d+$} $master]} {
             set pin A
         } else {
             error "[$inst getName] ($master) stands in a clock path"
@@ -118,6 +119,9 @@ proc cell_class {inst} {
             error "$name has no input net"
         }
         return "clock tree, [clock_root $input_net 0]"
+    }
+    if {[regexp {^core_leaf_\d+$} $name]} {
+        return "clock tree, core_clk last level"
     }
     if {[regexp {^_\d+_$} $name]} {
         switch -- $stage {
@@ -166,6 +170,7 @@ proc cell_class {inst} {
 # Count the cells of the final stage
 set buffer_pattern {__(buf|clkbuf|bufbuf|bufinv|inv|clkinv|clkinvlp|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+|conb)_\d+$}
 array set counts {}
+array set areas {}
 set placed 0
 set buffers 0
 set unknown 0
@@ -175,6 +180,15 @@ foreach inst [$block getInsts] {
         continue
     }
     incr placed
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+
+    # Clock gates count on their own, by the clock that reaches them
+    if {[regexp {__s?dlclkp_\d+$} [$master getName]]} {
+        set class "clock gates and copies, [clock_root [[$inst findITerm CLK] getNet] 0]"
+        incr counts($class)
+        set areas($class) [expr {[info exists areas($class)] ? $areas($class) + $area : $area}]
+        continue
+    }
     if {![regexp $buffer_pattern [$master getName]]} {
         continue
     }
@@ -188,14 +202,15 @@ foreach inst [$block getInsts] {
         incr buffers
     }
     incr counts($class)
+    set areas($class) [expr {[info exists areas($class)] ? $areas($class) + $area : $area}]
 }
 
 # table
 set handle [open [setting BUFFER_TABLE] w]
-puts [format "%-34s %7s" class cells]
+puts [format "%-40s %7s %10s" class cells um2]
 foreach class [lsort [array names counts]] {
-    puts [format "%-34s %7d" $class $counts($class)]
-    puts $handle "$class\t$counts($class)"
+    puts [format "%-40s %7d %10.1f" $class $counts($class) $areas($class)]
+    puts $handle "$class\t$counts($class)\t[format %.1f $areas($class)]"
 }
 puts [format "%-34s %7d" "buffers, inverters, delay cells" $buffers]
 puts [format "%-34s %7d" "placed cells" $placed]
