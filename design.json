@@ -49,7 +49,7 @@
       "+test=commands",
       "+test=gaps",
       "+test=overrate",
-      "+test=overflow_again"
+      "+test=overflow_again +then=response_stall,fast_return"
     ]
   },
   "spec": "doc/specification.rst",

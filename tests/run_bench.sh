@@ -23,6 +23,9 @@ runs=(
   "+test=gaps"
   "+test=overrate"
   "+test=overflow_again"
+  "+test=power_up"
+  "+test=response_stall"
+  "+test=fast_return"
 )
 period="+period_ns=12"
 
