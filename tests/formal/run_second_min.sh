@@ -30,7 +30,7 @@ for tool in yosys yosys-abc yosys-smtbmc sby yices-smt2; do
 done
 for file in rtl/skb_sram.sv rtl/skb_aligner.sv rtl/skb_ring.sv rtl/skb_framer.sv \
             tests/formal/second_min.sby tests/formal/second_min_miter.sv tests/formal/sram_any.sv \
-            tests/formal/icg_latch.sv; do
+            tests/formal/icg_latch.sv tests/formal/second_min_path.sv tests/formal/step_clock.v; do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     failed=$((failed + 1))
@@ -81,9 +81,9 @@ done
 
 # run the tasks
 echo "running ${tasks[*]} with $jobs jobs"
-( cd tests/formal && sby -f -j "$jobs" --prefix "$root/$work/run" second_min.sby "${tasks[@]}" ) \
-  > "$work/sby.log" 2>&1
-grep -E 'summary: (successful|engine_0|failed|counterexample)|DONE' "$work/sby.log"
+( cd tests/formal && sby -f -j "$jobs" --prefix "$root/$work/run" second_min.sby "${tasks[@]}" ) 2>&1 \
+  | tee "$work/sby.log" \
+  | grep --line-buffered -E 'summary: +(Elapsed clock|successful|engine_0|failed|counterexample)|DONE'
 
 # judge each task by its own status file
 for task in "${tasks[@]}"; do
