@@ -74,7 +74,7 @@ for mode in $modes; do
     (cd "$out" && CLOCK_DB=$database CLOCK_SDC=$constraints/$mode.sdc CLOCK_MODE=$mode \
        CLOCK_CORNER=$corner CLOCK_SPEF=$spef CLOCK_ROWS=$rows CLOCK_SPLIT_ROWS=$split_rows \
        $tool "$root/scripts/clock_report.tcl") > "$log" 2>&1 || status=$?
-    grep -E '^clock_report: |^clock +branch|^[^ ]+ +(free|gated|sram|port|all) |^split |^aim |^upper ' "$log" || true
+    grep -E '^clock_report: |^clock +branch|^[^ ]+ +(free|gated|sram|port|all) |^split |^aim |^upper |^pass ' "$log" || true
     if [ "$status" -ne 0 ] || [ ! -s "$rows" ] || [ ! -s "$split_rows" ]; then
       grep -E 'ERROR|^Error' "$log" | tail -5 || true
       echo "clock_report: $mode at $corner failed (exit code $status)"

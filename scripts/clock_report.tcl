@@ -548,6 +548,26 @@ foreach clock [all_clocks] {
     }
 }
 
+# Arrival at the pass-through registers, for the neighbour's end of the bus
+foreach {stage pattern} {first u_pass.stage1_* second u_pass.stage2_*} {
+    if {![info exists sink_latencies(core_clk)]} {
+        break
+    }
+    set arrivals {}
+    foreach entry $sink_latencies(core_clk) {
+        if {[string match $pattern [lindex $entry 0]]} {
+            lappend arrivals [lindex $entry 1]
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        puts "clock_report: no pass-through register of the $stage stage"
+        incr failures
+        continue
+    }
+    lassign [statistics $arrivals] count low mean high
+    puts [format "pass %-6s stage %4d registers, core_clk %.3f to %.3f ns, mean %.3f" $stage $count $low $high $mean]
+}
+
 # Free against gated registers on each net of the level above the last
 # A gated register counts on the net at the clock pin of the nearest gate
 # above it, a free one on the net at the input of the cell that drives it.
