@@ -69,7 +69,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/views $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk \
 	flow/pdn.tcl flow/layers.tcl flow/domain_regions.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_roots.tcl flow/scan_stitch.tcl flow/scan_pins.tcl \
 	flow/pins.tcl flow/padding.tcl flow/place_post.tcl flow/pass_place.tcl
-CTS_INPUTS = $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS = $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/core_leaves.tcl
 GRT_INPUTS = $(STAMPS)/cts flow/global_route_pre.tcl flow/global_route_post.tcl \
 	flow/shift_repair.tcl constraints/shift.sdc
 ROUTE_INPUTS = $(STAMPS)/grt

@@ -20,10 +20,8 @@ proc sink_entry {iterm} {
 }
 
 # Estimated load of a group driven from its centre
-# The wire is the half perimeter of the group's box, lengthened by 8% for
-# every pin beyond three, the driver counted. A Steiner estimate over
-# points spread evenly in the box read 20 fF for a row of seven registers
-# that routed at 34 fF, and its copy reached 150 ps at tt.
+# The wire is the larger of the half perimeter and the length of a Steiner
+# tree over points spread evenly in the box.
 proc group_load {group} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set xs [lmap entry $group {lindex $entry 0}]
@@ -31,7 +29,7 @@ proc group_load {group} {
     set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
     set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
     set count [llength $group]
-    set wire [expr {($width + $height) * (1.0 + 0.08 * max(0, $count - 2))}]
+    set wire [expr {max($width + $height, 0.7 * sqrt(($count + 1) * $width * $height))}]
     set pins 0.0
     foreach entry $group {
         set pins [expr {$pins + [lindex $entry 2]}]
