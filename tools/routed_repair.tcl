@@ -3,7 +3,7 @@
 # Repair slew, load, setup and hold against wires extracted from the routes,
 # then route the changed nets. The place-and-route tool does both in one
 # command of its own.
-proc routed_repair {rules slew_margin cap_margin} {
-    repair_routed_timing -extract_args "-ext_model_file $rules -exact" \
+proc routed_repair {rules slew_margin cap_margin setup_margin} {
+    repair_routed_timing -extract_args "-ext_model_file $rules -exact" -setup_margin $setup_margin \
         -design_args "-slew_margin $slew_margin -cap_margin $cap_margin"
 }
