@@ -156,7 +156,7 @@ timing-report: gds
 		STAGE_DB=$(RESULTS)/6_final.odb STAGE_SDC=constraints/$$mode.sdc STAGE_SPEF=$(RESULTS)/6_final.spef \
 			STAGE_PROPAGATED=1 $(CORNER_LIBS) FLOW_HOME=$(FLOW_HOME) \
 			$(PNR_EXE) -exit flow/report_timing.tcl > $(WORK_HOME)/timing_$$mode.txt || exit 1; \
-		grep -A40 '^corner ' $(WORK_HOME)/timing_$$mode.txt; \
+		grep -A40 -e "^corner " -e "^gating" $(WORK_HOME)/timing_$$mode.txt; \
 	done
 
 # Views for the chip top

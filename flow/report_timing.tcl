@@ -81,3 +81,52 @@ foreach corner $corners {
     }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Clock-gating setup at the enable pins of every integrated clock gate, the
+# core gates' copies among them, by capture clock and corner
+set gate_pins {}
+foreach cell [get_cells -hierarchical *] {
+    set master [get_property $cell ref_name]
+    if {[string match "sky130_fd_sc_hd__sdlclkp_*" $master] || [string match "sky130_fd_sc_hd__dlclkp_*" $master]} {
+        lappend gate_pins [get_pins [get_full_name $cell]/GATE]
+    }
+}
+if {[llength $gate_pins] == 0} {
+    puts "gating: no clock gate found"
+    exit 1
+}
+puts "gating: [llength $gate_pins] enable pins of clock gates"
+puts [format "gating %-9s %-16s %6s %10s %s" corner group pins setup_wns worst_pin]
+foreach corner $corners {
+    with_output_to_variable text {
+        report_checks -path_delay max -corner $corner -to $gate_pins \
+            -group_path_count 100000 -endpoint_count 1 -format end -digits 3
+    }
+    set group ""
+    array unset count
+    array unset worst
+    array unset where
+    foreach line [split $text "\n"] {
+        if {[regexp {^max_delay/setup group (\S+)} $line -> group]} {
+            continue
+        }
+        if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?\d+\.\d+) \((MET|VIOLATED)\)\s*$} $line -> pin slack]} {
+            if {$group eq ""} {
+                puts "gating: endpoint line before any path group: $line"
+                exit 1
+            }
+            incr count($group)
+            if {![info exists worst($group)] || $slack < $worst($group)} {
+                set worst($group) $slack
+                set where($group) $pin
+            }
+        }
+    }
+    if {[array size count] == 0} {
+        puts "gating: no clock-gating check reported at $corner"
+        exit 1
+    }
+    foreach clock [lsort [array names count]] {
+        puts [format "gating %-9s %-16s %6d %10s %s" $corner $clock $count($clock) $worst($clock) $where($clock)]
+    }
+}
