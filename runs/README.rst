@@ -253,6 +253,78 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 310
      - 0
      - 33,509 cells and 9 SRAMs
+   * - ``r12-clknets``
+     - uncommitted
+     - GDS, FIFO_DEPTH = 11
+     - -
+     - -
+     - -
+     - 236
+     - 0
+     - 3,069,986 (47%)
+   * - ``r12-kept``
+     - uncommitted
+     - GDS, FIFO_DEPTH = 11
+     - -
+     - -
+     - -
+     - 234
+     - 0
+     - 3,077,578 (47%)
+   * - ``r12-even``
+     - uncommitted
+     - GDS, FIFO_DEPTH = 11
+     - -
+     - -
+     - -
+     - 145
+     - 0
+     - 3,074,187 (47%)
+   * - ``r12-strong``
+     - uncommitted
+     - GDS, FIFO_DEPTH = 11
+     - -
+     - -
+     - -
+     - 185
+     - 0
+     - 3,069,585 (47%)
+   * - ``r12-lib``
+     - 3d1174d
+     - GDS, FIFO_DEPTH = 11
+     - -
+     - -
+     - -
+     - 157
+     - 0
+     - 3,074,881 (47%)
+   * - ``r12-tight``
+     - 4e6fb78
+     - GDS, FIFO_DEPTH = 11
+     - -
+     - -
+     - -
+     - 157
+     - 0
+     - 3,075,804 (47%)
+   * - ``r12-steiner``
+     - efcf415
+     - GDS, FIFO_DEPTH = 11
+     - +0.544 (sign-off)
+     - 0
+     - -
+     - 214
+     - 0
+     - 3,068,214 (47%)
+   * - ``r12-release``
+     - see the README
+     - GDS and hand-off views, FIFO_DEPTH = 11
+     - +0.653 (sign-off)
+     - 0
+     - -
+     - 214
+     - 0
+     - see the README
 
 ``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
 The trial routes of ``d20-place`` come from the picture step (``make images``).
@@ -273,4 +345,5 @@ Records
 - ``d20-leaves.rst``: stronger clock leaves and a tighter routed slew repair, the layout signed off before the sequencer change.
 - ``d20-insertion.rst``: the split of the clock insertion, the buffers by cause, and a shorter core tree on the frozen RTL.
 - ``d11-ports.rst``: the fixed RTL, the upper core tree, the size correction to FIFO_DEPTH = 11 and the layout of release 1.0.
-- ``g11-release.rst``: the runs of release 1.1 (gated RTL, pass-through placement), their table, and the layout ``g11-release`` that the documents quote.
+- ``g11-release.rst``: the runs of release 1.1 (gated RTL, pass-through placement), their table, and the layout ``g11-release``.
+- ``r12-release.rst``: the runs of release 1.2 (the core tree's last level by script, the pass_out pins in their rows), the trials of the tree stage, the area ledger, and the layout ``r12-release`` that the documents quote. The r12 rows give no WNS or hold, which were read from the sign-off run of ``r12-release`` and the flow's logs only.

@@ -71,3 +71,9 @@ Release 1.1
 
 In the whole sign-off run of layout ``g11-release`` (release 1.1, gated core clocks) every bench figure on the RTL, the 78 ``bench_*`` figures of the stop and restart runs among them, equals that of release 1.0, since the function and the bench are unchanged.
 The gate-level check passed its 24 items on the routed netlist of ``g11-release``, the twelve random runs among them; their own figures were not read out for this record.
+
+Release 1.2
+-----------
+
+In the whole sign-off run of layout ``r12-release`` the stop and restart figures of the random runs on the RTL equal those of releases 1.0 and 1.1 (seed 1: 63, 63 and 60 STOPs, 60, 60 and 65 RESTARTs, 8 dumps by pin and 2 by command, 10 of 10 snapshots matched), since the RTL and the random runs are unchanged; the new runs of this release are chained behind overflow_again.
+The gate-level check passed its 24 items on the routed netlist of ``r12-release``, the twelve random runs among them; their own figures were not read out for this record.
