@@ -207,3 +207,49 @@ The figures in the last column come from the release 1.1 layout and its whole si
      - The plan's table and text: the wire switches on every bus word, stage 2 needs hold padding, the buffer and setup targets conflict, the power classes did not match the buffer census, and 1,138 counts bits.
      - The power table is made by ``make power-classes`` with classes that add up to the report. The padding turned out to sit ahead of stage 1, not behind stage 2. The middle wire itself, not its repeaters, draws most of the pass-through power (about 12 mW on the workload), so moving the stages recovered area but no power.
      - power by class of release 1.0 and 1.1; buffer count; timing report
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2 (the core clock tree within the insertion budget) was reviewed from the plan alone before the work started.
+The figures in the last column come from layout ``r12-release`` and its whole sign-off run, named in the README, and the runs in ``runs/r12-release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 33 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - serious
+     - Copies that drive their registers directly at the 140 ps aim carry about four registers each, so 1,240 copies or more would cost about 14,800 um2 against 3,238 um2 of room under the area goal.
+     - The copies drive their registers directly, under a rule of 12 registers and 34 fF of estimated load, with groups filled from the farthest sink and then to their mean. That gives 910 gate cells (5.4 registers each) in place of 579, and the 1,216 tree cells that the builder put below and around the gates go, so the core clock takes 3,821 um2 less and the shift hold cells fall from 930 to 709.
+     - area and power ledger in ``runs/r12-release.rst``; sign-off goals on cell area, cell power and setup; clock pin slew at tt
+   * - Q2
+     - medium
+     - The gate row of 0.45 ns holds only up to about 23 fF, and a free clkbuf_8 leaf is faster than a copy, so equal stage counts still leave the gated registers 0.06 to 0.10 ns late.
+     - The gate row is budgeted at 0.52 ns from the sdlclkp_4 table. Every cell of the last level is chosen from Liberty at its load to come nearest the copies' mean delay (0.440 ns at ss): sdlclkp_2 for light gated groups, clkbuf_4 or a clkdlybuf4s cell on the free side.
+     - clock report split (last level 0.566 ns on the latest path) and free-minus-gated difference per upper net (-0.063 to -0.018 ns at ss, release 1.1 -0.221 to 0)
+   * - Q3
+     - medium
+     - Release 1.0's tree was read as 8 cells at 0.29 ns where it had 10 cells at 0.23 ns, and a cap of seven cells was never reached on this die.
+     - The tree row is budgeted by time, 2.15 ns from the mux to the last level's inputs, with release 1.0's nine cells as the reference, and the cell cap and the layer step are dropped.
+     - clock report split: 2.16 ns through 8 cells on the latest path of ``r12-release``
+   * - Q4
+     - serious
+     - scan_clk reaches the dclk0 registers about 0.58 ns after dclk0, and dclk0 grew from 2.29 to 2.68 ns, so scan_clk would stay over the 3.2 ns aim whatever the core tree did.
+     - scan_clk is budgeted through each mux. The growth of dclk0 came with the release 1.1 placement and the builder's weak cells on it (``runs/r12-release.rst``). With the pins in their rows and the builder's cells cut to size 12 and 16, the dclk0 tree behind its root gate takes 1.205 ns (release 1.0: 1.40 ns).
+     - clock report for scan_clk at every mux: 3.227 ns through the core mux, 2.999, 2.949 and 2.989 ns through the dclk muxes
+   * - Q5
+     - medium
+     - The floorplan document put 0.3 ns of skew on the derate, but the clock report takes late arrivals only, so the derate adds 5% of the spread, and the last level's load spread adds about 0.14 ns.
+     - The sentence is corrected in the floorplan and integration documents, skew is allocated as late-arrival spread, and the last level's groups are filled to their mean with light groups on slower cells.
+     - clock report skew at ss, tt and ff: 0.416, 0.260 and 0.207 ns
+   * - Q6
+     - medium
+     - The tree stage resized free leaves of size 4 or less to size 8, which makes a matched clkbuf_4 early, and cells placed on the core net before the builder ran got a subtree of their own.
+     - The last level of both sides is built by script under one rule and is dont_touch with its nets. The builder builds the core tree to the level's inputs in a run of its own, and the resizing after it never reaches a cell of the level.
+     - clock report free-minus-gated difference; sign-off clock slew at tt (133.7 ps)

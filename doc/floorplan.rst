@@ -170,7 +170,7 @@ Clock structure
    * - core_clk
      - mux under the pin
      - ``u_core_clk_mux``
-     - a tree under each of twelve regions (four columns by three rows of the die) and one to the twelve; each SRAM has its own leaf beside its clock pin, a copy of the nearest register leaf on the same input
+     - the builder's tree to the last level, whose cells are the 99 gates with their copies on the gated side and free last-level cells on the free side; each SRAM shares a free last-level cell with registers of its own slice
    * - dclkn
      - port wire of 240 to 440 um
      - mux and root gate side by side at the centre of the gate's loads
@@ -180,14 +180,33 @@ Clock structure
      - the four muxes above
      - the functional trees
 
-The tree builder balances each clock to within 0.2 ns and aims at a slew of 0.25 ns at the registers.
-Its cells run at most 1,000 um apart and its leaf clusters span at most 200 um.
-As one tree over the whole die the core tree took 3.4 ns before routing (run ``d20-rtl3``).
-The flow therefore puts a buffer at the centre of the registers of each region before the tree is built, so that the builder makes a tree under each and one to the twelve.
-Once the trees are built the region buffers are taken out, because each only repeated the upper tree's leaf in front of it.
-The cells that drove them take size 16, and every other upper-tree cell of size 4 or less takes size 8, because the builder balances the regions with cells as small as size 1 to 4 whose delay grows once the long wires are routed.
-Leaves of size 4 or less that drive more than four registers take size 8, and so does a leaf driver shared with an SRAM's leaf copy, so that every register clock pin stays under 150 ps at tt.
-The tree builder's result moves by up to 0.9 ns on core_clk for a change of a few cells in the netlist (``runs/d11-ports.rst``), so every new netlist needs the clock report.
+The last level of the core tree is built by script before the tree builder runs (``flow/core_leaves.tcl``).
+Each gate is copied once for every group of its registers, and the free registers get free last-level cells, under one rule: a cell drives at most 12 registers and 34 fF of estimated load.
+The estimate is the pins plus 0.2 fF/um of the larger of the group's half perimeter and a Steiner length over points spread in its box.
+At 34 fF an sdlclkp_4 edge is 0.20 ns at ss and about 0.12 ns at tt, which keeps the registers under 140 ps at tt once the leaf wire is routed.
+Groups fill from the sink farthest from the centre of those left, and a set's groups are filled again to their mean load, so that a gate's groups come out nearly equal.
+An SRAM takes the free registers of its own slice nearest its clock pin into its group, so it is clocked with them and never behind a gate.
+
+A copy drives its registers directly, because a copy that drives a few leaves adds a stage of about 0.3 ns to every gated register and needs a matching free stage.
+Driving the registers directly takes 910 gate cells in place of release 1.1's 579, and removes the 1,216 tree cells that the builder put below and around them, so the core clock takes 3,821 um2 less (``runs/r12-release.rst``).
+
+Each cell of the level is then chosen by its Liberty delay at its load, with a 0.25 ns edge at its input, to come nearest the mean delay of the copies as sdlclkp_4 (0.440 ns at ss).
+Its output slew may be no worse than an sdlclkp_4's at the load limit.
+The gated side chooses between sdlclkp_4 and sdlclkp_2, and 101 light groups take the sdlclkp_2.
+The free side chooses between clkbuf_4, clkbuf_8, clkdlybuf4s15_2, clkdlybuf4s18_2 and bufbuf_8.
+A clkbuf_4 is about 50 ps faster than an sdlclkp_4 at the same load, so heavy free groups take it and light ones a clkdlybuf4s cell.
+Each gated register thus sees the same number of stages as a free one, and on the nets of the level above the last the free registers come 0.018 to 0.063 ns before the gated ones at ss.
+At tt and ff the two sides come within 0.03 ns of each other, in either order, and the hold repair covers it.
+
+The level and its nets are dont_touch, so neither the tree builder nor any later repair resizes or buffers them.
+The builder then builds the core tree in a run of its own, to the inputs of the level, without counting the time behind them, from clkinv_16, inv_16, inv_12 and clkbuf_16 only, with at most 0.35 ns of skew.
+Its tree is kept, and the flow's own run builds the design clocks afterwards with the time behind their root and entry gates counted, which their free registers need.
+Counting that time for the core tree gave eleven levels and 4.5 ns, and weak cells (clkinv_8, clkinvlp_2) on its latest paths took up to 0.45 ns each.
+After the trees the flow sets upper-tree cells of size 6 or less to size 8, and builder leaves of size 4 or less to size 8 where they drive more than four loads, but never a cell of the last level.
+The clock report gives the free-minus-gated difference of mean arrivals on each net of the level above the last.
+
+The tree builder aims at a slew of 0.25 ns at its sinks, its cells run at most 1,000 um apart and its leaf clusters span at most 200 um.
+Its result moves by up to 0.6 ns on core_clk for small changes of its sinks (``runs/r12-release.rst``), so every new netlist or last level needs the clock report.
 bufinv cells are kept out of the trees, because as a root one cost 0.5 ns at ss.
 The scan_clk trunk buffers are not clocks of the functional constraints, so the flow builds and keeps them by hand.
 In shift mode the paths between the functional domains get a hold check of their own. The flow repairs it after global routing with both modes timed together, so that the repair costs no functional setup.
@@ -196,61 +215,44 @@ Insertion budget
 ----------------
 
 Every clock has at most 3.5 ns of insertion delay at ss, and the skew is at most 0.6 ns on core_clk and 0.5 ns on each dclk.
-The table gives the latest path of each clock in run ``d11-ports``, at ss with the 5% late derate and extracted parasitics, in ns, as the clock report splits it.
+The release aims at 3.2 ns of insertion and 0.5 ns of core_clk skew.
+The budget below is set by time at ss with the 5% late derate.
+The last level's row comes from the sdlclkp_4 table: 0.40 ns at 15 fF and 0.47 ns at 35 fF with a 0.25 ns input edge, 0.49 ns derated at the load limit.
+The tree's row takes release 1.0 as its reference, which reached its leaf inputs about 1.9 ns after the mux through nine cells of 0.21 ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock and path
-     - Pin and trunk
-     - Mux
-     - Gate
-     - Tree
-     - Total
-   * - core_clk, FIFO 0 write pointer synchronizer
-     - 0.02
-     - 0.39
-     - -
-     - 2.31 (8 cells)
-     - 2.72
-   * - dclk0, FIFO entry
-     - 0.14
-     - 0.75, with the gate
-     -
-     - 1.40 (entry gate copy 0.80)
-     - 2.29
-   * - dclk1, FIFO entry
-     - 0.20
-     - 0.80, with the gate
-     -
-     - 1.44 (entry gate copy 0.81)
-     - 2.44
-   * - dclk2, FIFO entry
-     - 0.18
-     - 0.78, with the gate
-     -
-     - 1.33 (entry gate copy 0.73)
-     - 2.29
-   * - scan_clk, core register
-     - 0.07
-     - 0.41
-     - -
-     - 2.31
-     - 2.79
-   * - scan_clk, FIFO 0 entry
-     - 0.70
-     - 0.77, with the gate
-     -
-     - 1.40
-     - 2.86
+   * - Path and stage
+     - Budget
+     - Release 1.2, latest core_clk register
+   * - pin and root mux
+     - 0.45
+     - 0.44
+   * - tree from the mux to the last level's input
+     - 2.15
+     - 2.16 (8 cells)
+   * - last-level cell and its registers
+     - 0.52
+     - 0.57
+   * - core_clk total
+     - 3.12, aim 3.2, limit 3.5
+     - 3.161
+   * - scan_clk to the core registers
+     - 0.48 to the mux output, then the core tree, aim 3.2
+     - 0.50, total 3.227
+   * - scan_clk through a dclk mux
+     - trunk 0.70, mux and root gate 0.77, tree 1.73
+     - dclk0 0.82, 0.97, 1.21 (3.00); dclk1 2.95; dclk2 2.99
 
-On this path the core tree has 8 cells after the mux.
-In shift mode the scan_clk trunks make the dclk paths 0.40 to 0.58 ns longer, and the core tree sees nearly the edge it has under core_clk.
+Skew is the latest minus the earliest late arrival, so the derate adds only 5% of the real spread.
+The 0.5 ns aim thus allows about 0.47 ns of real spread, shared by the upper tree, the load spread of the last level, the gated-to-free match and the SRAM branches.
+Unevened, the last level's loads would spread from 5 to 43 fF and its delay by 0.14 ns, so the groups are filled to their mean and light groups take a slower cell.
 
 Measured clocks
 ---------------
 
-Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``d11-ports`` with extracted parasitics.
+Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``r12-release`` with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -263,41 +265,39 @@ Insertion is the latest clock arrival at a register or SRAM clock pin, and skew 
      - ff insertion
      - ff skew
    * - core_clk
-     - 2.724
-     - 0.563
-     - 1.583
-     - 0.327
-     - 1.123
-     - 0.238
+     - 3.161
+     - 0.416
+     - 1.852
+     - 0.260
+     - 1.303
+     - 0.207
    * - dclk0
-     - 2.287
-     - 0.186
-     - 1.219
-     - 0.077
-     - 0.815
+     - 2.245
+     - 0.110
+     - 1.213
      - 0.052
+     - 0.820
+     - 0.040
    * - dclk1
-     - 2.442
-     - 0.139
-     - 1.310
-     - 0.053
-     - 0.877
-     - 0.033
+     - 2.498
+     - 0.138
+     - 1.358
+     - 0.075
+     - 0.908
+     - 0.052
    * - dclk2
-     - 2.288
-     - 0.139
-     - 1.229
-     - 0.061
-     - 0.829
+     - 2.496
+     - 0.135
+     - 1.356
      - 0.047
+     - 0.915
+     - 0.036
    * - scan_clk
-     - 2.864
-     - 0.638
-     - 1.621
-     - 0.327
-     - 1.148
-     - 0.238
+     - 3.227
+     - 0.416
+     - 1.891
+     - 0.339
+     - 1.328
+     - 0.283
 
-The forwarded clocks reach ``gclk0`` to ``gclk2`` 1.22 to 1.35 ns after their dclk pins at ss, and 1.75 to 1.87 ns after scan_clk in shift mode.
-At ss much of the core_clk skew is the derate, because the earliest arrival is taken 5% early and the latest 5% late over a tree of about 2.7 ns. The core_clk skew of 0.563 ns leaves 37 ps to its limit.
-scan_clk has no skew limit, because no scan chain crosses a domain.
+The worst clock pin slew at tt is 133.7 ps, read with the extraction rules that sign-off uses, against the limit of 150 ps and the aim of 140 ps.

@@ -181,16 +181,16 @@ The layout carries every pin shape on both GDS datatypes 16 and 20, so your wire
      - met3
      - the height of the pass_in pin of the same bit
 
-The pass-through heights above are those of the pin plan after release 1.1.
-The layout of release 1.1 (run ``g11-release``) has its pass-through pins elsewhere, and a straight bus does not reach its east edge.
-Release 1.0 was placed by the same pin script, and its pin heights were not measured.
+The pass-through heights above are those of release 1.2 (run ``r12-release``).
+Releases 1.0 and 1.1 (runs ``d11-ports`` and ``g11-release``, both measured on layouts rebuilt from their commits) have their pass-through pins elsewhere, and a straight bus does not reach their east edge.
+A top built against either of them must move its pass-through wires.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
-     - Release 1.1 (``g11-release``)
-     - After release 1.1
+     - Releases 1.0 and 1.1
+     - Release 1.2
    * - ``pass_in_*``
      - 621.18 to 795.26 um, 0.68 um apart
      - 621.86 to 980.22 um, 1.36 to 2.04 um apart
@@ -280,7 +280,7 @@ Insertion delay and skew
 Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock.
 The budget is 3.5 ns of insertion for every clock at ss, and a skew of 0.6 ns on core_clk and 0.5 ns on each dclk.
 scan_clk has no skew limit, because no scan chain crosses a domain.
-The figures of run ``d11-ports``, from the clock report with extracted parasitics, in ns:
+The figures of run ``r12-release`` (release 1.2), from the clock report with extracted parasitics, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -293,42 +293,43 @@ The figures of run ``d11-ports``, from the clock report with extracted parasitic
      - ff insertion
      - ff skew
    * - core_clk
-     - 2.724
-     - 0.563
-     - 1.583
-     - 0.327
-     - 1.123
-     - 0.238
+     - 3.161
+     - 0.416
+     - 1.852
+     - 0.260
+     - 1.303
+     - 0.207
    * - dclk0
-     - 2.287
-     - 0.186
-     - 1.219
-     - 0.077
-     - 0.815
+     - 2.245
+     - 0.110
+     - 1.213
      - 0.052
+     - 0.820
+     - 0.040
    * - dclk1
-     - 2.442
-     - 0.139
-     - 1.310
-     - 0.053
-     - 0.877
-     - 0.033
+     - 2.498
+     - 0.138
+     - 1.358
+     - 0.075
+     - 0.908
+     - 0.052
    * - dclk2
-     - 2.288
-     - 0.139
-     - 1.229
-     - 0.061
-     - 0.829
+     - 2.496
+     - 0.135
+     - 1.356
      - 0.047
+     - 0.915
+     - 0.036
    * - scan_clk
-     - 2.864
-     - 0.638
-     - 1.621
-     - 0.327
-     - 1.148
-     - 0.238
+     - 3.227
+     - 0.416
+     - 1.891
+     - 0.339
+     - 1.328
+     - 0.283
 
-At ss most of the core_clk skew is the derate, because the earliest arrival is taken 5% early and the latest 5% late over a tree of about 3 ns.
+The clock report takes late arrivals only, so the 5% late derate adds only 5% of the real spread to the skew.
+Release 1.1 (run ``g11-release``) reached 3.657 ns on core_clk and 3.724 ns on scan_clk at ss, over the 3.5 ns limit, and release 1.0 (run ``d11-ports``) 2.724 and 2.864 ns.
 
 Resets
 ------
@@ -362,7 +363,26 @@ Pass-through bus
 
 ``pass_in_valid`` and ``pass_in_data`` enter on the west edge, and ``pass_out_valid`` and ``pass_out_data`` leave on the east edge, exactly two core_clk cycles later.
 The bus is registered at both ends, and the block budgets 6.6 ns of the 12 ns cycle outside it at each end.
-The budgets count from the mean arrival of core_clk at the block's port registers, so when you balance the bus against the neighbour, count the block's own core_clk insertion delay (2.724 ns at ss in run ``d11-ports``).
+The budgets count from the mean arrival of core_clk at the block's port registers, so when you balance the bus against the neighbour, count the block's own clock arrival at its pass-through registers.
+The table gives it for run ``r12-release`` from the core_clk pin, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - first stage (``pass_in`` capture), earliest to latest, mean
+     - second stage (``pass_out`` launch), earliest to latest, mean
+   * - ss_100C_1v60
+     - 2.926 to 2.997, 2.944
+     - 2.759 to 2.890, 2.804
+   * - tt_025C_1v80
+     - 1.707 to 1.752, 1.717
+     - 1.604 to 1.695, 1.635
+   * - ff_n40C_1v95
+     - 1.197 to 1.230, 1.211
+     - 1.128 to 1.190, 1.149
+
+Release 1.2 moves these arrivals from release 1.1 with the new core tree, so a top balanced to release 1.1 must be balanced again.
 Pins are placed in bit order, so the neighbour's bus can run straight.
 
 .. list-table::
