@@ -65,6 +65,14 @@ foreach inst [upper_cells [[[$block findInst u_core_clk_mux.u_cell] findITerm X]
 }
 puts "cts_post: $upsized cells of size 6 or less in the core tree above its leaves set to size 8"
 
+# Strengthen the core clock mux
+# The mux2_4 took 0.415 ns at ss into the first tree cell, and scan_clk
+# reached the core registers 27 ps past the 3.2 ns aim through it. A mux2_8
+# on the same wires gave 0.08 ns less on both clocks, and the tree below it
+# is unchanged.
+swap_kept [$block findInst u_core_clk_mux.u_cell] sky130_fd_sc_hd__mux2_8
+puts "cts_post: core clock mux set to mux2_8"
+
 # Strengthen weak leaves
 # The trees aim at 0.25 ns at the registers at ss. Leaves of size 4 or less
 # that drive more than four registers came out over the 150 ps that sign-off

@@ -107,9 +107,13 @@ set_dont_touch $clock_nets
 # Setup is repaired to 0.60 ns, the goal. Sign-off read 0.544 ns on a path
 # from the trigger port to a core gate's enable, where this session read
 # 0.385 ns and repaired nothing, since it aimed at 0.
+# Hold is repaired to 0.10 ns. The port budgets count from a register that
+# each session picks at the mean clock arrival, and sign-off picked a
+# register 0.09 ns earlier than this session's for link1_data, which read
+# +0.044 ns of hold at ff where this session saw +0.064 ns.
 set_max_transition 0.65 [current_design]
 source $::env(ROUTED_REPAIR_TCL)
-routed_repair $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre 10 10 0.60
+routed_repair $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre 10 10 0.60 0.10
 unset_dont_touch $clock_nets
 
 # Fill the rows
