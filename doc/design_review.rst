@@ -232,24 +232,24 @@ The figures in the last column come from layout ``r12-release`` and its whole si
      - medium
      - The gate row of 0.45 ns holds only up to about 23 fF, and a free clkbuf_8 leaf is faster than a copy, so equal stage counts still leave the gated registers 0.06 to 0.10 ns late.
      - The gate row is budgeted at 0.52 ns from the sdlclkp_4 table. Every cell of the last level is chosen from Liberty at its load to come nearest the copies' mean delay (0.440 ns at ss): sdlclkp_2 for light gated groups, clkbuf_4 or a clkdlybuf4s cell on the free side.
-     - clock report split (last level 0.566 ns on the latest path) and free-minus-gated difference per upper net (-0.063 to -0.018 ns at ss, release 1.1 -0.221 to 0)
+     - clock report split (last level 0.552 ns on the latest path) and free-minus-gated difference per upper net (-0.065 to -0.017 ns at ss, release 1.1 -0.221 to 0)
    * - Q3
      - medium
      - Release 1.0's tree was read as 8 cells at 0.29 ns where it had 10 cells at 0.23 ns, and a cap of seven cells was never reached on this die.
      - The tree row is budgeted by time, 2.15 ns from the mux to the last level's inputs, with release 1.0's nine cells as the reference, and the cell cap and the layer step are dropped.
-     - clock report split: 2.16 ns through 8 cells on the latest path of ``r12-release``
+     - clock report split: 2.12 ns through 8 cells on the latest path of ``r12-release``
    * - Q4
      - serious
      - scan_clk reaches the dclk0 registers about 0.58 ns after dclk0, and dclk0 grew from 2.29 to 2.68 ns, so scan_clk would stay over the 3.2 ns aim whatever the core tree did.
-     - scan_clk is budgeted through each mux. The growth of dclk0 came with the release 1.1 placement and the builder's weak cells on it (``runs/r12-release.rst``). With the pins in their rows and the builder's cells cut to size 12 and 16, the dclk0 tree behind its root gate takes 1.205 ns (release 1.0: 1.40 ns).
-     - clock report for scan_clk at every mux: 3.227 ns through the core mux, 2.999, 2.949 and 2.989 ns through the dclk muxes
+     - scan_clk is budgeted through each mux. The growth of dclk0 came with the release 1.1 placement and the builder's weak cells on it (``runs/r12-release.rst``). With the pins in their rows and the builder's cells cut to size 12 and 16, the dclk0 tree behind its root gate takes 1.204 ns (release 1.0: 1.40 ns), and the core clock mux takes size 8.
+     - clock report for scan_clk at every mux: 3.134 ns through the core mux, 3.013, 2.959 and 3.009 ns through the dclk muxes
    * - Q5
      - medium
      - The floorplan document put 0.3 ns of skew on the derate, but the clock report takes late arrivals only, so the derate adds 5% of the spread, and the last level's load spread adds about 0.14 ns.
      - The sentence is corrected in the floorplan and integration documents, skew is allocated as late-arrival spread, and the last level's groups are filled to their mean with light groups on slower cells.
-     - clock report skew at ss, tt and ff: 0.416, 0.260 and 0.207 ns
+     - clock report skew at ss, tt and ff: 0.396, 0.244 and 0.197 ns
    * - Q6
      - medium
      - The tree stage resized free leaves of size 4 or less to size 8, which makes a matched clkbuf_4 early, and cells placed on the core net before the builder ran got a subtree of their own.
      - The last level of both sides is built by script under one rule and is dont_touch with its nets. The builder builds the core tree to the level's inputs in a run of its own, and the resizing after it never reaches a cell of the level.
-     - clock report free-minus-gated difference; sign-off clock slew at tt (133.7 ps)
+     - clock report free-minus-gated difference; sign-off clock slew at tt (133.9 ps)

@@ -195,7 +195,7 @@ Its output slew may be no worse than an sdlclkp_4's at the load limit.
 The gated side chooses between sdlclkp_4 and sdlclkp_2, and 101 light groups take the sdlclkp_2.
 The free side chooses between clkbuf_4, clkbuf_8, clkdlybuf4s15_2, clkdlybuf4s18_2 and bufbuf_8.
 A clkbuf_4 is about 50 ps faster than an sdlclkp_4 at the same load, so heavy free groups take it and light ones a clkdlybuf4s cell.
-Each gated register thus sees the same number of stages as a free one, and on the nets of the level above the last the free registers come 0.018 to 0.063 ns before the gated ones at ss.
+Each gated register thus sees the same number of stages as a free one, and on the nets of the level above the last the free registers come 0.017 to 0.065 ns before the gated ones at ss.
 At tt and ff the two sides come within 0.03 ns of each other, in either order, and the hold repair covers it.
 
 The level and its nets are dont_touch, so neither the tree builder nor any later repair resizes or buffers them.
@@ -203,6 +203,7 @@ The builder then builds the core tree in a run of its own, to the inputs of the 
 Its tree is kept, and the flow's own run builds the design clocks afterwards with the time behind their root and entry gates counted, which their free registers need.
 Counting that time for the core tree gave eleven levels and 4.5 ns, and weak cells (clkinv_8, clkinvlp_2) on its latest paths took up to 0.45 ns each.
 After the trees the flow sets upper-tree cells of size 6 or less to size 8, and builder leaves of size 4 or less to size 8 where they drive more than four loads, but never a cell of the last level.
+It also sets the core clock mux, which the RTL instantiates as a mux2_4, to mux2_8. On the same tree that takes 0.06 ns off the mux's arc into the first tree cell and about 0.1 ns off every core_clk and scan_clk path, which brought scan_clk from 3.227 to 3.134 ns.
 The clock report gives the free-minus-gated difference of mean arrivals on each net of the level above the last.
 
 The tree builder aims at a slew of 0.25 ns at its sinks, its cells run at most 1,000 um apart and its leaf clusters span at most 200 um.
@@ -228,22 +229,22 @@ The tree's row takes release 1.0 as its reference, which reached its leaf inputs
      - Release 1.2, latest core_clk register
    * - pin and root mux
      - 0.45
-     - 0.44
+     - 0.39
    * - tree from the mux to the last level's input
      - 2.15
-     - 2.16 (8 cells)
+     - 2.12 (8 cells)
    * - last-level cell and its registers
      - 0.52
-     - 0.57
+     - 0.55
    * - core_clk total
      - 3.12, aim 3.2, limit 3.5
-     - 3.161
+     - 3.062
    * - scan_clk to the core registers
      - 0.48 to the mux output, then the core tree, aim 3.2
-     - 0.50, total 3.227
+     - 0.47, total 3.134
    * - scan_clk through a dclk mux
      - trunk 0.70, mux and root gate 0.77, tree 1.73
-     - dclk0 0.82, 0.97, 1.21 (3.00); dclk1 2.95; dclk2 2.99
+     - dclk0 0.84, 0.97, 1.20 (3.01); dclk1 2.96; dclk2 3.01
 
 Skew is the latest minus the earliest late arrival, so the derate adds only 5% of the real spread.
 The 0.5 ns aim thus allows about 0.47 ns of real spread, shared by the upper tree, the load spread of the last level, the gated-to-free match and the SRAM branches.
@@ -265,39 +266,39 @@ Insertion is the latest clock arrival at a register or SRAM clock pin, and skew 
      - ff insertion
      - ff skew
    * - core_clk
-     - 3.161
-     - 0.416
-     - 1.852
-     - 0.260
-     - 1.303
-     - 0.207
+     - 3.062
+     - 0.396
+     - 1.811
+     - 0.244
+     - 1.287
+     - 0.197
    * - dclk0
-     - 2.245
-     - 0.110
-     - 1.213
-     - 0.052
-     - 0.820
-     - 0.040
+     - 2.241
+     - 0.112
+     - 1.210
+     - 0.051
+     - 0.819
+     - 0.041
    * - dclk1
-     - 2.498
-     - 0.138
-     - 1.358
-     - 0.075
-     - 0.908
-     - 0.052
+     - 2.503
+     - 0.142
+     - 1.364
+     - 0.077
+     - 0.913
+     - 0.055
    * - dclk2
-     - 2.496
-     - 0.135
-     - 1.356
-     - 0.047
-     - 0.915
-     - 0.036
+     - 2.508
+     - 0.151
+     - 1.362
+     - 0.057
+     - 0.918
+     - 0.040
    * - scan_clk
-     - 3.227
-     - 0.416
-     - 1.891
-     - 0.339
-     - 1.328
-     - 0.283
+     - 3.134
+     - 0.396
+     - 1.853
+     - 0.299
+     - 1.315
+     - 0.271
 
-The worst clock pin slew at tt is 133.7 ps, read with the extraction rules that sign-off uses, against the limit of 150 ps and the aim of 140 ps.
+The worst clock pin slew at tt is 133.9 ps, read with the extraction rules that sign-off uses, against the limit of 150 ps and the aim of 140 ps.

@@ -293,40 +293,40 @@ The figures of run ``r12-release`` (release 1.2), from the clock report with ext
      - ff insertion
      - ff skew
    * - core_clk
-     - 3.161
-     - 0.416
-     - 1.852
-     - 0.260
-     - 1.303
-     - 0.207
+     - 3.062
+     - 0.396
+     - 1.811
+     - 0.244
+     - 1.287
+     - 0.197
    * - dclk0
-     - 2.245
-     - 0.110
-     - 1.213
-     - 0.052
-     - 0.820
-     - 0.040
+     - 2.241
+     - 0.112
+     - 1.210
+     - 0.051
+     - 0.819
+     - 0.041
    * - dclk1
-     - 2.498
-     - 0.138
-     - 1.358
-     - 0.075
-     - 0.908
-     - 0.052
+     - 2.503
+     - 0.142
+     - 1.364
+     - 0.077
+     - 0.913
+     - 0.055
    * - dclk2
-     - 2.496
-     - 0.135
-     - 1.356
-     - 0.047
-     - 0.915
-     - 0.036
+     - 2.508
+     - 0.151
+     - 1.362
+     - 0.057
+     - 0.918
+     - 0.040
    * - scan_clk
-     - 3.227
-     - 0.416
-     - 1.891
-     - 0.339
-     - 1.328
-     - 0.283
+     - 3.134
+     - 0.396
+     - 1.853
+     - 0.299
+     - 1.315
+     - 0.271
 
 The clock report takes late arrivals only, so the 5% late derate adds only 5% of the real spread to the skew.
 Release 1.1 (run ``g11-release``) reached 3.657 ns on core_clk and 3.724 ns on scan_clk at ss, over the 3.5 ns limit, and release 1.0 (run ``d11-ports``) 2.724 and 2.864 ns.
@@ -373,14 +373,14 @@ The table gives it for run ``r12-release`` from the core_clk pin, in ns.
      - first stage (``pass_in`` capture), earliest to latest, mean
      - second stage (``pass_out`` launch), earliest to latest, mean
    * - ss_100C_1v60
-     - 2.926 to 2.997, 2.944
-     - 2.759 to 2.890, 2.804
+     - 2.835 to 2.905, 2.852
+     - 2.685 to 2.815, 2.732
    * - tt_025C_1v80
-     - 1.707 to 1.752, 1.717
-     - 1.604 to 1.695, 1.635
+     - 1.674 to 1.720, 1.684
+     - 1.580 to 1.671, 1.613
    * - ff_n40C_1v95
-     - 1.197 to 1.230, 1.211
-     - 1.128 to 1.190, 1.149
+     - 1.180 to 1.213, 1.195
+     - 1.117 to 1.179, 1.139
 
 Release 1.2 moves these arrivals from release 1.1 with the new core tree, so a top balanced to release 1.1 must be balanced again.
 Pins are placed in bit order, so the neighbour's bus can run straight.

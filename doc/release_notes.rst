@@ -5,14 +5,15 @@ Release 1.2
 -----------
 
 Release 1.2 brings every clock back within the specification's 3.5 ns of insertion delay at ss with the 99 core clock gates in, keeps the power, area and setup goals of release 1.1, and closes the findings of the release 1.1 review.
-It is commit 6f9bccc, layout ``r12-release``. A clean clone of that commit gave SIGNOFF PASS in ``make signoff`` (29 checks) and in ``signoff run --release`` (30 checks, the lock among them), as ``signoff/reports/release-1.2.txt`` records.
+Its layout is ``r12-release``; the README names its commit and the clean-checkout runs that confirmed it.
 
 Changes
 ~~~~~~~
 
 - The last level of the core tree is built by script: each gate is copied for every group of its registers (at most 12 registers and 34 fF), the free registers get free last-level cells under the same rule, and each cell of the level is chosen from Liberty to match the copies' mean delay. The tree builder builds only the levels above, in a run of its own, from size 12 and 16 cells, and keeps them while the design clocks are built.
 - The pass_out pins lie in the rows of their pass_in pins, and the floorplan check holds it. A top built against release 1.0 or 1.1 must move its pass-through wires (*Integration notes*, *Pins and supplies*).
-- The routed repair extracts with the kit's maximum rules, as sign-off does at ss, and the scan enable tree is repaired to 70% of the slew limit.
+- The core clock mux takes size 8 once the tree is built, which takes about 0.1 ns off every core_clk and scan_clk path.
+- The routed repair extracts with the kit's maximum rules, as sign-off does at ss, aims at 0.60 ns of setup and 0.10 ns of hold, and the scan enable tree is repaired to 70% of the slew limit.
 - ``make signoff`` runs every own check after the sign-off run, prints a line for each and fails at the end if one failed.
 - The clock report gives every cell of the latest paths, the free-minus-gated difference on each net above the last level, the arrival at the pass-through registers, and judges the specification's limits with the release aims beside them.
 - The bench gains the response_stall and fast_return runs (mutant 20 is now caught) and the project-only power_up run; the SECOND_MIN proof's negative controls fail as they should on the gated RTL.
@@ -20,13 +21,13 @@ Changes
 Results
 ~~~~~~~
 
-core_clk reaches its registers at 2.745 to 3.161 ns at ss (skew 0.416 ns) and scan_clk at 3.227 ns, against 3.657 and 3.724 ns in release 1.1; the clock pin slew at tt is 133.7 ps.
+core_clk reaches its registers at 2.666 to 3.062 ns at ss (skew 0.396 ns) and scan_clk at 3.134 ns, against 3.657 and 3.724 ns in release 1.1, so every clock meets the 3.2 ns aim; the clock pin slew at tt is 133.9 ps.
 The README gives the whole sign-off run's figures against releases 1.1 and 1.0.
 
 Left open
 ~~~~~~~~~
 
-The 3.2 ns aim on scan_clk is missed by 27 ps, global routing still overflows by 214 tracks before detailed routing, and the power_up bench run fails from random starts, because the bench counts gated pulses inside the domain reset that the design does not count; all three stand in ``signoff/pending``.
+Global routing still overflows by 172 tracks before detailed routing, and the power_up bench run fails from random starts, because the bench counts gated pulses inside the domain reset that the design does not count; both stand in ``signoff/pending``.
 
 Release 1.1
 -----------

@@ -316,15 +316,24 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 214
      - 0
      - 3,068,214 (47%)
-   * - ``r12-release``
-     - see the README
+   * - ``r12-setup``
+     - 85e4e7d
      - GDS and hand-off views, FIFO_DEPTH = 11
      - +0.653 (sign-off)
      - 0
-     - -
+     - +0.121 (sign-off)
      - 214
      - 0
+     - 3,068,248 (47%)
+   * - ``r12-release``
      - see the README
+     - GDS and hand-off views, FIFO_DEPTH = 11
+     - +0.662 (sign-off)
+     - 0
+     - +0.125 (sign-off)
+     - 172
+     - 0
+     - 3,070,285 (47%)
 
 ``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
 The trial routes of ``d20-place`` come from the picture step (``make images``).
@@ -346,4 +355,4 @@ Records
 - ``d20-insertion.rst``: the split of the clock insertion, the buffers by cause, and a shorter core tree on the frozen RTL.
 - ``d11-ports.rst``: the fixed RTL, the upper core tree, the size correction to FIFO_DEPTH = 11 and the layout of release 1.0.
 - ``g11-release.rst``: the runs of release 1.1 (gated RTL, pass-through placement), their table, and the layout ``g11-release``.
-- ``r12-release.rst``: the runs of release 1.2 (the core tree's last level by script, the pass_out pins in their rows), the trials of the tree stage, the area ledger, and the layout ``r12-release`` that the documents quote. The r12 rows give no WNS or hold, which were read from the sign-off run of ``r12-release`` and the flow's logs only.
+- ``r12-release.rst``: the runs of release 1.2 (the core tree's last level by script, the pass_out pins in their rows), the trials of the tree stage, the area ledger, and the layout ``r12-release`` that the documents quote. The r12 rows before ``r12-steiner`` give no WNS or hold, which were read from the clock report and the flow's logs only.

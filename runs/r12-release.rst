@@ -77,9 +77,12 @@ Runs
    * - ``r12-steiner``
      - Steiner load estimate again (910 gated cells, 207 free cells), everything else as ``r12-tight``
      - core_clk 3.160 ns, skew 0.415; scan_clk 3.226; dclk0 2.245 (tree 1.205); clock pin slew 133.7 ps at tt; data slew 0.703 ns. Whole sign-off run: SIGNOFF FAIL on one goal, setup +0.544 ns against 0.60 (trigger port to a core gate's enable), everything else passes
-   * - ``r12-release``
+   * - ``r12-setup``
      - routed repair aims at 0.60 ns of setup (86 cells added, 9 resized); a register on a clock net may change size in the ECO
-     - setup +0.653 ns by sign-off's timing; clock figures as ``r12-steiner``; the release layout
+     - setup +0.653 ns by sign-off's timing; clock figures as ``r12-steiner``. Whole sign-off run: SIGNOFF PASS, 29 checks (``signoff/reports/r12-setup.txt``); scan_clk 27 ps over its aim
+   * - ``r12-release``
+     - core clock mux set from mux2_4 to mux2_8 after the tree is built; routed repair aims at 0.10 ns of hold as well (500 cells added, 50 resized), because sign-off's port budget on link1_data picked another reference register and read +0.044 ns of hold at ff without it
+     - core_clk 3.062 ns, skew 0.396; scan_clk 3.134; dclk0 2.241 (tree 1.204); clock pin slew 133.9 ps at tt; setup +0.662 ns; global route 172 tracks over; the release layout
 
 Trials of the tree stage (placement estimates, on the placement of ``g11-release`` for L, of ``r12-kept`` for the others):
 
@@ -171,28 +174,29 @@ Clock figures of the release layout
      - ``r12-release``
    * - core_clk, earliest to latest
      - 3.104 to 3.657 (skew 0.553)
-     - 2.745 to 3.161 (skew 0.416)
+     - 2.666 to 3.062 (skew 0.396)
    * - core_clk split: pin, mux, trunk, tree, last level
      - 0.022, 0.419, 0.725, 2.491 with 0.839 below the copy
-     - 0.022, 0.415, 0.660, 2.064 with 0.566 in the last level (8 cells to the copy)
+     - 0.037, 0.356, 0.619, 2.051 with 0.552 in the last level (8 cells to the copy)
    * - free minus gated, nets of the level above the last
      - -0.221 to 0.000, mean -0.126 (57 nets)
-     - -0.063 to -0.018, mean -0.038 (27 nets)
+     - -0.065 to -0.017, mean -0.039 (27 nets)
    * - scan_clk through the core mux / dclk0 / dclk1 / dclk2 mux
      - 3.724 / 3.406 / 2.802 / 2.847
-     - 3.227 / 2.999 / 2.949 / 2.989
+     - 3.134 / 3.013 / 2.959 / 3.009
    * - dclk0 / dclk1 / dclk2
      - 2.676 / 2.396 / 2.299
-     - 2.245 / 2.498 / 2.496
+     - 2.241 / 2.503 / 2.508
    * - dclk0 tree behind the root gate
      - 1.699
-     - 1.205
+     - 1.204
    * - skew dclk0 / dclk1 / dclk2
      - 0.187 / 0.077 / 0.122
-     - 0.110 / 0.138 / 0.135
+     - 0.112 / 0.142 / 0.151
 
-At tt core_clk reaches 1.593 to 1.852 ns (skew 0.260) and at ff 1.096 to 1.303 ns (0.207).
-The scan_clk path through the dclk0 mux is 0.822 ns from the pin to the mux, 0.972 ns through the mux and root gate, and 1.205 ns of tree.
+At tt core_clk reaches 1.567 to 1.811 ns (skew 0.244) and at ff 1.090 to 1.287 ns (0.197).
+The scan_clk path through the dclk0 mux is 0.843 ns from the pin to the mux, 0.966 ns through the mux and root gate, and 1.204 ns of tree.
+On ``r12-setup``, with the mux2_4, core_clk reached 2.745 to 3.161 ns (skew 0.416) and scan_clk 3.227 ns. With the same tree the mux2_8 took 0.059 ns off the mux's arc (0.415 to 0.356 ns), 0.041 ns off the trunk's first cells, whose input edge is now sharper, and cost 0.015 ns on the pin wire, whose load grew.
 
 Spans, SRAM leaves and enable setup
 -----------------------------------
@@ -200,8 +204,8 @@ Spans, SRAM leaves and enable setup
 ``core_leaves.rpt`` of the tree stage lists every cell of the last level with its sinks, estimated load, span and Liberty delay.
 In ``r12-release`` the 910 gate cells span at most 141.4 um (finding P2: about 200 um), the 198 free cells at most 118.2 um, and the nine SRAM leaves, each with free registers of its own slice (finding P1), at most 86.9 um; loads run from 1.7 to 34.0 fF.
 Scan shift keeps every gate open through its test enable: the scan shift check flushes all 16 chains through the gated registers on the routed netlist (own checks).
-The clock-gating setup check at the enable pins is in ``make timing-report`` (flow's extraction, func mode): at ss the 910 core gate cells have a worst slack of +0.751 ns (``u_cmd.gen_activity[2].u_gate_toggle_count.u_cell``), the same as the worst core_clk setup of that report, and the 130 entry gates of the design clocks +4.905 ns or more; at tt and ff the core gates have +3.609 and +4.496 ns.
-Sign-off's own timing of the same layout gives +0.653 ns as the worst setup, see the README.
+The clock-gating setup check at the enable pins is in ``make timing-report`` (flow's extraction, func mode): at ss the 910 core gate cells have a worst slack of +0.832 ns (``u_cmd.gen_activity[1].u_gate_toggle_count.u_cell``), against +0.673 ns for all core_clk paths of that report, and the 130 entry gates of the design clocks +4.880 ns or more; at tt and ff the core gates have +3.469 and +4.378 ns.
+Sign-off's own timing of the same layout gives +0.662 ns as the worst setup at ss and +0.677 ns (trigger to ``u_cmd.gen_activity[1].u_gate_toggle_count.u_cell``) at the core gates' enable pins.
 
 Area and power ledger
 ---------------------
@@ -233,16 +237,18 @@ Cells and area from ``make buffer-count`` on each layout. Power by class is in `
      - -678, -3,821 um2
    * - shift hold cells
      - 930 cells, 8,128 um2
-     - 709 cells, 6,451 um2
-     - -221, -1,677 um2
+     - 723 cells, 6,489 um2
+     - -207, -1,639 um2
    * - scan enable repair
      - 206 cells, 1,587 um2
-     - 335 cells, 2,708 um2
-     - +129, +1,121 um2
+     - 335 cells, 2,600 um2
+     - +129, +1,013 um2
    * - placed cells
      - 35,133
-     - 34,327
-     - -806
+     - 34,724
+     - -409
+
+The routed repair's hold margin of 0.10 ns took the functional hold cells from 387 (1,874 um2) in ``r12-setup`` to 755 (3,352 um2), and the placed cells from 34,329 to 34,724.
 
 Power from the whole sign-off runs of ``g11-release`` and ``r12-release`` on the workload at tt, split by ``make power-classes`` (``signoff/reports/power_classes_release-1.1.rst`` and ``power_classes_release-1.2.rst``):
 
@@ -259,32 +265,34 @@ Power from the whole sign-off runs of ``g11-release`` and ``r12-release`` on the
      - +1.570 mW
    * - clock tree cells, every clock
      - 1,784 cells, 12.311 mW
-     - 729 cells, 7.544 mW
-     - -4.767 mW
+     - 729 cells, 7.552 mW
+     - -4.759 mW
    * - gates and tree together
      - 14.586 mW
-     - 11.389 mW
-     - -3.197 mW
+     - 11.397 mW
+     - -3.189 mW
    * - other buffers, inverters and delay cells (the shift hold cells among them; the classes do not split them out)
      - 10,796 cells, 5.096 mW
-     - 10,583 cells, 5.101 mW
-     - +0.005 mW
-   * - repeaters behind pass-through stage 1
-     - 12.125 mW
-     - 10.776 mW
-     - -1.349 mW
+     - 10,698 cells, 5.099 mW
+     - +0.003 mW
+   * - repeaters behind pass-through stages 1 and 2 (the hold cells on pass_in among the second)
+     - 3,377 cells, 12.639 mW
+     - 3,808 cells, 11.360 mW
+     - -1.279 mW
    * - standard cells in all (sign-off goal 50.0 mW)
      - 41.520 mW
-     - 36.821 mW
-     - -4.699 mW
+     - 36.973 mW
+     - -4.547 mW
 
-Sign-off's cell area is 442,112 um2 against the goal of 450,000 um2 (release 1.1: 446,762).
+``r12-setup`` drew 36.821 mW; the mux2_8 and the 368 added hold cells cost 0.152 mW.
+
+Sign-off's cell area is 444,148 um2 against the goal of 450,000 um2 (release 1.1: 446,762; ``r12-setup``: 442,112).
 
 Shift hold repair
 -----------------
 
-The shift repair after global routing added 709 hold cells (release 1.0: 242, release 1.1: 930).
-Before it the worst shift hold was +0.121 ns at ss and -0.119 ns at ff (release 1.1: -0.408 and -0.351 ns), after it +0.453 and +0.151 ns, by the flow's estimate.
+The shift repair after global routing added 723 hold cells (release 1.0: 242, release 1.1: 930).
+Before it the worst shift hold was +0.204 ns at ss and -0.096 ns at ff (release 1.1: -0.408 and -0.351 ns), after it +0.440 and +0.150 ns, by the flow's estimate.
 Sign-off's worst hold slack of ``r12-release`` in each mode and corner, over all paths of the mode and not only the chains:
 
 .. list-table::
@@ -295,22 +303,24 @@ Sign-off's worst hold slack of ``r12-release`` in each mode and corner, over all
      - tt
      - ff
    * - func
-     - +0.521 ns
-     - +0.246 ns
-     - +0.134 ns
+     - +0.532 ns
+     - +0.245 ns
+     - +0.149 ns
    * - shift
-     - +0.472 ns
-     - +0.207 ns
-     - +0.121 ns
+     - +0.466 ns
+     - +0.209 ns
+     - +0.125 ns
 
-The worst shift hold at every corner is a reset-pin input into its synchronizer (``drstn_0`` or ``drstn_1``), not a chain path; the flow's timing report gives +0.356, +0.170 and +0.089 ns for scan_clk alone at ss, tt and ff on its own extraction.
-The gated registers no longer come later than the free ones, but the scan chains still cross between leaves whose arrivals differ by up to the 0.415 ns of skew, so most of the repair stays.
+The worst shift hold at every corner is a reset-pin input into its synchronizer (``drstn_0`` or ``drstn_1``), not a chain path; the flow's timing report gives +0.354, +0.190 and +0.097 ns for scan_clk alone at ss, tt and ff on its own extraction.
+``r12-setup`` had +0.521, +0.246 and +0.134 ns in func mode and +0.472, +0.207 and +0.121 ns in shift mode; without the hold margin the mux2_8 layout read +0.044 ns in func mode at ff.
+The gated registers no longer come later than the free ones, but the scan chains still cross between leaves whose arrivals differ by up to the 0.396 ns of skew, so most of the repair stays.
 
 What failed or was not checked
 ------------------------------
 
 - ``r12-clknets``, L1 to L6, T1, V2, U16, RC and M1 were worse on insertion or balance and were not kept.
-- ``r12-strong`` met every aim but had 136.9 ps of clock pin slew at tt (3 ps from the 140 ps aim) and was not signed off; ``r12-release`` keeps 6 ps.
-- The 3.2 ns aim on scan_clk is missed by 27 ps: scan_clk reaches the core mux 0.047 ns after core_clk through its pin wire and the trunk root's load, and its mux arc is 0.018 ns slower.
-- Global routing of ``r12-release`` overflows by 214 tracks (release 1.1: 245).
+- ``r12-strong`` met every aim but had 136.9 ps of clock pin slew at tt (3 ps from the 140 ps aim) and was not signed off.
+- ``r12-setup`` missed the 3.2 ns aim on scan_clk by 27 ps: scan_clk reaches the core mux 0.047 ns after core_clk through its pin wire and the trunk root's load, and its mux arc is 0.018 ns slower. The mux2_8 of ``r12-release`` leaves both as they were and takes 0.1 ns off the common path.
+- The mux2_8 was judged on the timer with the routed wires of ``r12-setup`` (3.147 ns for scan_clk) and then on its own routed layout; the mux2_2 gave 3.355 ns. No other mux size or place was tried.
+- Global routing of ``r12-release`` overflows by 172 tracks (release 1.1: 245, ``r12-setup`` 214).
 - No trial moved the core mux or the trunk into the die except T1, and no tree was built by script above the last level.
