@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 brings every clock back within the specification's 3.5 ns of insertion delay at ss with the 99 core clock gates in, keeps the power, area and setup goals of release 1.1, and closes the findings of the release 1.1 review.
-Its layout is ``r12-release``; the README names its commit and the clean-checkout runs that confirmed it.
+It is commit f0353b1, layout ``r12-release``. A clean clone of that commit gave SIGNOFF PASS in ``make signoff`` (29 checks) and in ``signoff run --release`` (30 checks, the lock among them), as ``signoff/reports/release-1.2.txt`` records.
 
 Changes
 ~~~~~~~
