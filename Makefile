@@ -41,7 +41,8 @@ HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
 .PHONY: layout-image all synth views floorplan place cts grt route eco gds signoff ci model bench \
 	check-floorplan check-constraints signoff-run placed-def placed-netlist images equivalence early \
-	lock-design-bench timing-report handoff check-views recovery-report buffer-count power-classes
+	lock-design-bench timing-report handoff check-views scan-en-settle recovery-report buffer-count \
+	power-classes
 
 all: gds
 
@@ -150,28 +151,37 @@ check-constraints: place
 			$(PNR_EXE) -exit flow/check_constraints.tcl || exit 1; \
 	done
 
+# Stage that makes the routed layout of RESULTS
+# Set it empty on the command line to read a copy of a routed layout in
+# another RESULTS folder without running the layout flow.
+ROUTED_STAGE = gds
+
 # Slack by clock and corner of the routed design, both modes
-timing-report: gds
+TIMING_DIR = $(WORK_HOME)
+timing-report: $(ROUTED_STAGE)
+	mkdir -p $(TIMING_DIR)
 	for mode in func shift; do \
 		STAGE_DB=$(RESULTS)/6_final.odb STAGE_SDC=constraints/$$mode.sdc STAGE_SPEF=$(RESULTS)/6_final.spef \
 			STAGE_PROPAGATED=1 $(CORNER_LIBS) FLOW_HOME=$(FLOW_HOME) \
-			$(PNR_EXE) -exit flow/report_timing.tcl > $(WORK_HOME)/timing_$$mode.txt || exit 1; \
-		grep -A40 -e "^corner " -e "^gating" $(WORK_HOME)/timing_$$mode.txt; \
+			$(PNR_EXE) -exit flow/report_timing.tcl > $(TIMING_DIR)/timing_$$mode.txt || exit 1; \
+		grep -A40 -e "^corner " -e "^gating" $(TIMING_DIR)/timing_$$mode.txt; \
 	done
 
 # Views for the chip top
-# Each corner's Liberty and parasitics come from a session that loads only
-# that corner. The views are timed without set_driving_cell, which would
-# otherwise count the port driver into every arc of the model.
+# Each Liberty view comes from a session that loads only one corner and one
+# mode. The views are timed without set_driving_cell, which would otherwise
+# count the port driver into every arc of the model. The functional session
+# of a corner extracts its parasitics, and the shift session reads them.
 HANDOFF = build/handoff
 VIEW_THREADS = 8
-# $(1) corner, $(2) 1 to write the abstract and the netlist too
-define handoff_corner
-	HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF)/scratch/func_views.sdc HANDOFF_CORNER=$(1) \
-		HANDOFF_LIBS="$(LIBS_$(1))" HANDOFF_RULES=$(RULES_$(1)) HANDOFF_DIR=$(HANDOFF) HANDOFF_ABSTRACT=$(2) \
-		$(PNR_EXE) -threads $(VIEW_THREADS) -exit flow/handoff.tcl > $(HANDOFF)/scratch/$(1).log 2>&1 \
-		|| { tail -20 $(HANDOFF)/scratch/$(1).log; exit 1; }
-	grep '^handoff:' $(HANDOFF)/scratch/$(1).log
+# $(1) corner, $(2) mode, $(3) 1 to extract, $(4) 1 to write the abstract and the netlist too
+define handoff_view
+	HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF)/scratch/$(2)_views.sdc HANDOFF_CORNER=$(1) \
+		HANDOFF_MODE=$(2) HANDOFF_LIBS="$(LIBS_$(1))" HANDOFF_RULES=$(if $(filter 1,$(3)),$(RULES_$(1))) \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_ABSTRACT=$(4) \
+		$(PNR_EXE) -threads $(VIEW_THREADS) -exit flow/handoff.tcl > $(HANDOFF)/scratch/$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(HANDOFF)/scratch/$(1)_$(2).log; exit 1; }
+	grep -e '^handoff:' -e '^worst slack' $(HANDOFF)/scratch/$(1)_$(2).log
 endef
 
 # The routed layout at the three corners, each with its own parasitics
@@ -201,36 +211,55 @@ define handoff_sdc
 	@echo "handoff: $(HANDOFF)/$(1).sdc gives the slack of constraints/$(1).sdc"
 endef
 
-handoff: gds
+handoff: $(ROUTED_STAGE)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/scratch
 	grep -v 'set_driving_cell' constraints/func.sdc > $(HANDOFF)/scratch/func_views.sdc
-	$(call handoff_corner,ss_100C_1v60,1)
-	$(call handoff_corner,tt_025C_1v80,0)
-	$(call handoff_corner,ff_n40C_1v95,0)
+	grep -v 'set_driving_cell' constraints/shift.sdc > $(HANDOFF)/scratch/shift_views.sdc
+	$(call handoff_view,ss_100C_1v60,func,1,1)
+	$(call handoff_view,ss_100C_1v60,shift,0,0)
+	$(call handoff_view,tt_025C_1v80,func,1,0)
+	$(call handoff_view,tt_025C_1v80,shift,0,0)
+	$(call handoff_view,ff_n40C_1v95,func,1,0)
+	$(call handoff_view,ff_n40C_1v95,shift,0,0)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/kowloon_skb.gds
 	$(call handoff_sdc,func)
 	$(call handoff_sdc,shift)
 	for file in kowloon_skb.gds kowloon_skb.lef kowloon_skb.v func.sdc shift.sdc \
-		$(foreach corner,$(HANDOFF_CORNERS),kowloon_skb_$(corner).lib kowloon_skb_$(corner).spef); do \
+		$(foreach corner,$(HANDOFF_CORNERS),kowloon_skb_$(corner).lib kowloon_skb_$(corner)_shift.lib \
+			kowloon_skb_$(corner).spef); do \
 		test -s $(HANDOFF)/$$file || { echo "handoff: $$file missing"; exit 1; }; \
 	done
 	@echo "handoff: views in $(HANDOFF)"
 
 # Read-back of the hand-off views
 # Every corner's views are read in fresh sessions, as a macro from the LEF
-# and Liberty and as the netlist with its parasitics, and timed in both modes
-# with the standalone SDC. Run it after make handoff, or name another folder
-# of views in CHECK_VIEWS_DIR.
+# and the mode's Liberty and as the netlist with its parasitics, and timed in
+# both modes with the standalone SDC. Run it after make handoff, or name
+# another folder of views in CHECK_VIEWS_DIR.
 CHECK_VIEWS_DIR ?= $(HANDOFF)
+CHECK_WORK = build/check_views
 CHECK_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_KIT)/lef/$(SRAM_NAME).lef
 check-views:
-	rm -rf build/check_views
+	rm -rf $(CHECK_WORK)
 	CHECK_TOOL="$(PNR_EXE) -threads $(VIEW_THREADS) -exit" CHECK_VIEWS=$(CHECK_VIEWS_DIR) \
-		CHECK_WORK=build/check_views CHECK_CORNERS="$(HANDOFF_CORNERS)" CHECK_LEFS="$(CHECK_LEFS)" \
+		CHECK_WORK=$(CHECK_WORK) CHECK_CORNERS="$(HANDOFF_CORNERS)" CHECK_LEFS="$(CHECK_LEFS)" \
 		$(foreach corner,$(HANDOFF_CORNERS),CHECK_LIBS_$(corner)="$(LIBS_$(corner))") \
 		bash scripts/check_views.sh
+
+# Settle time of scan_en at ss
+# Both modes hold scan_en by case analysis, so no view times it. This takes
+# its latest arrival at every scan flop and clock gate, on the routed layout
+# with the ss parasitics of make handoff.
+SETTLE_SPEF = $(HANDOFF)/kowloon_skb_ss_100C_1v60.spef
+SETTLE_LOG = $(HANDOFF)/scratch/scan_en_settle.log
+scan-en-settle:
+	@test -s $(SETTLE_SPEF) || { echo "scan_en_settle: no $(SETTLE_SPEF), run make handoff first"; exit 1; }
+	SETTLE_DB=$(RESULTS)/6_final.odb SETTLE_LIBS="$(LIBS_ss_100C_1v60)" SETTLE_SPEF=$(SETTLE_SPEF) \
+		$(PNR_EXE) -threads $(VIEW_THREADS) -exit scripts/scan_en_settle.tcl > $(SETTLE_LOG) 2>&1 \
+		|| { tail -20 $(SETTLE_LOG); exit 1; }
+	grep '^scan_en_settle:' $(SETTLE_LOG)
 
 images: placed-def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(WORK_HOME)/placed.def IMAGE_DIR=$(WORK_HOME)/images \

@@ -6,8 +6,10 @@ It takes the chip's core clock, three recovered link clocks and their resets, ta
 This page tells you what the chip top must provide around it and which views you get.
 The ports and the host protocol are in *Kowloon-SKB interface*. The reasons behind the numbers are in *Kowloon-SKB specification*, and the outline, pins and clock trees in *Kowloon-SKB floorplan and clocks*.
 
-Every figure of a layout on this page names the layout run that made it, which is described in ``runs/``.
-When a later run replaces that layout, take the new figures from the same source, as the last section lists.
+Every figure of a layout on this page is of the handed-off layout of release 1.2, run ``r12-release``, and names it.
+The runs are described in ``runs/``.
+The comparison with the pass-through pins of releases 1.0 and 1.1 names its own runs.
+When a later run replaces the layout, take the new figures from the commands that the last section lists.
 
 Views
 -----
@@ -28,8 +30,8 @@ They are built from the committed sources, so the commit named in the README ide
      - ``kowloon_skb.lef``
      - outline, pins and obstructions for the top's placement and routing
    * - Timing
-     - ``kowloon_skb_ss_100C_1v60.lib``, ``kowloon_skb_ff_n40C_1v95.lib``, ``kowloon_skb_tt_025C_1v80.lib``
-     - one model per corner of the functional mode, each written in a session with only that corner loaded
+     - ``kowloon_skb_<corner>.lib``, ``kowloon_skb_<corner>_shift.lib``
+     - one model per corner and mode, each written in a session with only that corner and mode loaded
    * - Netlist
      - ``kowloon_skb.v``
      - routed netlist with scan, for gate-level simulation and equivalence
@@ -39,6 +41,36 @@ They are built from the committed sources, so the commit named in the README ide
    * - Constraints
      - ``func.sdc``, ``shift.sdc``
      - the block's own modes in plain SDC, with the port budgets resolved on the routed layout
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner has a model of the functional mode and a model of the shift mode.
+Both hold the same cell, ``kowloon_skb``, in libraries of their own names, so read the model of the mode that you time.
+The functional models keep the file and library names of the earlier releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Library
+     - Mode and SDC
+     - Static pins
+     - Other pins without an arc
+   * - ``kowloon_skb_<corner>.lib``
+     - ``kowloon_skb_<corner>``
+     - functional, ``func.sdc``
+     - ``scan_en``, ``test_mode``, both held at 0
+     - ``scan_clk``
+   * - ``kowloon_skb_<corner>_shift.lib``
+     - ``kowloon_skb_<corner>_shift``
+     - shift, ``shift.sdc``
+     - ``scan_en``, ``test_mode``, both held at 1
+     - ``core_clk``, ``dclk0`` to ``dclk2``
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so neither has a timing arc in either model.
+Hold them at the mode's values in your own constraints, and time a change of ``scan_en`` as *Test mode and scan* describes.
+The clock pins in the last column have no arc because the clock muxes deselect them in that mode.
 
 Constraints
 ~~~~~~~~~~~
@@ -59,7 +91,7 @@ The project's SDC, read in a session of one corner, picks the register nearest t
 Read-back check
 ~~~~~~~~~~~~~~~
 
-``make check-views`` reads the views of ``build/handoff/`` again, in a fresh session for each corner, mode and kind below, and ends with a line of the form ``9 passed, 0 failed, 3 skipped``.
+``make check-views`` reads the views of ``build/handoff/`` again, in a fresh session for each corner, mode and kind below, and ends with a line of the form ``12 passed, 0 failed``.
 Set ``CHECK_VIEWS_DIR`` to check another folder of views.
 
 .. list-table::
@@ -72,12 +104,38 @@ Set ``CHECK_VIEWS_DIR`` to check another folder of views.
      - cell and SRAM Liberty of the corner, ``kowloon_skb.v``, the corner's SPEF and the mode's SDC as written
      - parasitics on every net that has a load, and the worst setup and hold slack of ``make handoff`` for that corner and mode
    * - Macro
-     - technology LEF, ``kowloon_skb.lef``, ``kowloon_skb_<corner>.lib`` in a top of its own, and the mode's SDC
-     - a block whose pins are exactly the netlist's ports, timing arcs, and a timed path
+     - technology LEF, ``kowloon_skb.lef``, the mode's model of the corner in a top of its own, and the mode's SDC
+     - a block whose pins are exactly the netlist's ports, timing arcs, no arc on a pin that the SDC holds by case analysis, and timed setup and hold paths
 
 The check fails on a missing or empty view, on a view that does not read, on any warning or error while the views and the SDC are read, and on an SDC line that is not a plain constraint or names a file.
+A session that times no setup or no hold path fails too, so a model of the wrong mode does not pass.
 The macro session reads a copy of the SDC in which each budget counts from the block's clock pin, with the clock arrival at its reference register that the netlist session measured added.
-The models hold the functional mode only, so the three macro sessions of the shift mode read the views and the SDC, time no path, and count as skipped.
+
+Read back as a macro, the models of run ``r12-release`` give these worst slacks, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Functional setup
+     - Functional hold
+     - Shift setup
+     - Shift hold
+   * - ss_100C_1v60
+     - +0.597
+     - +0.547
+     - +8.108
+     - +0.419
+   * - tt_025C_1v80
+     - +3.400
+     - +0.266
+     - +15.129
+     - +0.197
+   * - ff_n40C_1v95
+     - +4.166
+     - +0.149
+     - +17.894
+     - +0.109
 
 Routed ECO
 ~~~~~~~~~~
@@ -134,13 +192,12 @@ Every timing view and parasitics file belongs to one corner.
 
 The SRAM has a typical view only (1.8 V, 25 C), which every corner uses.
 The block's constraints give the SRAM twice the cell derate (0.90 early, 1.10 late, against 0.95 and 1.05 for the other cells and the wires), so treat paths through an SRAM as estimates at ss and ff.
-Each corner's Liberty view is timed without the SDC's driving cells, so that your own drivers are counted once, at the top.
-Read back as a macro, the Liberty views of run ``d11-ports`` give worst slacks of +1.47 ns setup at ss and +0.128 ns hold at ff (``make check-views``).
+Each corner's Liberty views are timed without the SDC's driving cells, so that your own drivers are counted once, at the top.
 
 Pins and supplies
 -----------------
 
-The die is 3,254.56 x 2,041.60 um, and its outline is fixed from the RTL freeze on.
+The die is 3,254.56 x 2,041.60 um in run ``r12-release``, and its outline is fixed from the RTL freeze on.
 Signal pins are on met2 on the north and south edges and on met3 on the west and east edges.
 The layout carries every pin shape on both GDS datatypes 16 and 20, so your wires reach the pins whichever datatype your flow reads.
 
@@ -272,7 +329,7 @@ Define it at the top as the block's SDC does, as a generated clock at the block'
 When dclkn starts while the domain's reset is asserted, and again after ``core_rst_n`` falls, up to three pulses can pass before the gate closes, so the link's logic must accept them.
 In shift mode the same pins carry scan_clk.
 
-In run ``d11-ports`` at ss the forwarded clocks reach ``gclk0`` to ``gclk2`` 1.22 to 1.35 ns after their dclk pins, and 1.75 to 1.87 ns after scan_clk in shift mode (clock report).
+In run ``r12-release`` at ss the forwarded clocks reach ``gclk0`` to ``gclk2`` 1.362 to 1.521 ns after their dclk pins, and 1.818 to 2.187 ns after scan_clk in shift mode (clock report).
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +386,6 @@ The figures of run ``r12-release`` (release 1.2), from the clock report with ext
      - 0.271
 
 The clock report takes late arrivals only, so the 5% late derate adds only 5% of the real spread to the skew.
-Release 1.1 (run ``g11-release``) reached 3.657 ns on core_clk and 3.724 ns on scan_clk at ss, over the 3.5 ns limit, and release 1.0 (run ``d11-ports``) 2.724 and 2.864 ns.
 
 Resets
 ------
@@ -355,7 +411,7 @@ You need no timing relation between them and any clock at the top, but each low 
 A domain whose clock does not run during a core reset is reset as its clock starts.
 
 Every release is checked for recovery and removal from the synchronizer's second stage.
-In run ``d11-ports`` the worst recovery slack is +1.924 ns at ss and the worst removal slack +0.149 ns at ff, by the sign-off run's own timing.
+In run ``r12-release`` the worst recovery slack is +1.381 ns at ss and the worst removal slack +0.179 ns at ff, by the sign-off run's own timing.
 The report *Recovery and removal* in the sign-off reports lists the checks of each reset and corner, and ``scripts/recovery_report.py`` writes it from the timing reports of a sign-off run.
 
 Pass-through bus
@@ -407,7 +463,8 @@ Pins are placed in bit order, so the neighbour's bus can run straight.
      - dclkn
      - 9.0 ns in
 
-Every budget is met in run ``d11-ports``, with a port register skew of 0.361 ns.
+Every budget is met in run ``r12-release`` by the sign-off run's slack check.
+There the port registers' clock arrivals lie at most 0.165 ns from the mean arrival of core_clk at ss that the budgets count from, and at most 0.259 ns from that of scan_clk in shift mode.
 
 Power and IR drop
 -----------------
@@ -419,12 +476,12 @@ The drop of your grid from the pads to the block's met5 pins adds to it, and the
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ``d11-ports``)
+   * - Figure (run ``r12-release``)
      - Value
    * - worst static IR drop, either rail
      - 0.025% (0.45 mV)
    * - power at the workload
-     - 110.5 mW, of which 47.9 mW is the SRAM estimate
+     - 84.9 mW, of which 47.9 mW is the SRAM estimate
 
 Both figures are estimates for the SRAMs, whose only power data are their typical view and the specification's allowance of 3 mW for each macro.
 
@@ -460,28 +517,89 @@ The sixteen scan chains never cross a clock domain, and each holds at most 1,000
 
 In shift mode the tester drives and reads every pin from scan_clk, the resets among them, with 16.0 ns of the 40 ns period outside the block at each pin.
 
-Refreshing the figures
-----------------------
+Settle time of scan_en
+~~~~~~~~~~~~~~~~~~~~~~
 
-The figures on this page come from layout run ``d11-ports`` (its sources at commit ee47af1) and its whole sign-off run.
-When you take the views of a later run, refresh each figure from the source below and name the new run beside it.
+``scan_en`` reaches every scan flop and clock gate through a buffer tree that the layout repairs, and neither mode times it, because both hold it by case analysis.
+After any change of ``scan_en``, your test program must allow at least its settle time before the first capture edge.
+The settle time is the latest arrival of ``scan_en`` at the ``SCE`` pins at ss, of either edge, on the ss parasitics of the hand-off.
+It counts from the block's pin, with the constraints' ``sky130_fd_sc_hd__buf_4`` port driver and 5% late derate.
+It leaves out the setup time of the ``SCE`` pins and the clock insertion delay at the registers.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Source
-   * - insertion delay and skew
-     - the clock insertion and skew report (``make clock-report``) on the routed layout
-   * - forwarded clock delays
-     - the clock arrival at each ``gclkn`` pin in the sign-off run's timing reports
-   * - recovery and removal slacks
-     - the sign-off run's timing reports, through ``scripts/recovery_report.py``
-   * - Liberty view slacks
-     - the log of each corner in ``make handoff``
-   * - IR drop and power
-     - the sign-off run's IR drop and power checks
-   * - port budgets
-     - the sign-off run's slack check
+   * - Pins (run ``r12-release``, ss)
+     - Latest arrival
+     - At
+   * - test enables of the 1,040 clock gates
+     - 11.865 ns
+     - ``u_ring2.u_gate_drain.u_cell/SCE``
+   * - scan selects of the 9,497 scan flops
+     - 11.494 ns
+     - ``u_ring0.newest_wide[46]$_DFF_P_/SCE``
 
-The die size does not change between runs, because the outline is fixed from the RTL freeze on.
+The settle time of ``scan_en`` is therefore 11.865 ns, almost a whole core_clk period.
+
+Refreshing the figures
+----------------------
+
+The figures on this page come from layout run ``r12-release`` (its sources at commit 089b96a) and its whole sign-off run.
+When you take the views of a later run, run the commands below on its layout, refresh each figure from the output named, and name the new run beside it.
+The layout commands read ``build/flow/results/sky130hd/kowloon_skb/base/``.
+Run ``make scan-en-settle`` after ``make handoff``, whose ss parasitics it reads, and the recovery report on the folder of a whole sign-off run (``make signoff-run``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 38
+
+   * - Figure
+     - Section
+     - Command
+     - Read from
+   * - pass-through pin heights and spacing
+     - Pins and supplies
+     - ``make handoff``
+     - the line ``handoff: 257 pass_in pins at ...``
+   * - die size
+     - Pins and supplies
+     - ``make check-views``
+     - the lines ``read a block of ...`` of the macro sessions
+   * - read-back result, worst slacks of the models
+     - Read-back check
+     - ``make check-views``
+     - the closing line, and the ``worst setup slack`` lines of the macro sessions
+   * - static pins and pins without an arc
+     - Timing models
+     - ``make check-views``
+     - the ``static pins`` lines of the macro sessions
+   * - settle time of ``scan_en``
+     - Test mode and scan
+     - ``make scan-en-settle``
+     - the lines ``scan_en_settle: clock gate latest``, ``scan flop latest`` and ``settle time``
+   * - insertion delay and skew
+     - Insertion delay and skew
+     - ``make clock-report``
+     - the ``all`` rows of ``clock_report.tsv``, latest arrival and skew at each corner
+   * - forwarded clock delays
+     - Forwarded clocks
+     - ``make clock-report``
+     - the ``port`` rows of ``dclkn_gclk`` and ``scan_clk_gclkn`` at ss_100C_1v60
+   * - pass-through register arrivals
+     - Pass-through bus
+     - ``make clock-report``
+     - the lines ``pass first stage`` and ``pass second stage`` at each corner
+   * - recovery and removal slacks
+     - Resets
+     - ``python3 scripts/recovery_report.py build/signoff/kowloon_skb RUN COMMIT``
+     - the worst recovery at ss and the worst removal at ff in the functional mode table of the report that it writes
+   * - port budgets and port register arrivals
+     - Pass-through bus
+     - ``make signoff-run``
+     - the slack check, and the ``port_skew`` items of the clocks check, in ``report.json``
+   * - IR drop and power
+     - Power and IR drop
+     - ``make signoff-run``
+     - ``ir_drop_pct``, ``ir_drop_mv``, ``power_mw`` and ``macro_power_mw`` in ``report.json``
+
+The other figures on this page are limits of the specification, settings of the constraints, of the pin placement or of the power grid, and the pins of releases 1.0 and 1.1. They do not change with the layout run.

@@ -17,7 +17,6 @@ script="$(dirname "$0")/check_views.tcl"
 # follow may, and are kept in the log.
 passed=0
 failed=0
-skipped=0
 for corner in $CHECK_CORNERS; do
     libs_variable="CHECK_LIBS_$corner"
     for mode in func shift; do
@@ -33,12 +32,8 @@ for corner in $CHECK_CORNERS; do
             errors=$(grep -E '^\[ERROR|^Error' "$log" || true)
             if [ $status -eq 0 ] && [ -z "$reading" ] && [ -z "$errors" ] \
                 && grep -q "^check_views: $corner $mode $kind: pass\$" "$log"; then
-                grep "^check_views: $corner $mode $kind: .*slack" "$log"
+                grep -E "^check_views: $corner $mode $kind: (read a block|static pins|.*slack)" "$log"
                 passed=$((passed + 1))
-            elif [ $status -eq 0 ] && [ -z "$reading" ] && [ -z "$errors" ] \
-                && grep -q "^check_views: $corner $mode $kind: skip\$" "$log"; then
-                grep "^check_views: $corner $mode $kind: views and SDC read" "$log"
-                skipped=$((skipped + 1))
             else
                 echo "check_views: $corner $mode $kind failed (exit $status), from $log:"
                 { echo "$reading"; echo "$errors"; } | grep . | head -n 10
@@ -49,5 +44,5 @@ for corner in $CHECK_CORNERS; do
     done
 done
 
-echo "check_views: $passed passed, $failed failed, $skipped skipped"
-[ $failed -eq 0 ]
+echo "check_views: $passed passed, $failed failed"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]

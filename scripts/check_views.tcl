@@ -78,14 +78,41 @@ if {$kind eq "macro"} {
             lappend lef_pins [$mterm getName]
         }
     }
-    read_liberty [view kowloon_skb_$corner.lib]
-    set cell [get_lib_cells -quiet kowloon_skb_$corner/kowloon_skb]
-    if {[llength $cell] != 1} {
-        error "check_views: kowloon_skb_$corner.lib has no cell kowloon_skb"
+    # Read the mode's own timing model
+    set model kowloon_skb_$corner
+    if {$mode ne "func"} {
+        append model _$mode
     }
-    set arcs [llength [$cell timing_arc_sets]]
+    read_liberty [view $model.lib]
+    set cell [get_lib_cells -quiet $model/kowloon_skb]
+    if {[llength $cell] != 1} {
+        error "check_views: $model.lib has no cell kowloon_skb in a library $model"
+    }
+    set arc_sets [$cell timing_arc_sets]
+    set arcs [llength $arc_sets]
     if {$arcs == 0} {
-        error "check_views: kowloon_skb_$corner.lib holds no timing arcs"
+        error "check_views: $model.lib holds no timing arcs"
+    }
+
+    # The pins that the mode holds by case analysis have no arc
+    set timed_pins {}
+    foreach arc_set $arc_sets {
+        dict set timed_pins [[$arc_set from] bus_name] 1
+        dict set timed_pins [[$arc_set to] bus_name] 1
+    }
+    set held {}
+    foreach line $sdc_lines {
+        if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]*)\}\]} $line -> ports]} {
+            lappend held {*}$ports
+        }
+    }
+    if {![llength $held]} {
+        error "check_views: $mode.sdc holds no pin by case analysis"
+    }
+    foreach pin $held {
+        if {[dict exists $timed_pins $pin]} {
+            error "check_views: $model.lib has arcs on $pin, which $mode.sdc holds by case analysis"
+        }
     }
 
     # Place it in a top of its own, with the netlist's ports
@@ -115,8 +142,16 @@ if {$kind eq "macro"} {
     link_design kowloon_skb_top
     set instance_pins [lmap pin [get_pins u_kowloon_skb/*] {regsub {^u_kowloon_skb/} [get_full_name $pin] ""}]
     if {[lsort $instance_pins] ne [lsort $lef_pins]} {
-        error "check_views: the pins of kowloon_skb.lef and kowloon_skb_$corner.lib differ from the netlist's ports"
+        error "check_views: the pins of kowloon_skb.lef and $model.lib differ from the netlist's ports"
     }
+    set untimed {}
+    foreach pin $lef_pins {
+        if {![dict exists $timed_pins $pin] && $pin ni $held} {
+            lappend untimed [regsub {\[\d+\]$} $pin {[*]}]
+        }
+    }
+    puts "check_views: $label: static pins [join [lsort $held] {, }],\
+        other pins without an arc: [join [lsort -unique $untimed] {, }]"
 
     # Move the budgets to the clock pins
     # The reference registers lie inside the model, whose arcs hold the
@@ -200,17 +235,10 @@ if {![regexp {worst slack max (\S+)} $setup -> setup_slack]
     error "check_views: $label: no worst slack in the report"
 }
 
-# The models are written from the functional mode, so in shift mode no
-# path through a model need be timed.
-set timed [expr {$setup_slack ne "INF" || $hold_slack ne "INF"}]
-if {!$timed && ($kind ne "macro" || $mode eq "func")} {
-    error "check_views: $label: no path is timed"
+if {$setup_slack eq "INF" || $hold_slack eq "INF"} {
+    error "check_views: $label: no path is timed, setup $setup_slack, hold $hold_slack"
 }
-if {!$timed} {
-    puts "check_views: $label: views and SDC read, no path timed, because the model holds the functional mode only"
-} else {
-    puts "check_views: $label: worst setup slack $setup_slack, worst hold slack $hold_slack"
-}
+puts "check_views: $label: worst setup slack $setup_slack, worst hold slack $hold_slack"
 
 # The netlist, its parasitics and the SDC repeat the slack of the layout
 if {$kind eq "netlist" && [info exists ::env(CHECK_SLACK_TABLE)] && $::env(CHECK_SLACK_TABLE) ne ""} {
@@ -236,4 +264,4 @@ if {$kind eq "netlist" && [info exists ::env(CHECK_SLACK_TABLE)] && $::env(CHECK
     }
     puts "check_views: $label: the layout has the same worst slack"
 }
-puts "check_views: $label: [expr {$timed ? "pass" : "skip"}]"
+puts "check_views: $label: pass"
