@@ -57,6 +57,48 @@ foreach region $blocked {
     puts [format "macro_place: soft blockage %.2f %.2f %.2f %.2f" {*}$region]
 }
 
+# Keep cells out of the gcells in front of the port-0 pins
+# Each keep-out holds one routing track for every pin of its edge at the
+# routing reserves, in whole gcells out to a grid line. Side pins leave
+# sideways and turn onto vertical tracks, data pins turn onto horizontal
+# ones. It ends at the last port-0 data pin, so that the tie cells of
+# addr1[8:7] stand beside their pins.
+set gcell $::plan_top_grid
+set side_tracks [plan_gcell_tracks VERTICAL]
+set data_tracks [plan_gcell_tracks HORIZONTAL]
+foreach inst $srams {
+    set box [$inst getBBox]
+    dict for {edge pins} [plan_port0_pins $inst] {
+        set count [llength $pins]
+        set along {}
+        foreach pin $pins {
+            lassign $pin name x1 y1 x2 y2
+            if {[string match addr1* $name]} {
+                continue
+            }
+            if {$edge in {west east}} {
+                lappend along [plan_um $y1] [plan_um $y2]
+            } else {
+                lappend along [plan_um $x1] [plan_um $x2]
+            }
+        }
+        set along [lsort -real $along]
+        set low [expr {[lindex $along 0] - $gcell}]
+        set high [expr {[lindex $along end] + $gcell}]
+        set tracks [expr {$edge in {west east} ? $side_tracks : $data_tracks}]
+        set depth [expr {int(ceil(double($count) / $tracks)) * $gcell - $::plan_top_offset}]
+        switch $edge {
+            west  { set x [plan_um [$box xMin]]; set region [list [expr {$x - $depth}] $low $x $high] }
+            east  { set x [plan_um [$box xMax]]; set region [list $x $low [expr {$x + $depth}] $high] }
+            south { set y [plan_um [$box yMin]]; set region [list $low [expr {$y - $depth}] $high $y] }
+            north { set y [plan_um [$box yMax]]; set region [list $low $y $high [expr {$y + $depth}]] }
+        }
+        set rows [plan_cut_rows $region]
+        puts [format "macro_place: keep-out %-28s %-5s %2d pins, %.2f um deep, %3d rows cut, %.2f %.2f %.2f %.2f" \
+                  [$inst getName] $edge $count $depth $rows {*}$region]
+    }
+}
+
 # Hold the bus channel to 40% and the strip between columns 0 and 1 to 30%
 # The rings, the core logic and the pass-through stages meet where these two
 # cross, and at the placer's 50% the 257 wires of the pass-through bus and
@@ -72,6 +114,7 @@ foreach {region cap} [list [list $core_left $channel_low $core_right $channel_hi
     create_blockage -region $region -max_density $cap
     puts [format "macro_place: density held to %d%% in %.2f %.2f %.2f %.2f" $cap {*}$region]
 }
+
 
 # Regions of the design clock domains
 source [file join [file dirname [info script]] domain_regions.tcl]

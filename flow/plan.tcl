@@ -12,10 +12,15 @@ set ::plan_sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set ::plan_slice0_room 40
 set ::plan_region_margin 20
 
-# Macro top edges on the 6.9 um grid, 0.8 um above it
-# Columns of these SRAMs routed cleanly only with this offset.
+# Port-0 edges of the macros on the 6.9 um gcell grid
+# The macro's met1 and met2 obstruction stands 0.62 um inside its outline.
+# An edge 0.8 um outside a grid line leaves 0.18 um of it in the gcell in
+# front of the pins, so that gcell keeps its tracks.
 set ::plan_top_grid 6.9
 set ::plan_top_offset 0.8
+
+# Routing reserves of global routing, a share of each layer's tracks
+set ::plan_reserves {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 proc plan_um {dbu_value} {
     return [expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -23,6 +28,21 @@ proc plan_um {dbu_value} {
 
 proc plan_dbu {um_value} {
     return [expr {round($um_value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Snap an edge to 0.8 um outside a grid line
+# A west or south edge lies below its line, an east or north edge above it.
+proc plan_snap_edge {target side direction} {
+    set offset [expr {$side in {west south} ? -$::plan_top_offset : $::plan_top_offset}]
+    set steps [expr {($target - $offset) / $::plan_top_grid}]
+    if {$direction eq "down"} {
+        set steps [expr {floor($steps + 1e-9)}]
+    } elseif {$direction eq "up"} {
+        set steps [expr {ceil($steps - 1e-9)}]
+    } else {
+        set steps [expr {round($steps)}]
+    }
+    return [expr {$steps * $::plan_top_grid + $offset}]
 }
 
 proc plan_snap_top {target direction} {
@@ -91,9 +111,13 @@ proc plan_derive {} {
     set macro_height [plan_um [$master getHeight]]
 
     # rows, north to south
-    set top(0) [plan_snap_top [expr {$core_top - $::plan_north_band}] down]
-    set top(1) [plan_snap_top [expr {$top(0) - $macro_height - $::plan_tie_channel}] down]
-    set top(2) [plan_snap_top [expr {$core_bottom + $::plan_south_band + $macro_height}] up]
+    # Row A faces its data pins north, rows B and C south, and each row's
+    # data edge goes on the grid.
+    set top(0) [plan_snap_edge [expr {$core_top - $::plan_north_band}] north down]
+    set bottom(1) [plan_snap_edge [expr {$top(0) - $macro_height - $::plan_tie_channel - $macro_height}] south down]
+    set top(1) [expr {$bottom(1) + $macro_height}]
+    set bottom(2) [plan_snap_edge [expr {$core_bottom + $::plan_south_band}] south up]
+    set top(2) [expr {$bottom(2) + $macro_height}]
     set bus_channel [expr {$top(1) - $macro_height - $top(2) - $::plan_tie_channel}]
     if {$bus_channel < $::plan_bus_channel_min} {
         error [format "plan: bus channel %.1f um is under %d um; the core is %.1f um high" \
@@ -107,11 +131,16 @@ proc plan_derive {} {
         error [format "plan: ring strips of %.1f um are under %d um" $strip $::plan_strip_min]
     }
     set snap_strip [expr {floor($strip / $site_width) * $site_width}]
-    set left(0) [expr {$core_left + $snap_strip}]
-    set left(1) [expr {$left(0) + $macro_width + $snap_strip}]
-    set left(1) [expr {$core_left + ceil(($left(1) - $core_left) / $site_width) * $site_width}]
-    set left(2) [expr {$left(1) + $macro_width + $gap}]
-    set left(2) [expr {$core_left + ceil(($left(2) - $core_left) / $site_width) * $site_width}]
+    # Rings 0 and 1 have their port-0 pins on the west edge, ring 2, which
+    # is mirrored, on the east edge. Column 1 snaps west to keep its gap to
+    # column 2.
+    set left(0) [plan_snap_edge [expr {$core_left + $snap_strip}] west nearest]
+    set left(1) [plan_snap_edge [expr {$left(0) + $macro_width + $snap_strip}] west down]
+    set right(2) [plan_snap_edge [expr {$left(1) + 2 * $macro_width + $gap}] east up]
+    set left(2) [expr {$right(2) - $macro_width}]
+    if {$left(2) - $left(1) - $macro_width < $gap} {
+        error [format "plan: column gap %.2f um is under %.0f um" [expr {$left(2) - $left(1) - $macro_width}] $gap]
+    }
 
     # Put a column flush with the core edge where the rows beside it would
     # be too short to take a tap.
@@ -159,8 +188,12 @@ proc plan_report {plan} {
     set core_height [expr {$core_top - $core_bottom}]
     puts [format "plan: core %.2f x %.2f um (aspect %.3f), macro %.2f x %.2f um" \
               $core_width $core_height [expr {$core_width / $core_height}] $macro_width $macro_height]
-    puts [format "plan: strips %.2f um, column gap %.2f um, bus channel %.2f um" \
-              [dict get $plan strip] [dict get $plan gap] [dict get $plan bus_channel]]
+    set west [expr {[dict get $plan column_left 0] - $core_left}]
+    set middle [expr {[dict get $plan column_left 1] - [dict get $plan column_left 0] - $macro_width}]
+    set gap [expr {[dict get $plan column_left 2] - [dict get $plan column_left 1] - $macro_width}]
+    set east [expr {$core_right - [dict get $plan column_left 2] - $macro_width}]
+    puts [format "plan: strips %.2f, %.2f and %.2f um, column gap %.2f um, bus channel %.2f um" \
+              $west $middle $east $gap [dict get $plan bus_channel]]
     set top0 [dict get $plan row_top 0]
     set top1 [dict get $plan row_top 1]
     set top2 [dict get $plan row_top 2]
@@ -206,4 +239,80 @@ proc plan_snap_row {plan y direction} {
     set rows [expr {($y - $bottom) / $row_height}]
     set rows [expr {$direction eq "up" ? ceil($rows - 1e-9) : floor($rows + 1e-9)}]
     return [expr {$bottom + $rows * $row_height}]
+}
+
+# Tracks of one gcell that the reserves leave, over the layers of a direction
+proc plan_gcell_tracks {direction} {
+    set tech [[ord::get_db] getTech]
+    set tracks 0
+    dict for {name reserve} $::plan_reserves {
+        set layer [$tech findLayer $name]
+        if {[$layer getDirection] ne $direction} {
+            continue
+        }
+        set pitch [plan_um [$layer getPitch]]
+        incr tracks [expr {int(floor($::plan_top_grid / $pitch * (1.0 - $reserve)))}]
+    }
+    return $tracks
+}
+
+# Port-0 pins of a macro by edge, with the two port-1 address pins that the
+# macro puts on its port-0 data edge
+proc plan_port0_pins {inst} {
+    set box [$inst getBBox]
+    set pins [dict create]
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![regexp {^(addr0|clk0|csb0|web0|din0|dout0|wmask0)\y} $name]
+            && ![regexp {^addr1\[[78]\]$} $name]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == [$box xMin]} {
+            set edge west
+        } elseif {[$pin xMax] == [$box xMax]} {
+            set edge east
+        } elseif {[$pin yMin] == [$box yMin]} {
+            set edge south
+        } elseif {[$pin yMax] == [$box yMax]} {
+            set edge north
+        } else {
+            error "plan: pin $name of [$inst getName] lies on no edge"
+        }
+        dict lappend pins $edge [list $name [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    }
+    return $pins
+}
+
+# Cut the placement rows out of a region, in whole sites
+# Rows and not a placement blockage keep cells out, because taps and fixed
+# cells may not stand under a blockage, and a row that is cut gets no tap.
+proc plan_cut_rows {region} {
+    set block [ord::get_db_block]
+    lassign [lmap value $region {plan_dbu $value}] x1 y1 x2 y2
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+            continue
+        }
+        set site [$row getSite]
+        set width [$site getWidth]
+        lassign [$row getOrigin] origin_x origin_y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set sites [$row getSiteCount]
+        set left [expr {max(0, ($x1 - $origin_x) / $width)}]
+        set right [expr {min($sites, ($x2 - $origin_x + $width - 1) / $width)}]
+        odb::dbRow_destroy $row
+        if {$left > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left $width
+        }
+        if {$right < $sites} {
+            odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $right * $width}] $origin_y \
+                $orient HORIZONTAL [expr {$sites - $right}] $width
+        }
+        incr cut
+    }
+    return $cut
 }

@@ -123,9 +123,101 @@ foreach inst $macros {
     verdict [expr {$x1 >= [lindex $core_box 0] && $y1 >= [lindex $core_box 1]
                    && $x2 <= [lindex $core_box 2] && $y2 <= [lindex $core_box 3]}] "inside core $name" \
         [format "%.3f %.3f %.3f %.3f" [um $x1] [um $y1] [um $x2] [um $y2]]
-    set offset [expr {fmod([um $y2] - 0.8 + 6.9 * 100, 6.9)}]
-    verdict [expr {$offset < 0.01 || $offset > 6.89}] "top edge grid $name" \
-        [format "top %.3f um, %.3f um past 0.8 above a multiple of 6.9" [um $y2] $offset]
+
+    # Port-0 edges 0.8 um outside a gcell grid line
+    set side [expr {$domain == 2 ? "east" : "west"}]
+    set data [expr {$slice == 0 ? "north" : "south"}]
+    foreach edge [list $side $data] {
+        switch $edge {
+            west  { set at [um $x1]; set offset -0.8 }
+            east  { set at [um $x2]; set offset 0.8 }
+            south { set at [um $y1]; set offset -0.8 }
+            north { set at [um $y2]; set offset 0.8 }
+        }
+        set miss [expr {fmod($at - $offset + 6.9 * 1000, 6.9)}]
+        verdict [expr {$miss < 0.005 || $miss > 6.895}] "port-0 $edge edge grid $name" \
+            [format "%.3f um, %.3f um off %+.1f um from a multiple of 6.9" $at [expr {min($miss, 6.9 - $miss)}] $offset]
+    }
+}
+
+# Macro places of the floorplan
+set expected_columns {385.60 1441.30 2188.10}
+set expected_rows {1440.36 992.80 164.80}
+foreach slot $slots {
+    lassign $slot domain slice inst box
+    set x [format %.2f [um [lindex $box 0]]]
+    set y [format %.2f [um [lindex $box 1]]]
+    set want_x [lindex $expected_columns $domain]
+    set want_y [lindex $expected_rows $slice]
+    verdict [expr {$x == $want_x && $y == $want_y}] "place [$inst getName]" "$x $y, target $want_x $want_y"
+}
+
+# Keep-outs in front of the port-0 pins
+# No row may reach into the gcells in front of a port-0 edge, 6.10 um deep
+# on the side and 26.80 um on the data edge, over the pins and a gcell
+# beyond them. The tie cells of addr1[8:7] stand beside their pins.
+foreach slot $slots {
+    lassign $slot domain slice inst box
+    lassign $box x1 y1 x2 y2
+    set side [expr {$domain == 2 ? "east" : "west"}]
+    set data [expr {$slice == 0 ? "north" : "south"}]
+    set spans [dict create]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^(addr0|csb0|web0|clk0|din0|dout0|wmask0)\y} $pin]} {
+            continue
+        }
+        lassign [box_list [$iterm getBBox]] px1 py1 px2 py2
+        if {$px1 == $x1 || $px2 == $x2} {
+            dict lappend spans side $py1 $py2
+        } else {
+            dict lappend spans data $px1 $px2
+        }
+    }
+    foreach {kind edge depth} [list side $side 6.10 data $data 26.80] {
+        if {![dict exists $spans $kind]} {
+            verdict 0 "keep-out [$inst getName] $edge" "no port-0 pins found on the $edge edge"
+            continue
+        }
+        set along [lsort -integer [dict get $spans $kind]]
+        set low [expr {[lindex $along 0] - round(6.9 * $dbu)}]
+        set high [expr {[lindex $along end] + round(6.9 * $dbu)}]
+        set deep [expr {round($depth * $dbu)}]
+        switch $edge {
+            west  { set front [list [expr {$x1 - $deep}] $low $x1 $high] }
+            east  { set front [list $x2 $low [expr {$x2 + $deep}] $high] }
+            south { set front [list $low [expr {$y1 - $deep}] $high $y1] }
+            north { set front [list $low $y2 $high [expr {$y2 + $deep}]] }
+        }
+        set inside 0
+        foreach row [$block getRows] {
+            if {[overlap_area [box_list [$row getBBox]] $front] > 0} {
+                incr inside
+            }
+        }
+        verdict [expr {$inside == 0}] "keep-out [$inst getName] $edge" \
+            [format "%d rows reach into %.2f %.2f %.2f %.2f" $inside {*}[lmap value $front {um $value}]]
+    }
+    foreach pin {addr1[7] addr1[8]} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        set tie ""
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[regexp {__conb_1$} [[[$other getInst] getMaster] getName]]} {
+                    set tie [$other getInst]
+                }
+            }
+        }
+        if {$tie eq ""} {
+            verdict 0 "tie [$inst getName] $pin" "no tie cell drives it"
+            continue
+        }
+        set distance [expr {abs([[$tie getBBox] xCenter] - [[$iterm getBBox] xCenter])
+                            + abs([[$tie getBBox] yCenter] - [[$iterm getBBox] yCenter])}]
+        verdict [expr {$distance <= 40 * $dbu}] "tie [$inst getName] $pin" \
+            [format "[$tie getName] %.1f um from the pin, at most 40" [um $distance]]
+    }
 }
 
 # Legal macro places: grid, overlaps and placement rows
