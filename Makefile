@@ -42,7 +42,7 @@ HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 .PHONY: layout-image all synth views floorplan place cts grt route eco gds signoff ci model bench \
 	check-floorplan check-constraints signoff-run placed-def placed-netlist images equivalence early \
 	lock-design-bench timing-report handoff check-views scan-en-settle recovery-report buffer-count \
-	power-classes
+	power-classes congestion-report
 
 all: gds
 
@@ -67,7 +67,7 @@ VIEW_INPUTS = flow/sram_views.tcl $(SRAM_KIT)/lef/$(SRAM_NAME).lef \
 	$(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 FLOORPLAN_INPUTS = $(STAMPS)/views $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk \
 	flow/plan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
-	flow/pdn.tcl flow/layers.tcl flow/domain_regions.tcl
+	flow/pdn.tcl flow/rail_vias.tcl flow/layers.tcl flow/domain_regions.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_roots.tcl flow/scan_stitch.tcl flow/scan_pins.tcl \
 	flow/pins.tcl flow/padding.tcl flow/place_post.tcl flow/pass_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/core_leaves.tcl
@@ -260,6 +260,22 @@ scan-en-settle:
 		$(PNR_EXE) -threads $(VIEW_THREADS) -exit scripts/scan_en_settle.tcl > $(SETTLE_LOG) 2>&1 \
 		|| { tail -20 $(SETTLE_LOG); exit 1; }
 	grep '^scan_en_settle:' $(SETTLE_LOG)
+
+# Congestion of the first global route by layer, gcell edge and net class
+# The route is taken again from the clock tree stage, as the global route
+# stage takes it, and its routes are kept for the report.
+CONGESTION_DIR ?= build/congestion
+CONGESTION_RUN ?= unnamed
+CONGESTION_IMAGE ?= $(CONGESTION_DIR)/congestion_map.png
+congestion-report: cts
+	rm -rf $(CONGESTION_DIR) && mkdir -p $(CONGESTION_DIR)
+	CONGESTION_DB=$(RESULTS)/4_cts.odb CONGESTION_SDC=$(RESULTS)/4_cts.sdc CONGESTION_LIBS="$(LIBS_ss_100C_1v60)" \
+		CONGESTION_OUT=$(CONGESTION_DIR) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+		$(PNR_EXE) -threads 8 -exit scripts/congestion_dump.tcl > $(CONGESTION_DIR)/dump.log 2>&1 \
+		|| { tail -n 20 $(CONGESTION_DIR)/dump.log; exit 1; }
+	python3 scripts/congestion_report.py $(CONGESTION_DIR) flow/plan.tcl $(CONGESTION_RUN) $(CONGESTION_IMAGE) \
+		> $(CONGESTION_DIR)/report.txt || { cat $(CONGESTION_DIR)/report.txt; exit 1; }
+	sed -n '/overflow by place/,/nets through/p' $(CONGESTION_DIR)/report.txt
 
 images: placed-def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(WORK_HOME)/placed.def IMAGE_DIR=$(WORK_HOME)/images \

@@ -36,6 +36,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/rail_vias.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
 
 # routing layers
