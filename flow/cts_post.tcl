@@ -73,6 +73,15 @@ puts "cts_post: $upsized cells of size 6 or less in the core tree above its leav
 swap_kept [$block findInst u_core_clk_mux.u_cell] sky130_fd_sc_hd__mux2_8
 puts "cts_post: core clock mux set to mux2_8"
 
+# Strengthen the design clock muxes
+# scan_clk reaches the FIFO registers of domain 0 through its mux 0.85 ns
+# after the pin, and its mux2_4 took 0.49 ns there, so scan_clk missed the
+# 3.2 ns aim through that mux. The three take the mux2_8 as the core mux did.
+foreach domain {0 1 2} {
+    swap_kept [$block findInst u_stop$domain.u_clk_mux.u_cell] sky130_fd_sc_hd__mux2_8
+}
+puts "cts_post: design clock muxes set to mux2_8"
+
 # Strengthen weak leaves
 # The trees aim at 0.25 ns at the registers at ss. Leaves of size 4 or less
 # that drive more than four registers came out over the 150 ps that sign-off
