@@ -47,7 +47,7 @@
       "+test=dead_race",
       "+test=time",
       "+test=commands",
-      "+test=gaps",
+      "+test=power_up +then=gaps",
       "+test=overrate",
       "+test=overflow_again +then=response_stall,fast_return"
     ]

@@ -124,7 +124,12 @@ No beat is recorded at an edge of ``dclkn`` that does not appear on ``gclkn``.
 
 ``gclkn`` carries whole pulses of ``dclkn`` only.
 It is low while the domain is stopped and while ``dclkn`` is stopped.
-When ``dclkn`` starts while the domain's reset is asserted (at power-up, or after a reset that came while the clock was stopped), up to three pulses can pass before the gate closes. After ``core_rst_n`` falls, up to three more pulses pass before the gate closes. The tap records nothing during ``core_rst_n``.
+After ``drstn_n`` or ``core_rst_n`` falls, up to three more pulses pass before the gate closes.
+When ``dclkn`` starts while ``drstn_n`` is low, up to three pulses can pass before the gate closes.
+The gate and its synchronizers have no reset, so when ``dclkn`` first runs after ``core_rst_n`` has risen (at power-up, or after a core reset that came while the clock was stopped), any of its first three edges can pass to ``gclkn``.
+From the fourth edge on, the gate follows the stop rules below.
+If ``dclkn`` runs through a core reset of the minimum length, the first three edges after ``core_rst_n`` rises do not pass.
+The tap records nothing during ``core_rst_n``, nor at the first two ``dclkn`` edges after it rises.
 
 Timestamps
 ----------
@@ -317,10 +322,20 @@ Registers
    * - 0x08 to 0x0A
      - STOPS0 to STOPS2
      - RO
-     - [15:0] number of changes of domain n's stop state seen by the core since reset
+     - [15:0] number of changes of domain n's stop state seen by the core since reset (see *STOPS* below)
 
 A read of any other address returns 0, and a write to one is ignored; both set ``cmd_error``.
 Bit n of *running* is 1 when the core last saw domain n running. *settled* is 1 when no change of domain n is in progress.
+
+*STOPS.* The change count of each domain is reset with its FIFO write side, by ``core_rst_n``, and leaves reset at the second ``dclkn`` edge after ``core_rst_n`` rises.
+It starts as stopped, and from the third edge on it holds the gate state of the next edge, so a change is counted one edge before ``gclkn`` shows it.
+You can compute STOPSn from the pins as follows.
+Number the rising edges of ``dclkn`` from the first one after ``core_rst_n`` rises, and call an edge open when it passes to ``gclkn``.
+STOPSn counts the edges from the fourth on whose state differs from the edge before, with the third edge taken as closed.
+Pulses at the first three edges are never counted.
+A low on ``drstn_n`` does not reset the count. It counts one change when the gate closes and one when it opens again.
+After a power-up with every ``dclkn`` stopped, STOPSn therefore reads 0 until ``dclkn`` starts, and 1 once it runs with ``drstn_n`` high and the domain requested to run, however many of its first three edges passed.
+A change made at the last edge before ``dclkn`` stops is counted, although ``gclkn`` never shows it.
 
 *Preset.* A write to TS_LO loads the count with {TS_HI value, written word}. If the data word is accepted at edge P - 1, the count holds the new value after edge P.
 A preset keeps the rings. It is meant to move the count forward, for example to bring long gaps and the 24-bit wrap into a short test, and it must be made while every FIFO is empty and no snapshot is in progress.

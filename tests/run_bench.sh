@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
 
@@ -35,7 +35,7 @@ failed=0
 # check inputs
 for file in rtl/files.f models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
             "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-            tb/skb_ref_model.sv tb/kowloon_skb_tb.sv tb/skb_cdc_fifo_tb.sv; do
+            tb/skb_ref_model.sv tb/kowloon_skb_tb.sv tb/skb_cdc_fifo_tb.sv tb/skb_scan_gates_tb.sv; do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     echo "0 passed, 1 failed"
@@ -72,6 +72,18 @@ if ! verilator "${common[@]}" --top-module skb_cdc_fifo_tb -Mdir "$build/fifo" -
   tail -n 30 "$build/fifo.build.log"
   echo "build of skb_cdc_fifo_tb failed"
   fifo_built=0
+fi
+
+# build the clock gate bench
+echo "building skb_scan_gates_tb"
+scan_built=1
+if ! verilator "${common[@]}" --top-module skb_scan_gates_tb -Mdir "$build/scan" -o skb_scan_gates_tb \
+     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+     models/sky130_sram_2kbyte_1rw1r_32x512_8.sv -f rtl/files.f \
+     tb/skb_scan_gates_tb.sv > "$build/scan.build.log" 2>&1; then
+  tail -n 30 "$build/scan.build.log"
+  echo "build of skb_scan_gates_tb failed"
+  scan_built=0
 fi
 
 # Judge one log: the last line before the simulator's own closing notes (lines
@@ -114,6 +126,12 @@ echo "bench runs took $((SECONDS - total_start)) s"
 
 if [ "$fifo_built" -eq 1 ]; then
   run_one "fifo_depths" "$build/fifo/skb_cdc_fifo_tb"
+else
+  failed=$((failed + 1))
+fi
+
+if [ "$scan_built" -eq 1 ]; then
+  run_one "scan_gates" "$build/scan/skb_scan_gates_tb"
 else
   failed=$((failed + 1))
 fi
