@@ -41,6 +41,41 @@ if {[llength $sized] > 0} {
 }
 puts "global_route_post: [llength $sized] pass-through repeaters sized up"
 
+# Antenna diodes at the SRAM clock pins
+# The run-time LEF gives each SRAM input 0.06 um2 of gate area, so some
+# 15 um of met3 into a clock pin breaks the side-area rule. Sign-off found
+# 1,042 against 400 at one clk0 pin whose wire the flow's own check passed,
+# and the last level's nets are dont_touch, so the repair never reaches them.
+# Each SRAM clock pin gets a diode beside it.
+set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set cell [odb::dbInst_create $block $diode "sram_clock_diode_$diodes"]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$cell findITerm DIODE] connect $net
+        $net setDoNotTouch $kept
+        incr diodes
+    }
+}
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+puts "global_route_post: $diodes diodes at SRAM clock pins"
+
 # Antenna repair
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
