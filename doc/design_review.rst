@@ -253,3 +253,44 @@ The figures in the last column come from layout ``r12-release`` and its whole si
      - The tree stage resized free leaves of size 4 or less to size 8, which makes a matched clkbuf_4 early, and cells placed on the core net before the builder ran got a subtree of their own.
      - The last level of both sides is built by script under one rule and is dont_touch with its nets. The builder builds the core tree to the level's inputs in a run of its own, and the resizing after it never reaches a cell of the level.
      - clock report free-minus-gated difference; sign-off clock slew at tt (133.9 ps)
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3 (routing capacity at the ring 1 pin edge, and a sign-off run with nothing kept out) was reviewed from the plan with the SRAM and technology LEF before the work started.
+The figures in the last column come from layout ``r13-release`` and the runs in ``runs/r13-release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 33 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The macro is 99 gcells wide with its met1 and met2 obstruction 0.62 um inside, so copying the top-edge rule to column 1's west edge would put 5.48 um of obstruction into the pin gcell. Both side edges share one phase, and the bottom edges of rows B and C (60 gcells and 2.54 um high) take about 3 of 20 met1 tracks of the gcell below.
+     - Each macro's port-0 edges lie 0.8 um outside a gcell line: west edges below one for columns 0 and 1, the east edge above one for column 2, the bottom edges of rows B and C below one (the rows moved up 0.94 um). The port-1 sides keep a partly blocked gcell.
+     - congestion report by layer and edge (port-0 edges of ring 1: 11 tracks over on ``r12-release``, 5 on ``r13-grid``, 3 on ``r13-release``); floorplan check holds the places and the rule, 232 of 232 on ``r13-release`` and 42 failures on ``r12-release``
+   * - S2
+     - serious
+     - If the interface simply stops counting STOPS inside the domain reset, a fault that lets gclkn run through the reset (so the tap accepts a beat in reset, or more than three pulses pass) is no longer seen by the bench.
+     - The interface states what STOPS reads after a reset by a rule computed from the dclk and gclk pins, and the bench counts by it in every run. Every run gives the four reset inputs a falling edge at the start, carried into every domain through the reset bypass. The bench checks in every run that at most three gclkn pulses pass after a reset falls, each a whole dclkn pulse, and that no beat offered in a core reset reaches a dump. A beat accepted at the up to three edges after drstn_n falls, before the domain's synchronized reset arrives, is recorded as the interface allows, so that part of the proposed check is narrowed to the core reset.
+     - power_up in the design description's runs (``+test=power_up +then=gaps``), passing on the RTL and both netlists; STOPS figures of every other run unchanged (``tb/README.rst``); each new check seen failing on a broken copy of the RTL
+   * - S3
+     - medium
+     - scan_en and test_mode are held by case analysis in both modes, so a shift-mode view still has no scan_en arc, and chip integration cannot time the change of scan_en between shift and capture.
+     - Not taken as proposed. Each corner gets a Liberty view of shift mode, the integration notes list scan_en and test_mode as static pins of every view, and they give scan_en's latest arrival at ss through its repaired tree as the settle time before the first capture edge.
+     - ``make check-views``: 12 items pass, none skipped; ``make scan-en-settle``: 11.205 ns at ss on ``r13-release``
+   * - S4
+     - medium
+     - met1 and met3 run east to west, so a wider strip adds only met2 and met4 tracks and none on the horizontal edges beside the column 1 pins.
+     - Structure 3 was counted by layer on the overflowed edges and kept only if those counts improved. They grew (met1 86 to 111, met3 41 to 59), so column 0 stays where structure 1 put it.
+     - global route per layer of ``r13-grid`` and ``r13-strips``
+   * - S5
+     - minor
+     - addr1[7] and addr1[8] (met4) sit on the port-0 data edge, so every macro needs two tie cells there, and a keep-out sized from the port-0 pins alone leaves them no room.
+     - The keep-out counts addr1[8:7] among the data edge's 72 pins and ends at the last port-0 pin, so the ties stand beside their pins.
+     - floorplan check (each tie within 40 um of its pin); LVS and DRC of the sign-off run of ``r13-release``

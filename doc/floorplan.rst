@@ -21,7 +21,20 @@ At the FIFO_DEPTH of 11 that the size correction of the specification set, the n
 Bands and macros
 ----------------
 
-Each macro's top edge lies 0.8 um above a multiple of 6.9 um, where columns of these SRAMs route cleanly.
+Global routing counts tracks in gcells of 6.9 um, 15 met2 tracks wide.
+The macro is 683.10 um wide, exactly 99 gcells, and 416.54 um high, 60 gcells and 2.54 um.
+Its LEF obstructs met1 and met2 from 0.62 um inside every edge, so an edge that lies 0.8 um outside a grid line puts only 0.18 um of obstruction into the gcell in front of it, and that gcell keeps its tracks.
+Every edge with port-0 pins follows this rule: the west edges of columns 0 and 1 lie 0.8 um below a grid line, the east edge of column 2 0.8 um above one, row A's top edge 0.8 um above one and the bottom edges of rows B and C 0.8 um below one.
+The two side edges of a macro share one grid phase, and so do its top and bottom, so the port-1 side of columns 0 and 1 puts 5.48 um into its gcell and the port-1 top edge of rows B and C 1.12 um.
+Up to release 1.2 the west edge of column 1 put 4.90 um of obstruction into the gcell in front of its port-0 pins.
+The floorplan check holds every macro at its place and every port-0 edge on the rule.
+
+In front of each port-0 edge the rows are cut, so that no cell stands in the gcells that the pins' wires need.
+The cut holds one routing track for each pin of the edge at the routing reserves, in whole gcells out to a grid line, and runs one gcell past the first and the last pin.
+Side pins (addr0[8:2], clk0, csb0 and web0, 10 pins) leave sideways and turn onto vertical tracks, 15 in a gcell, so one gcell is cut, 6.10 um deep.
+Data pins (din0, dout0, wmask0, addr0[1:0], and the port-1 pins addr1[8:7] that the macro puts on the same edge, 72 pins) turn onto horizontal tracks, 20 in a gcell, so four gcells are cut, 26.80 um deep.
+The cut ends at the last port-0 data pin, so that the two tie cells of addr1[8:7] stand beside their pins, in the bus channel for row B and in the bands for rows A and C.
+
 The bands are, north to south (y in um from the die's origin):
 
 .. list-table::
@@ -41,31 +54,31 @@ The bands are, north to south (y in um from the die's origin):
      - 416.54
      - slice 0 of each ring, pins facing north
    * - Tie channel
-     - 1408.40 to 1440.36
-     - 31.96
+     - 1409.34 to 1440.36
+     - 31.02
      - port 1 ties of rows A and B
    * - Row B
-     - 991.86 to 1408.40
+     - 992.80 to 1409.34
      - 416.54
      - slice 1, pins facing the bus channel
    * - Bus channel
-     - 610.40 to 991.86
+     - 611.34 to 992.80
      - 381.46
      - pass-through stages and bus, ring logic
    * - Tie channel
-     - 580.40 to 610.40
+     - 581.34 to 611.34
      - 30.00
      - port 1 ties of row C
    * - Row C
-     - 163.86 to 580.40
+     - 164.80 to 581.34
      - 416.54
      - slice 2, pins facing the south band
    * - South band
-     - 10.88 to 163.86
-     - 152.98
+     - 10.88 to 164.80
+     - 153.92
      - command, aligner, framer and timestamp logic, host, test and reset pins
 
-The columns leave a strip of 374.90 um west of columns 0 and 1 and east of column 2, and 60 um between columns 1 and 2.
+The columns leave strips of 375.48 um west of column 0, 372.60 um between columns 0 and 1 and 373.18 um east of column 2, and 63.70 um between columns 1 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -76,17 +89,17 @@ The columns leave a strip of 374.90 um west of columns 0 and 1 and east of colum
      - Rows B and C
      - Port 0 side pins face
    * - 0
-     - 385.02
+     - 385.60
      - MX
      - R0
      - strip 0, west
    * - 1
-     - 1443.48
+     - 1441.30
      - MX
      - R0
      - strip 1, west
    * - 2
-     - 2186.84
+     - 2188.10
      - R180
      - MY
      - strip 2, east
@@ -156,6 +169,12 @@ met4 straps of 1.6 um run north to south at a pitch of 27.14 um, and met5 straps
 The met5 straps are the block's supply pins, VDD and VSS.
 Over each SRAM only met5 runs, and it lands on the macro's own met4 supply bars (vccd1, vssd1).
 
+Each rail meets a met4 strap of its own net every 217 um, at one strap in eight of that net, and the rail of the same net one row up meets the next strap, so that the via stacks of neighbouring rails do not line up.
+A full grid puts a stack of met1 to met4 vias on every rail under every strap, and global routing counts the met2 and met3 pads of each stack against its whole gcell.
+With a stack on every rail each strap took about a quarter of the met3 tracks across the bus channel, and the straps every 27 um set the channel's horizontal capacity (run ``r13-vias`` in ``runs/r13-release.rst``).
+With a feed every 217 um the worst static drop of the sign-off run rose from 0.45 mV (0.025%) in ``r12-release`` to 3.36 mV (0.187%), against the limit of 3%.
+A rail piece that would meet no strap by that rule keeps its middle stack.
+
 Clock structure
 ---------------
 
@@ -203,7 +222,7 @@ The builder then builds the core tree in a run of its own, to the inputs of the 
 Its tree is kept, and the flow's own run builds the design clocks afterwards with the time behind their root and entry gates counted, which their free registers need.
 Counting that time for the core tree gave eleven levels and 4.5 ns, and weak cells (clkinv_8, clkinvlp_2) on its latest paths took up to 0.45 ns each.
 After the trees the flow sets upper-tree cells of size 6 or less to size 8, and builder leaves of size 4 or less to size 8 where they drive more than four loads, but never a cell of the last level.
-It also sets the core clock mux, which the RTL instantiates as a mux2_4, to mux2_8. On the same tree that takes 0.06 ns off the mux's arc into the first tree cell and about 0.1 ns off every core_clk and scan_clk path, which brought scan_clk from 3.227 to 3.134 ns.
+It also sets the core clock mux and the three dclk muxes, which the RTL instantiates as mux2_4, to mux2_8. On the same tree that takes 0.06 ns off the mux's arc into the first tree cell and about 0.1 ns off every core_clk and scan_clk path, which brought scan_clk from 3.227 to 3.134 ns in release 1.2. On the dclk0 mux it took 0.075 ns off scan_clk's arc in release 1.3.
 The clock report gives the free-minus-gated difference of mean arrivals on each net of the level above the last.
 
 The tree builder aims at a slew of 0.25 ns at its sinks, its cells run at most 1,000 um apart and its leaf clusters span at most 200 um.
@@ -226,25 +245,25 @@ The tree's row takes release 1.0 as its reference, which reached its leaf inputs
 
    * - Path and stage
      - Budget
-     - Release 1.2, latest core_clk register
+     - Release 1.3, latest core_clk register
    * - pin and root mux
      - 0.45
      - 0.39
    * - tree from the mux to the last level's input
      - 2.15
-     - 2.12 (8 cells)
+     - 2.00 (8 cells)
    * - last-level cell and its registers
      - 0.52
-     - 0.55
+     - 0.60
    * - core_clk total
      - 3.12, aim 3.2, limit 3.5
-     - 3.062
+     - 2.983
    * - scan_clk to the core registers
      - 0.48 to the mux output, then the core tree, aim 3.2
-     - 0.47, total 3.134
+     - 0.46, total 3.055
    * - scan_clk through a dclk mux
      - trunk 0.70, mux and root gate 0.77, tree 1.73
-     - dclk0 0.84, 0.97, 1.20 (3.01); dclk1 2.96; dclk2 3.01
+     - dclk0 0.82, 0.89, 1.55 (3.254); dclk1 2.778; dclk2 2.833
 
 Skew is the latest minus the earliest late arrival, so the derate adds only 5% of the real spread.
 The 0.5 ns aim thus allows about 0.47 ns of real spread, shared by the upper tree, the load spread of the last level, the gated-to-free match and the SRAM branches.
@@ -253,7 +272,7 @@ Unevened, the last level's loads would spread from 5 to 43 fF and its delay by 0
 Measured clocks
 ---------------
 
-Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``r12-release`` with extracted parasitics.
+Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock, both in ns, in run ``r13-release`` with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -266,39 +285,41 @@ Insertion is the latest clock arrival at a register or SRAM clock pin, and skew 
      - ff insertion
      - ff skew
    * - core_clk
-     - 3.062
-     - 0.396
-     - 1.811
-     - 0.244
-     - 1.287
-     - 0.197
+     - 2.983
+     - 0.380
+     - 1.752
+     - 0.239
+     - 1.245
+     - 0.185
    * - dclk0
-     - 2.241
-     - 0.112
-     - 1.210
-     - 0.051
-     - 0.819
-     - 0.041
+     - 2.448
+     - 0.221
+     - 1.344
+     - 0.100
+     - 0.915
+     - 0.067
    * - dclk1
-     - 2.503
-     - 0.142
-     - 1.364
-     - 0.077
+     - 2.380
+     - 0.061
+     - 1.334
+     - 0.059
      - 0.913
-     - 0.055
+     - 0.054
    * - dclk2
-     - 2.508
-     - 0.151
-     - 1.362
-     - 0.057
-     - 0.918
-     - 0.040
+     - 2.313
+     - 0.050
+     - 1.306
+     - 0.064
+     - 0.893
+     - 0.054
    * - scan_clk
-     - 3.134
-     - 0.396
-     - 1.853
-     - 0.299
-     - 1.315
-     - 0.271
+     - 3.254
+     - 0.579
+     - 1.843
+     - 0.335
+     - 1.273
+     - 0.251
+
+scan_clk reaches the domain 0 registers through the dclk0 mux 54 ps past the release's 3.2 ns aim, within the 3.5 ns limit (``runs/r13-release.rst``).
 
 The worst clock pin slew at tt is 133.9 ps, read with the extraction rules that sign-off uses, against the limit of 150 ps and the aim of 140 ps.

@@ -6,7 +6,7 @@ It takes the chip's core clock, three recovered link clocks and their resets, ta
 This page tells you what the chip top must provide around it and which views you get.
 The ports and the host protocol are in *Kowloon-SKB interface*. The reasons behind the numbers are in *Kowloon-SKB specification*, and the outline, pins and clock trees in *Kowloon-SKB floorplan and clocks*.
 
-Every figure of a layout on this page is of the handed-off layout of release 1.2, run ``r12-release``, and names it.
+Every figure of a layout on this page is of the handed-off layout of release 1.3, run ``r13-release``, and names it.
 The runs are described in ``runs/``.
 The comparison with the pass-through pins of releases 1.0 and 1.1 names its own runs.
 When a later run replaces the layout, take the new figures from the commands that the last section lists.
@@ -111,7 +111,7 @@ The check fails on a missing or empty view, on a view that does not read, on any
 A session that times no setup or no hold path fails too, so a model of the wrong mode does not pass.
 The macro session reads a copy of the SDC in which each budget counts from the block's clock pin, with the clock arrival at its reference register that the netlist session measured added.
 
-Read back as a macro, the models of run ``r12-release`` give these worst slacks, in ns:
+Read back as a macro, the models of run ``r13-release`` give these worst slacks, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -122,20 +122,21 @@ Read back as a macro, the models of run ``r12-release`` give these worst slacks,
      - Shift setup
      - Shift hold
    * - ss_100C_1v60
-     - +0.597
-     - +0.547
-     - +8.108
-     - +0.419
+     - +0.964
+     - +0.553
+     - +9.843
+     - +0.544
    * - tt_025C_1v80
-     - +3.400
-     - +0.266
-     - +15.129
-     - +0.197
+     - +3.659
+     - +0.264
+     - +15.825
+     - +0.229
    * - ff_n40C_1v95
-     - +4.166
-     - +0.149
-     - +17.894
-     - +0.109
+     - +4.140
+     - +0.141
+     - +18.298
+     - +0.119
+
 
 Routed ECO
 ~~~~~~~~~~
@@ -197,7 +198,7 @@ Each corner's Liberty views are timed without the SDC's driving cells, so that y
 Pins and supplies
 -----------------
 
-The die is 3,254.56 x 2,041.60 um in run ``r12-release``, and its outline is fixed from the RTL freeze on.
+The die is 3,254.56 x 2,041.60 um in run ``r13-release``, and its outline is fixed from the RTL freeze on.
 Signal pins are on met2 on the north and south edges and on met3 on the west and east edges.
 The layout carries every pin shape on both GDS datatypes 16 and 20, so your wires reach the pins whichever datatype your flow reads.
 
@@ -232,13 +233,13 @@ The layout carries every pin shape on both GDS datatypes 16 and 20, so your wire
    * - ``pass_in_*``
      - west
      - met3
-     - 621.86 to 980.22 um above the die's origin, bit 0 lowest, 1.36 to 2.04 um apart
+     - 622.54 to 981.58 um above the die's origin, bit 0 lowest, 1.36 to 2.04 um apart
    * - ``pass_out_*``
      - east
      - met3
      - the height of the pass_in pin of the same bit
 
-The pass-through heights above are those of release 1.2 (run ``r12-release``).
+The pass-through heights above are those of release 1.3 (run ``r13-release``). They lie one met3 track (0.68 um) higher than in release 1.2 (run ``r12-release``, 621.86 to 980.22 um), because the pins are spread over the bus channel, which moved up 0.94 um with rows B and C, so a top built against release 1.2 must move its pass-through wires by that track.
 Releases 1.0 and 1.1 (runs ``d11-ports`` and ``g11-release``, both measured on layouts rebuilt from their commits) have their pass-through pins elsewhere, and a straight bus does not reach their east edge.
 A top built against either of them must move its pass-through wires.
 
@@ -329,7 +330,7 @@ Define it at the top as the block's SDC does, as a generated clock at the block'
 When dclkn starts while the domain's reset is asserted, and again after ``core_rst_n`` falls, up to three pulses can pass before the gate closes, so the link's logic must accept them.
 In shift mode the same pins carry scan_clk.
 
-In run ``r12-release`` at ss the forwarded clocks reach ``gclk0`` to ``gclk2`` 1.362 to 1.521 ns after their dclk pins, and 1.818 to 2.187 ns after scan_clk in shift mode (clock report).
+In run ``r13-release`` at ss the forwarded clocks reach ``gclk0`` to ``gclk2`` 1.247 to 1.411 ns after their dclk pins, and 1.770 to 2.053 ns after scan_clk in shift mode (clock report).
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +338,7 @@ Insertion delay and skew
 Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock.
 The budget is 3.5 ns of insertion for every clock at ss, and a skew of 0.6 ns on core_clk and 0.5 ns on each dclk.
 scan_clk has no skew limit, because no scan chain crosses a domain.
-The figures of run ``r12-release`` (release 1.2), from the clock report with extracted parasitics, in ns:
+The figures of run ``r13-release`` (release 1.3), from the clock report with extracted parasitics, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -350,40 +351,40 @@ The figures of run ``r12-release`` (release 1.2), from the clock report with ext
      - ff insertion
      - ff skew
    * - core_clk
-     - 3.062
-     - 0.396
-     - 1.811
-     - 0.244
-     - 1.287
-     - 0.197
+     - 2.983
+     - 0.380
+     - 1.752
+     - 0.239
+     - 1.245
+     - 0.185
    * - dclk0
-     - 2.241
-     - 0.112
-     - 1.210
-     - 0.051
-     - 0.819
-     - 0.041
+     - 2.448
+     - 0.221
+     - 1.344
+     - 0.100
+     - 0.915
+     - 0.067
    * - dclk1
-     - 2.503
-     - 0.142
-     - 1.364
-     - 0.077
+     - 2.380
+     - 0.061
+     - 1.334
+     - 0.059
      - 0.913
-     - 0.055
+     - 0.054
    * - dclk2
-     - 2.508
-     - 0.151
-     - 1.362
-     - 0.057
-     - 0.918
-     - 0.040
+     - 2.313
+     - 0.050
+     - 1.306
+     - 0.064
+     - 0.893
+     - 0.054
    * - scan_clk
-     - 3.134
-     - 0.396
-     - 1.853
-     - 0.299
-     - 1.315
-     - 0.271
+     - 3.254
+     - 0.579
+     - 1.843
+     - 0.335
+     - 1.273
+     - 0.251
 
 The clock report takes late arrivals only, so the 5% late derate adds only 5% of the real spread to the skew.
 
@@ -411,7 +412,7 @@ You need no timing relation between them and any clock at the top, but each low 
 A domain whose clock does not run during a core reset is reset as its clock starts.
 
 Every release is checked for recovery and removal from the synchronizer's second stage.
-In run ``r12-release`` the worst recovery slack is +1.381 ns at ss and the worst removal slack +0.179 ns at ff, by the sign-off run's own timing.
+In run ``r13-release`` the worst recovery slack is +3.127 ns at ss and the worst removal slack +0.157 ns at ff, by the sign-off run's own timing.
 The report *Recovery and removal* in the sign-off reports lists the checks of each reset and corner, and ``scripts/recovery_report.py`` writes it from the timing reports of a sign-off run.
 
 Pass-through bus
@@ -420,7 +421,7 @@ Pass-through bus
 ``pass_in_valid`` and ``pass_in_data`` enter on the west edge, and ``pass_out_valid`` and ``pass_out_data`` leave on the east edge, exactly two core_clk cycles later.
 The bus is registered at both ends, and the block budgets 6.6 ns of the 12 ns cycle outside it at each end.
 The budgets count from the mean arrival of core_clk at the block's port registers, so when you balance the bus against the neighbour, count the block's own clock arrival at its pass-through registers.
-The table gives it for run ``r12-release`` from the core_clk pin, in ns.
+The table gives it for run ``r13-release`` from the core_clk pin, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -429,16 +430,16 @@ The table gives it for run ``r12-release`` from the core_clk pin, in ns.
      - first stage (``pass_in`` capture), earliest to latest, mean
      - second stage (``pass_out`` launch), earliest to latest, mean
    * - ss_100C_1v60
-     - 2.835 to 2.905, 2.852
-     - 2.685 to 2.815, 2.732
+     - 2.718 to 2.877, 2.768
+     - 2.635 to 2.784, 2.684
    * - tt_025C_1v80
-     - 1.674 to 1.720, 1.684
-     - 1.580 to 1.671, 1.613
+     - 1.615 to 1.723, 1.649
+     - 1.564 to 1.669, 1.600
    * - ff_n40C_1v95
-     - 1.180 to 1.213, 1.195
-     - 1.117 to 1.179, 1.139
+     - 1.148 to 1.222, 1.172
+     - 1.114 to 1.188, 1.141
 
-Release 1.2 moves these arrivals from release 1.1 with the new core tree, so a top balanced to release 1.1 must be balanced again.
+Each release moves these arrivals with its core tree, so a top balanced to an earlier release must be balanced again.
 Pins are placed in bit order, so the neighbour's bus can run straight.
 
 .. list-table::
@@ -463,8 +464,8 @@ Pins are placed in bit order, so the neighbour's bus can run straight.
      - dclkn
      - 9.0 ns in
 
-Every budget is met in run ``r12-release`` by the sign-off run's slack check.
-There the port registers' clock arrivals lie at most 0.165 ns from the mean arrival of core_clk at ss that the budgets count from, and at most 0.259 ns from that of scan_clk in shift mode.
+Every budget is met in run ``r13-release`` by the sign-off run's slack check.
+There the port registers' clock arrivals lie at most 0.137 ns from the mean arrival of core_clk at ss that the budgets count from, and at most 0.291 ns from that of scan_clk in shift mode.
 
 Power and IR drop
 -----------------
@@ -476,12 +477,12 @@ The drop of your grid from the pads to the block's met5 pins adds to it, and the
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ``r12-release``)
+   * - Figure (run ``r13-release``)
      - Value
    * - worst static IR drop, either rail
-     - 0.025% (0.45 mV)
+     - 0.187% (3.36 mV), with each rail fed at one met4 strap in eight (release 1.2: 0.025%)
    * - power at the workload
-     - 84.9 mW, of which 47.9 mW is the SRAM estimate
+     - 85.2 mW, of which 47.9 mW is the SRAM estimate
 
 Both figures are estimates for the SRAMs, whose only power data are their typical view and the specification's allowance of 3 mW for each macro.
 
@@ -529,22 +530,22 @@ It leaves out the setup time of the ``SCE`` pins and the clock insertion delay a
 .. list-table::
    :header-rows: 1
 
-   * - Pins (run ``r12-release``, ss)
+   * - Pins (run ``r13-release``, ss)
      - Latest arrival
      - At
    * - test enables of the 1,040 clock gates
-     - 11.865 ns
-     - ``u_ring2.u_gate_drain.u_cell/SCE``
+     - 11.163 ns
+     - ``u_ring0.u_gate_rebuilt_slice0.u_cell_part1/SCE``
    * - scan selects of the 9,497 scan flops
-     - 11.494 ns
-     - ``u_ring0.newest_wide[46]$_DFF_P_/SCE``
+     - 10.077 ns
+     - ``u_ring0.u_slice0.dout_q[11]$_DFF_P_/SCE``
 
-The settle time of ``scan_en`` is therefore 11.865 ns, almost a whole core_clk period.
+The settle time of ``scan_en`` is therefore 11.163 ns, almost a whole core_clk period.
 
 Refreshing the figures
 ----------------------
 
-The figures on this page come from layout run ``r12-release`` (its sources at commit 089b96a) and its whole sign-off run.
+The figures on this page come from layout run ``r13-release`` (its sources at commit a99a164) and its whole sign-off run.
 When you take the views of a later run, run the commands below on its layout, refresh each figure from the output named, and name the new run beside it.
 The layout commands read ``build/flow/results/sky130hd/kowloon_skb/base/``.
 Run ``make scan-en-settle`` after ``make handoff``, whose ss parasitics it reads, and the recovery report on the folder of a whole sign-off run (``make signoff-run``).

@@ -1,11 +1,40 @@
 Kowloon-SKB release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 cuts the global-route overflow at its cause, puts the power_up bench run back into the sign-off, and closes the findings of the release 1.2 review, on the RTL, outline, modes, clock structure, reserves and limits of release 1.2.
+It is the layout ``r13-release``, built from the sources of commit a99a164; the README names the release commit and the clean-checkout runs that confirmed it.
+
+Changes
+~~~~~~~
+
+- Every macro edge with port-0 pins lies 0.8 um outside a gcell grid line, so its obstruction leaves the gcell in front of the pins its tracks. Columns 0 to 2 moved by up to 2.18 um and rows B and C up by 0.94 um; the floorplan check holds the places.
+- The rows are cut in front of every port-0 edge, one gcell deep on the side and four on the data edge, and end at the last port-0 pin so that the addr1[8:7] ties stand beside their pins.
+- Each rail meets one met4 strap in eight of its net, staggered from rail to rail, where every strap took 137 of the bus channel's 522 met3 tracks before.
+- Pass-through repeaters on pieces over 300 um become inv_4 after global routing, every SRAM clock pin gets an antenna diode, and the three dclk muxes take the mux2_8 after the tree.
+- ``make congestion-report`` gives the overflow of the first global route by layer, gcell edge, place and net class, with a map.
+- The bench gives every reset an edge at the start, counts STOPS by the rule that the interface now states, checks the pulses inside a reset, and runs power_up in the sign-off. A bench of the clock gates catches mutant 8, and a proof of the framer's response flag catches mutant 102.
+- Each corner has a Liberty view of shift mode, the read-back passes every item, and the integration notes give the settle time of scan_en and take every figure from ``r13-release``.
+
+Results
+~~~~~~~
+
+The first global route overflows by 42 tracks (release 1.2: 172), and the whole sign-off run gave SIGNOFF PASS with power_up among its runs.
+core_clk reaches 2.983 ns at ss (skew 0.380 ns), setup slack is +0.997 ns, standard-cell power 37.35 mW and cell area 448,302 um2.
+
+Left open
+~~~~~~~~~
+
+The overflow is not 0: after the plan's three structures (143, 165 and 198 tracks) and the thinned rail vias, 42 tracks stay, most of them on met1 where the strip between columns 0 and 1 meets the bus channel above ring 1's row C, and the row stands in ``signoff/pending``, so ``make signoff`` ends in a failure on that one check.
+scan_clk misses the 3.2 ns aim by 54 ps through the dclk0 mux, within its 3.5 ns limit, and the pass-through pins moved up one met3 track.
+
 Release 1.2
 -----------
 
 Release 1.2 brings every clock back within the specification's 3.5 ns of insertion delay at ss with the 99 core clock gates in, keeps the power, area and setup goals of release 1.1, and closes the findings of the release 1.1 review.
-It is commit f0353b1, layout ``r12-release``. A clean clone of that commit gave SIGNOFF PASS in ``make signoff`` (29 checks) and in ``signoff run --release`` (30 checks, the lock among them), as ``signoff/reports/release-1.2.txt`` records.
+It is commit f0353b1, layout ``r12-release``. In a clean clone of that commit ``make signoff`` ended in a failure: its sign-off run gave SIGNOFF PASS (29 checks) and 6 of its 7 own checks passed, but the global-route overflow check failed (172 tracks), so make exited non-zero. ``signoff run --release`` in a second clone gave SIGNOFF PASS (30 checks, the lock among them), as ``signoff/reports/release-1.2.txt`` records.
 
 Changes
 ~~~~~~~

@@ -334,6 +334,141 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 172
      - 0
      - 3,070,285 (47%)
+   * - ``r13-diagnosis``
+     - f0353b1
+     - tree stage, routed again by the congestion report
+     - -
+     - -
+     - -
+     - 172
+     - -
+     - -
+   * - ``r13-keepout``
+     - uncommitted
+     - failed at detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r13-grid``
+     - uncommitted
+     - global route
+     - -
+     - -
+     - -
+     - 143
+     - -
+     - -
+   * - ``r13-band-try``
+     - uncommitted
+     - failed at detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r13-band``
+     - uncommitted
+     - global route
+     - -
+     - -
+     - -
+     - 165
+     - -
+     - -
+   * - ``r13-strips-try``
+     - uncommitted
+     - global route
+     - -
+     - -
+     - -
+     - 452
+     - -
+     - -
+   * - ``r13-strips``
+     - uncommitted
+     - global route
+     - -
+     - -
+     - -
+     - 198
+     - -
+     - -
+   * - ``r13-vias``
+     - uncommitted
+     - GDS
+     - +0.907 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - 67
+     - -
+     - -
+   * - ``r13-corner``
+     - uncommitted
+     - GDS
+     - +0.802 (sign-off)
+     - 0
+     - +0.102 (sign-off)
+     - 61
+     - -
+     - -
+   * - ``r13-rows``
+     - uncommitted
+     - GDS
+     - +1.123 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - 65
+     - -
+     - -
+   * - ``r13-stripcap``
+     - uncommitted
+     - GDS
+     - -
+     - -
+     - -
+     - 32
+     - -
+     - -
+   * - ``r13-stripcap12``
+     - uncommitted
+     - GDS
+     - -
+     - -
+     - -
+     - 53
+     - -
+     - -
+   * - ``r13-rows12``
+     - uncommitted
+     - GDS
+     - -
+     - -
+     - -
+     - 51
+     - -
+     - -
+   * - ``r13-sized``
+     - uncommitted
+     - GDS
+     - +0.909 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - 67
+     - -
+     - -
+   * - ``r13-release``
+     - see the README
+     - GDS and hand-off views, FIFO_DEPTH = 11
+     - +0.997 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - 42
+     - 0
+     - cells 448,302 (sign-off)
 
 ``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
 The trial routes of ``d20-place`` come from the picture step (``make images``).
@@ -356,3 +491,4 @@ Records
 - ``d11-ports.rst``: the fixed RTL, the upper core tree, the size correction to FIFO_DEPTH = 11 and the layout of release 1.0.
 - ``g11-release.rst``: the runs of release 1.1 (gated RTL, pass-through placement), their table, and the layout ``g11-release``.
 - ``r12-release.rst``: the runs of release 1.2 (the core tree's last level by script, the pass_out pins in their rows), the trials of the tree stage, the area ledger, and the layout ``r12-release`` that the documents quote. The r12 rows before ``r12-steiner`` give no WNS or hold, which were read from the clock report and the flow's logs only.
+- ``r13-release.rst``: the runs of release 1.3 (the macros' port-0 edges on the gcell grid, the rows cut in front of their pins, the rail via stacks thinned), the diagnosis of the overflow, the congestion maps, and the layout ``r13-release``. Its runs before ``r13-vias`` were judged at global route only, and the sign-off figures of its routed trials come from sign-off's slack and electrical checks alone.

@@ -25,17 +25,17 @@ kowloon_skb,bench_random_stop_latency_dclk2_ps,81000
 kowloon_skb,bench_random_stops_dclk0,63
 kowloon_skb,bench_random_stops_dclk1,63
 kowloon_skb,bench_random_stops_dclk2,60
-kowloon_skb,cell_area_um2,444148
-kowloon_skb,cell_power_mw,36.9731
+kowloon_skb,cell_area_um2,448302
+kowloon_skb,cell_power_mw,37.3535
 kowloon_skb,core_area_um2,6.52751e+06
 kowloon_skb,die_area_um2,6.64451e+06
 kowloon_skb,excepted_endpoints,2388
 kowloon_skb,exceptions,10
-kowloon_skb,hold_slack_ns,0.124591
+kowloon_skb,hold_slack_ns,0.113926
 kowloon_skb,max_delays_ns,10
 kowloon_skb,period_ns,12
-kowloon_skb,power_mw,84.8564
-kowloon_skb,setup_slack_ns,0.661753
+kowloon_skb,power_mw,85.2378
+kowloon_skb,setup_slack_ns,0.997225
 kowloon_skb,synth_cells,19214
-kowloon_skb,timed_endpoints,43366
-kowloon_skb,wire_length_um,4.01161e+06
+kowloon_skb,timed_endpoints,43418
+kowloon_skb,wire_length_um,4.12118e+06
