@@ -77,3 +77,6 @@ Release 1.2
 
 In the whole sign-off run of layout ``r12-release`` the stop and restart figures of the random runs on the RTL equal those of releases 1.0 and 1.1 (seed 1: 63, 63 and 60 STOPs, 60, 60 and 65 RESTARTs, 8 dumps by pin and 2 by command, 10 of 10 snapshots matched), since the RTL and the random runs are unchanged; the new runs of this release are chained behind overflow_again.
 The gate-level check passed its 24 items on the routed netlist of ``r12-release``, the twelve random runs among them; their own figures were not read out for this record.
+
+In the whole sign-off run of layout ``r13-release`` the stop and restart figures that the sign-off records (``runs/signoff.csv``: 63, 63 and 60 STOPs, 60, 60 and 65 RESTARTs, 8 dumps by pin and 2 by command, 10 of 10 snapshots matched) equal those of release 1.2. The bench now gives every reset an edge at the start and counts STOPS by the interface's rule, and every STOPS figure of the random runs is unchanged (``tb/README.rst``); power_up is chained before gaps.
+The gate-level check passed its 24 items on the routed netlist of ``r13-release``, the twelve design runs among them; their own figures were not read out for this record.
