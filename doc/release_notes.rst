@@ -5,7 +5,7 @@ Release 1.3
 -----------
 
 Release 1.3 cuts the global-route overflow at its cause, puts the power_up bench run back into the sign-off, and closes the findings of the release 1.2 review, on the RTL, outline, modes, clock structure, reserves and limits of release 1.2.
-It is the layout ``r13-release``, built from the sources of commit a99a164; the README names the release commit and the clean-checkout runs that confirmed it.
+It is commit 5137f4a, layout ``r13-release`` from the sources of commit a99a164. In a clean clone of that commit ``make signoff`` ended in a failure: its sign-off run gave SIGNOFF PASS (30 checks, the lock among them) and 6 of its 7 own checks passed, but the global-route overflow check failed (42 tracks). ``signoff run --release`` in the same clone gave SIGNOFF PASS (30 checks), as ``signoff/reports/release-1.3.txt`` records.
 
 Changes
 ~~~~~~~
