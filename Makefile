@@ -42,7 +42,8 @@ HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 .PHONY: layout-image all synth views floorplan place cts grt route eco gds signoff ci model bench \
 	check-floorplan check-constraints signoff-run placed-def placed-netlist images equivalence early \
 	lock-design-bench timing-report handoff check-views scan-en-settle recovery-report buffer-count \
-	power-classes congestion-report
+	power-classes congestion-report signoff-run-eco eco-xprop eco-xprop-netlist eco-scan-shift \
+	eco-clock-report eco-clock-compare current-density current-density-test eco-current-density
 
 all: gds
 
@@ -128,6 +129,80 @@ gds: eco
 		cp $(ECO_DB) $(RESULTS)/5_route.odb && cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc && \
 		$(FLOW) do-finish do-gds && \
 		klayout -b -r flow/gds_pins.py -rd gds=$(RESULTS)/6_final.gds)
+
+# Release 1.4 functional ECO
+# The ECO patches a copy of the sources, synthesizes it, and carries the
+# changed cone into the routed database of the base flow, with spare cells.
+# Its layout is the FLOW_VARIANT e14 of the same flow.
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_WORK = $(ECO_DIR)/work
+ECO_PATCH = eco/release-1.4.patch
+ECO_NETLIST = $(ECO_DIR)/synth/kowloon_skb.v
+ECO_VARIANT = e14
+ECO_RESULTS = $(WORK_HOME)/results/sky130hd/kowloon_skb/$(ECO_VARIANT)
+ECO_LOGS = $(WORK_HOME)/logs/sky130hd/kowloon_skb/$(ECO_VARIANT)
+ECO_THREADS = 8
+ECO_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM_NAME).lef
+ECO_LIBS = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_VIEW_LIB)
+ECO_ENDPOINTS = $(foreach bit,8 9 10 11 12 13 14 15,u_cmd.resp_data_q[$(bit)]$$_DFF_P_/D)
+ECO_SOURCES = $(ECO_PATCH) $(SYNTH_INPUTS) design.json $(wildcard tb/*.sv) $(wildcard doc/*.rst) \
+	scripts/eco_design.py
+ECO_PNR = $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS)
+ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+leaf_rule = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS ?= //p' $(FLOW_HOME)/platforms/sky130hd/config.mk)
+
+.PHONY: eco-source eco-synth functional-eco eco-gds
+
+# Patched copy of the sources, with a design description for sign-off
+eco-source:
+	$(call stage,eco-source,$(ECO_SOURCES),,$(ECO_DIR)/design.json,\
+		rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && \
+		tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(ECO_SRC) && \
+		patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH) && \
+		python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_DIR)/design.json $(ECO_SRC))
+
+eco-synth: eco-source
+	$(call stage,eco-synth,$(ECO_SRC)/rtl/files.f $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/constraints/func.sdc tools/synth.tcl,\
+		$(ECO_SYNTH_CMD),$(ECO_NETLIST),$(ECO_SYNTH_CMD))
+
+# Cone, edit, routing with every other net held, and the routed repair
+FUNCTIONAL_ECO_INPUTS = $(ECO_NETLIST) $(STAMPS)/gds flow/eco_cone.tcl flow/functional_eco.tcl \
+	flow/spares.tcl flow/eco_route.tcl scripts/def_splice.py flow/eco_import.tcl
+functional-eco: eco-synth gds
+	$(call stage,functional-eco,$(FUNCTIONAL_ECO_INPUTS),$(FLOW_SETTINGS) $(ECO_THREADS),$(ECO_RESULTS)/5_3_eco.odb,\
+		rm -rf $(ECO_WORK) $(ECO_RESULTS) && mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_LOGS) && \
+		ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(ECO_LIBS)" ECO_NETLIST=$(ECO_NETLIST) ECO_ENDPOINTS='$(ECO_ENDPOINTS)' \
+			ECO_CONE=$(ECO_WORK)/cone.tcl $(ECO_PNR) flow/eco_cone.tcl > $(ECO_WORK)/cone.log 2>&1 && \
+		grep '^eco_cone:' $(ECO_WORK)/cone.log && \
+		ECO_START_DB=$(RESULTS)/6_final.odb ECO_LIBS="$(ECO_LIBS)" ECO_FAST_LIBS="$(LIBS_ff_n40C_1v95)" \
+			ECO_SDC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd ECO_CONE=$(ECO_WORK)/cone.tcl \
+			ECO_SPARES=flow/spares.tcl ECO_OUT=$(ECO_WORK) FILL_CELLS="$(ECO_FILL_CELLS)" \
+			CORE_LEAF_REGISTERS=$(call leaf_rule,CORE_LEAF_REGISTERS) CORE_LEAF_LOAD_FF=$(call leaf_rule,CORE_LEAF_LOAD_FF) \
+			CORE_LEAF_WIRE_FF_PER_UM=$(call leaf_rule,CORE_LEAF_WIRE_FF_PER_UM) \
+			$(ECO_PNR) flow/functional_eco.tcl > $(ECO_WORK)/edit.log 2>&1 && \
+		grep '^functional_eco:' $(ECO_WORK)/edit.log && \
+		ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_WORK)/edited.def ECO_CHANGED_NETS=$(ECO_WORK)/changed_nets.txt \
+			ECO_OUT=$(ECO_WORK) MIN_ROUTING_LAYER=$(call leaf_rule,MIN_ROUTING_LAYER) \
+			MAX_ROUTING_LAYER=$(call leaf_rule,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(call leaf_rule,MIN_CLK_ROUTING_LAYER) \
+			$(ECO_PNR) flow/eco_route.tcl > $(ECO_WORK)/route.log 2>&1 && \
+		grep '^eco_route:' $(ECO_WORK)/route.log && \
+		python3 scripts/def_splice.py $(ECO_WORK)/edited.def $(ECO_WORK)/routed.def $(ECO_WORK)/changed_nets.txt \
+			$(ECO_WORK)/spliced.def && \
+		ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_WORK)/spliced.def ECO_DB=$(ECO_RESULTS)/5_3_eco.odb \
+			ECO_OUT=$(ECO_WORK) $(ECO_PNR) flow/eco_import.tcl > $(ECO_WORK)/import.log 2>&1 && \
+		grep '^eco_import:' $(ECO_WORK)/import.log && \
+		cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc && test -f $(ECO_RESULTS)/5_3_eco.odb)
+
+# GDS of the ECO, through the same pin step as the base layout
+eco-gds: functional-eco
+	$(call stage,eco-gds,$(STAMPS)/functional-eco flow/gds_pins.py,$(FLOW_SETTINGS),$(ECO_RESULTS)/6_final.gds,\
+		cp $(ECO_RESULTS)/5_3_eco.odb $(ECO_RESULTS)/5_route.odb && \
+		cp $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_route.sdc && \
+		$(ECO_FLOW) do-finish do-gds > $(ECO_WORK)/finish.log 2>&1 && \
+		klayout -b -r flow/gds_pins.py -rd gds=$(ECO_RESULTS)/6_final.gds)
 
 # Placed database as DEF and netlist
 placed-def: place
@@ -288,8 +363,56 @@ images: placed-def
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 
-signoff: gds
-	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="signoff-run check-floorplan $(OWN_CHECK_LIST)"
+# Sign-off of the ECO layout, with the own checks that run on both layouts
+ECO_SIGNOFF_CONFIG = signoff/kowloon_skb_eco.toml
+ECO_SIGNOFF_OUT = build/signoff/kowloon_skb-eco
+ECO_OWN = OWN_RESULTS=$(ECO_RESULTS) OWN_NETLIST=$(ECO_RESULTS)/6_final.v OWN_LAYOUT=$(ECO_RESULTS)/6_final.odb
+
+signoff-run-eco:
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG)
+
+eco-xprop:
+	cd $(ECO_SRC) && XPROP_WORK=$(CURDIR)/build/own_checks/xprop_e14 tests/xprop/run.sh
+
+eco-xprop-netlist:
+	XPROP_WORK=$(CURDIR)/build/own_checks/xprop_e14 $(MAKE) --no-print-directory xprop-netlist $(ECO_OWN)
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift $(ECO_OWN)
+
+eco-clock-report:
+	CLOCK_REPORT_DIR=$(CURDIR)/build/own_checks/clock_e14 $(MAKE) --no-print-directory clock-report $(ECO_OWN)
+
+# Every clock of the ECO layout within 5 ps of the base layout at ss
+eco-clock-compare:
+	python3 scripts/clock_compare.py build/own_checks/clock/clock_report.tsv \
+		build/own_checks/clock_e14/clock_report.tsv ss_100C_1v60 0.005
+
+# Current density of the supply network against the technology LEF
+CURRENT_RUN ?= build/signoff/kowloon_skb
+CURRENT_DEF ?= $(RESULTS)/6_final.def
+CURRENT_MACRO_LEFS ?= $(VIEWS)/$(SRAM_NAME).lef
+CURRENT_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+current-density:
+	python3 scripts/current_density.py $(CURRENT_RUN) $(CURRENT_DEF) $(CURRENT_TECH_LEF) \
+		$(addprefix --macro-lef ,$(CURRENT_MACRO_LEFS))
+
+current-density-test:
+	CURRENT_RUN=$(CURRENT_RUN) CURRENT_DEF=$(CURRENT_DEF) CURRENT_TECH_LEF=$(CURRENT_TECH_LEF) \
+		CURRENT_MACRO_LEFS="$(CURRENT_MACRO_LEFS)" tests/current_density/run.sh
+
+eco-current-density:
+	$(MAKE) --no-print-directory current-density CURRENT_RUN=$(ECO_SIGNOFF_OUT) CURRENT_DEF=$(ECO_RESULTS)/6_final.def
+
+BASE_CHECKS = signoff-run check-floorplan $(OWN_CHECK_LIST) current-density current-density-test
+ECO_CHECKS = signoff-run-eco eco-xprop eco-xprop-netlist eco-scan-shift eco-clock-report eco-clock-compare \
+	eco-current-density
+
+# Both layouts: release 1.3's configuration on the base layout and the
+# ECO's on e14, each with its own checks
+signoff: gds eco-gds
+	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="$(BASE_CHECKS) $(ECO_CHECKS)"
 
 # Buffers, inverters, delay and tie cells of the layout by cause
 buffer-count: gds
@@ -320,8 +443,10 @@ layout-image: gds
 early: placed-def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(WORK_HOME)/placed.def
 
-lock-design-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci
+# The RTL and bench of release 1.3 are frozen, so the checks run on the
+# patched copy with the ECO's configuration.
+lock-design-bench: eco-source
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci
 
 # Models and bench
 model:
