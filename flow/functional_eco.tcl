@@ -310,13 +310,6 @@ for {set round 0} {$round < 6} {incr round} {
     }
 }
 
-# Aim the revision ties at the changed registers
-foreach name $added_cells {
-    if {[string match *u_revision.* $name]} {
-        dict set new_places $name [list $endpoint_x $endpoint_y]
-    }
-}
-
 # Estimate the load of a clock leaf with one more register at a point
 set clock_pin_cap [dict create]
 proc pin_cap_ff {master pin} {
@@ -812,7 +805,24 @@ proc seat_cell {name aim_x aim_y} {
         / $::micron}]
 }
 
-# Seat the revision ties first, then the rest from the widest
+# Place of the gate that a revision tie drives
+proc tie_load_place {tie} {
+    foreach output {HI LO} {
+        set net [[$tie findITerm $output] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $tie} {
+                return [inst_center [$iterm getInst]]
+            }
+        }
+    }
+    error "functional_eco: revision tie [$tie getName] drives nothing"
+}
+
+# Seat the cells from the widest, and each revision tie last, beside the
+# gate of the read multiplexer that it drives
 proc seat_cells {names} {
     set ties {}
     set others {}
@@ -825,9 +835,13 @@ proc seat_cells {names} {
         }
     }
     set largest 0.0
-    foreach entry [concat $ties [lsort -integer -decreasing -index 1 $others]] {
+    foreach entry [concat [lsort -integer -decreasing -index 1 $others] $ties] {
         set name [lindex $entry 0]
         lassign [dict get $::new_places $name] x y
+        if {[string match *u_revision.* $name]} {
+            lassign [tie_load_place [$::block findInst $name]] x y
+            dict set ::new_places $name [list $x $y]
+        }
         set move [seat_cell $name $x $y]
         set largest [expr {max($largest, $move)}]
         if {$move > 40.0} {
