@@ -25,17 +25,22 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Collect the select pins of the scan flops and the test enables of the gates
+# A spare flop's SCE is tied low until an ECO stitches it into a chain, so
+# it is counted and left out.
 set flop_pins {}
 set gate_pins {}
+set spares 0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
-    if {[string match sky130_fd_sc_hd__sdf* $master]} {
+    if {[string match spare_* [get_full_name $cell]]} {
+        incr spares
+    } elseif {[string match sky130_fd_sc_hd__sdf* $master]} {
         lappend flop_pins [get_pins [get_full_name $cell]/SCE]
     } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
         lappend gate_pins [get_pins [get_full_name $cell]/SCE]
     }
 }
-puts "scan_en_settle: [llength $flop_pins] scan flop SCE pins, [llength $gate_pins] clock gate SCE pins"
+puts "scan_en_settle: [llength $flop_pins] scan flop SCE pins, [llength $gate_pins] clock gate SCE pins, $spares spare cells left out"
 if {![llength $flop_pins] || ![llength $gate_pins]} {
     error "scan_en_settle: no scan flop or no clock gate found"
 }
