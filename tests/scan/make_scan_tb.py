@@ -579,7 +579,12 @@ def main():
         print(f"chain {result['chain']}: {len(result['flops'])} flops traced{note}")
         problems += result["problem"] is not None
     total = sum(len(result["flops"]) for result in results)
-    print(f"{total} scan flops on chains, {len(unchained)} on none, {plain_flops} flops without scan")
+    # Spare flops have their clock and scan pins tied until an ECO uses them,
+    # so they stand on no chain.
+    spares = sorted(flop for flop in unchained if flop.lstrip("\\").startswith("spare_"))
+    unchained = [flop for flop in unchained if flop not in spares]
+    print(f"{total} scan flops on chains, {len(unchained)} on none, {plain_flops} flops without scan, "
+          f"{len(spares)} spare flops left out")
     for flop in sorted(unchained)[:10]:
         print(f"  not on a chain: {flop}")
     if problems or unchained:
