@@ -154,7 +154,7 @@ ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 leaf_rule = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS ?= //p' $(FLOW_HOME)/platforms/sky130hd/config.mk)
 
-.PHONY: eco-source eco-synth functional-eco eco-gds
+.PHONY: eco-source eco-synth functional-eco eco-gds layout-image-eco handoff-eco
 
 # Patched copy of the sources, with a design description for sign-off
 eco-source:
@@ -438,6 +438,16 @@ power-classes:
 layout-image: gds
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(RESULTS)/6_final.def SRAM_LEF=$(VIEWS)/$(SRAM_NAME).lef \
+		IMAGE_FILE=doc/images/kowloon_skb_layout.png openroad -threads 4 -exit flow/layout_image.tcl
+
+# Views of the ECO's layout, which release 1.4 hands off
+handoff-eco: eco-gds
+	$(MAKE) --no-print-directory handoff RESULTS=$(abspath $(ECO_RESULTS)) ROUTED_STAGE= HANDOFF=build/handoff_e14
+
+# Picture of the ECO's layout, the one that the README shows
+layout-image-eco: eco-gds
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(ECO_RESULTS)/6_final.def SRAM_LEF=$(VIEWS)/$(SRAM_NAME).lef \
 		IMAGE_FILE=doc/images/kowloon_skb_layout.png openroad -threads 4 -exit flow/layout_image.tcl
 
 early: placed-def

@@ -294,3 +294,44 @@ The figures in the last column come from layout ``r13-release`` and the runs in 
      - addr1[7] and addr1[8] (met4) sit on the port-0 data edge, so every macro needs two tie cells there, and a keep-out sized from the port-0 pins alone leaves them no room.
      - The keep-out counts addr1[8:7] among the data edge's 72 pins and ends at the last port-0 pin, so the ties stand beside their pins.
      - floorplan check (each tie within 40 um of its pin); LVS and DRC of the sign-off run of ``r13-release``
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4 (a functional ECO on ``r13-release`` with spare cells and a metal-programmable revision) was reviewed from the plan, the requirements and the sign-off's notes on frozen layouts and ECOs before the work started.
+The figures in the last column come from layout ``e14-release``, its whole sign-off run and the runs in ``runs/e14-release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 33 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - The ECO adds a flip-flop to every spare cluster, and the frozen clock tree counts an added flop even with its clock pin tied, so the kept clock tree fails although no clock net changed.
+     - The spare cells share the prefix ``spare_`` with the unit and place in each name, and the frozen exceptions list ``spare_*_sdfrtp`` beside the 64 cells that the patch removes, with the reason.
+     - frozen items of the ECO's whole sign-off run: 7 of 7 pass, 14 clock-tree changes and 64 placement changes allowed by the exceptions, cells_moved 0
+   * - T2
+     - serious
+     - An incremental reroute also moves neighbouring nets and the clock trunks, whatever their wire type, so the clock figures drift and the clock pin slew at tt (139.8 ps, 0.2 ps inside its 140 ps aim) can cross the aim.
+     - Only the changed nets are routed, with every other net held as special wiring in a scratch session from the DEF, and their routes are spliced back. Held signal nets whose met1 runs over a new cell's seat are routed too, since the held wire shuts in the cell's pins, but no clock net is, and the routed nets keep one track off every long clock wire. The base flow's routed repair, which moved clock registers, is not run.
+     - ``make eco-clock-compare``: every clock within 1 ps of ``r13-release`` at ss, the same sinks; sign-off clock slew at tt 139.8 ps; antenna check of the sign-off run
+   * - T3
+     - serious
+     - About 34 clusters at drive 1 or 2 take 2,400 to 3,000 um2, and only 1,698 um2 is left under the 450,000 um2 goal, so one number for "release 1.3 plus spares" would have relaxed a goal that releases 1.1 to 1.3 kept.
+     - The goal stays at 450,000 um2, and one cluster of drive 1 (80.1 um2) stands in each of the 14 unit regions.
+     - sign-off cell_area_um2 goal, 449,799 um2; spare census in the integration notes (*Spare cells*)
+   * - T4
+     - serious
+     - A plain spare flip-flop used by a later metal-only ECO joins no scan chain (full scan is required), and hung on an arbitrary leaf it can push the leaf past its load rule and the slew aim.
+     - The spare flip-flop is a reset scan flip-flop (sdfrtp). Each spare flop is seated only where a leaf of its region keeps room for it under the leaf rule (12 registers, 34 fF), and the integration notes name that leaf with its load.
+     - the integration notes' spare table; the scan shift check, which lists the 14 spare flops off the chains; scan shift through every chain in the later ECO that uses one (not run, no such ECO yet)
+   * - T5
+     - medium
+     - CI already takes about 20 minutes, and running the ECO configuration's design and bench checks as well as the base ones adds about 8.
+     - CI runs lock, design, bench, coverage and mutants of the ECO configuration on the patched copy in place of the base configuration's, and keeps the base flow through global placement.
+     - CI time in the README

@@ -6,7 +6,8 @@ It takes the chip's core clock, three recovered link clocks and their resets, ta
 This page tells you what the chip top must provide around it and which views you get.
 The ports and the host protocol are in *Kowloon-SKB interface*. The reasons behind the numbers are in *Kowloon-SKB specification*, and the outline, pins and clock trees in *Kowloon-SKB floorplan and clocks*.
 
-Every figure of a layout on this page is of the handed-off layout of release 1.3, run ``r13-release``, and names it.
+The handed-off layout is that of release 1.4, run ``e14-release``, a functional ECO on release 1.3's layout ``r13-release`` that keeps its pins, placement and clock tree (see *Release 1.4: revision and spare cells*).
+Every figure of a layout on this page names its run. Where it names ``r13-release``, the ECO left it alone or moved it by less than its last digit, and the section says so.
 The runs are described in ``runs/``.
 The comparison with the pass-through pins of releases 1.0 and 1.1 names its own runs.
 When a later run replaces the layout, take the new figures from the commands that the last section lists.
@@ -14,7 +15,7 @@ When a later run replaces the layout, take the new figures from the commands tha
 Views
 -----
 
-``make handoff`` writes the views below into ``build/handoff/``.
+``make handoff`` writes the views below into ``build/handoff/``, from the base layout of ``RESULTS``. The views of release 1.4 come from the ECO's layout: ``make handoff-eco`` writes them into ``build/handoff_e14/``.
 They are built from the committed sources, so the commit named in the README identifies them.
 
 .. list-table::
@@ -111,7 +112,7 @@ The check fails on a missing or empty view, on a view that does not read, on any
 A session that times no setup or no hold path fails too, so a model of the wrong mode does not pass.
 The macro session reads a copy of the SDC in which each budget counts from the block's clock pin, with the clock arrival at its reference register that the netlist session measured added.
 
-Read back as a macro, the models of run ``r13-release`` give these worst slacks, in ns:
+Read back as a macro, the models of run ``e14-release`` give these worst slacks, in ns (``r13-release`` read the same within 1 ps, but 4 ps more functional setup at ss):
 
 .. list-table::
    :header-rows: 1
@@ -122,19 +123,19 @@ Read back as a macro, the models of run ``r13-release`` give these worst slacks,
      - Shift setup
      - Shift hold
    * - ss_100C_1v60
-     - +0.964
+     - +0.969
      - +0.553
-     - +9.843
+     - +9.832
      - +0.544
    * - tt_025C_1v80
-     - +3.659
+     - +3.658
      - +0.264
-     - +15.825
+     - +15.818
      - +0.229
    * - ff_n40C_1v95
-     - +4.140
+     - +4.138
      - +0.141
-     - +18.298
+     - +18.295
      - +0.119
 
 
@@ -164,6 +165,206 @@ It fails if any of them changed.
 Two changes remain that it reports only.
 The legalizer can shift a clock cell along its row to seat a new buffer, and the router can lay a clock wire anew beside a net that it routes again.
 The log of the stage (``5_3_eco.log``) lists each such cell and net, with the distance and the change of wire length.
+The functional ECO of release 1.4, in the next section, runs after the GDS of this layout and keeps every cell and clock wire of it.
+
+Release 1.4: revision and spare cells
+-------------------------------------
+
+Release 1.4 is a functional ECO on the routed layout of release 1.3 (``make functional-eco`` and ``make eco-gds``, layout ``e14-release``).
+It keeps the pins, the pin order, the outline, the placement of every cell of release 1.3 and its clock tree, and it adds no clock sink.
+The pins are the same shapes as in release 1.3, so a top built against release 1.3 needs no change, and from this release on the pins are held.
+Release 1.3 had moved the pass-through pins against release 1.2 (see *Pins and supplies*).
+
+The ECO makes ID[15:8] the block revision, major in [15:12] and minor in [11:8], so ID reads 0x534B14xx in release 1.4 (0x534B01xx in releases 1.0 to 1.3).
+It also places 14 spare clusters, one in the region of each unit, for later fixes that change metal only.
+Its RTL and test changes are the patch ``eco/release-1.4.patch``, which ``make eco-source`` applies to a copy under ``build/eco/src``, and the patched documents (interface, specification) lie there too.
+
+Revision bits
+~~~~~~~~~~~~~
+
+Each revision bit comes from a tie cell of its own, sky130_fd_sc_hd__conb_1, which has a HI and a LO output.
+The bit's value is the output that its one wire leaves from. The other output is open.
+The ties stand beside the gates of the read multiplexer that they drive, 2 to 10 um from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 12 22 24
+
+   * - ID bit
+     - Tie cell
+     - Value (output)
+     - Driven pin
+     - Place (um)
+   * - 8
+     - ``u_cmd.u_revision.gen_bit[0].u_tie``
+     - 0 (LO)
+     - ``eco14_13253_/B1``
+     - 1,249.6, 860.9
+   * - 9
+     - ``u_cmd.u_revision.gen_bit[1].u_tie``
+     - 0 (LO)
+     - ``eco14_13258_/A2``
+     - 1,291.0, 852.7
+   * - 10
+     - ``u_cmd.u_revision.gen_bit[2].u_tie``
+     - 1 (HI)
+     - ``eco14_13262_/B1``
+     - 1,283.2, 852.7
+   * - 11
+     - ``u_cmd.u_revision.gen_bit[3].u_tie``
+     - 0 (LO)
+     - ``eco14_13270_/B2``
+     - 1,301.1, 863.6
+   * - 12
+     - ``u_cmd.u_revision.gen_bit[4].u_tie``
+     - 1 (HI)
+     - ``eco14_13279_/A``
+     - 1,276.7, 852.7
+   * - 13
+     - ``u_cmd.u_revision.gen_bit[5].u_tie``
+     - 0 (LO)
+     - ``eco14_13285_/A2``
+     - 1,278.6, 863.6
+   * - 14
+     - ``u_cmd.u_revision.gen_bit[6].u_tie``
+     - 0 (LO)
+     - ``eco14_13291_/B2``
+     - 1,276.3, 863.6
+   * - 15
+     - ``u_cmd.u_revision.gen_bit[7].u_tie``
+     - 0 (LO)
+     - ``eco14_13296_/A1``
+     - 1,249.1, 852.7
+
+To change the revision by a metal-only ECO, move the wire of each bit that changes from the HI pin of its tie to the LO pin, or back, on met1 and the via above the pin, and leave every base layer alone.
+Both pins of a conb_1 lie on li1 inside the cell, so the change needs a new mcon and a short met1 piece at the cell only.
+The equivalence check of such a change compares the routed netlist with the RTL of the new value.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds two nand2, two nor2, two inverters, a mux2, an a21oi, a buffer, a reset scan flip-flop (sdfrtp) and a diode_2, all of drive 1, and its own tie cell.
+Every input of the cluster, the flip-flop's clock, reset and scan pins too, is tied low through the cluster's tie cell, and every output is open.
+Each cell is named ``spare_CLUSTER_CELL`` (for example ``spare_ring1_nand2_0``, ``spare_ring1_sdfrtp``, ``spare_ring1_tie``).
+A cluster takes 80.1 um2, and the 14 take 1,121 um2 with their ties.
+The clusters of the north bands are members of their domain's fenced region.
+
+The spare flip-flop is a scan flip-flop, so that a fix that uses it can stitch it into a scan chain and keep full scan.
+Its clock pin takes no clock today. Each cluster stands within reach of the clock leaf in the table, which has room for one more register under the leaf rule of the core tree's last level (12 registers and 34 fF of estimated load, as *Kowloon-SKB floorplan and clocks* derives it).
+The load in the table is the estimate of that rule with the spare flip-flop connected at its place: the clock pins and 0.2 fF/um of the half perimeter of the leaf's registers and the spare flip-flop.
+A leaf that is a clock gate (sdlclkp) passes edges only while its enable is on, so use it only for a register of the same enable group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 15 27 8 8 10
+
+   * - Cells
+     - Region
+     - Box, x and y (um)
+     - Nearby clock leaf
+     - Registers on it
+     - Load with the spare flop (fF)
+     - Flop to leaf cell (um)
+   * - ``spare_north0_*``
+     - north band of domain 0
+     - 537 to 573, 1,928 to 1,972
+     - ``clkbuf_leaf_0__00678__part3`` (inv_12), net ``clknet_leaf_0__00678__part3``
+     - 4
+     - 23.0
+     - 13.6
+   * - ``spare_north1_*``
+     - north band of domain 1
+     - 1,524 to 1,563, 1,912 to 1,969
+     - ``clkbuf_leaf_2__00702_`` (clkbuf_16), net ``clknet_leaf_2__00702_``
+     - 2
+     - 20.2
+     - 32.6
+   * - ``spare_north2_*``
+     - north band of domain 2
+     - 2,639 to 2,686, 1,950 to 1,975
+     - ``clkbuf_leaf_3__00649__part1`` (inv_12), net ``clknet_leaf_3__00649__part1``
+     - 4
+     - 25.4
+     - 36.5
+   * - ``spare_fifo0_core_*``
+     - core side of FIFO 0
+     - 537 to 636, 1,885 to 1,896
+     - ``core_leaf_72`` (clkbuf_4), net ``core_leaf_72_clk``
+     - 4
+     - 33.9
+     - 37.9
+   * - ``spare_fifo1_core_*``
+     - core side of FIFO 1
+     - 1,844 to 2,002, 1,885 to 1,901
+     - ``core_leaf_179`` (clkbuf_4), net ``core_leaf_179_clk``
+     - 7
+     - 33.8
+     - 6.1
+   * - ``spare_fifo2_core_*``
+     - core side of FIFO 2
+     - 2,467 to 2,522, 1,885 to 1,896
+     - ``core_leaf_182`` (clkbuf_4), net ``core_leaf_182_clk``
+     - 7
+     - 33.1
+     - 12.1
+   * - ``spare_ring0_*``
+     - ring 0
+     - 676 to 708, 933 to 957
+     - ``u_ring0.u_gate_rebuilt_slice1.u_cell_part1`` (sdlclkp_4), net ``_00627__part1``
+     - 4
+     - 30.9
+     - 8.9
+   * - ``spare_ring1_*``
+     - ring 1
+     - 1,540 to 1,595, 813 to 854
+     - ``core_leaf_109`` (clkbuf_4), net ``core_leaf_109_clk``
+     - 4
+     - 31.9
+     - 41.5
+   * - ``spare_ring2_*``
+     - ring 2
+     - 2,312 to 2,370, 914 to 987
+     - ``u_ring2.u_gate_queue1.u_cell_part18`` (sdlclkp_4), net ``_00617__part18``
+     - 5
+     - 29.8
+     - 55.8
+   * - ``spare_cmd_*``
+     - command unit and sequencer
+     - 1,186 to 1,211, 598 to 617
+     - ``u_cmd.gen_activity[2].u_gate_last_toggle.u_cell_part2`` (sdlclkp_4), net ``_00605__part2``
+     - 4
+     - 32.1
+     - 13.1
+   * - ``spare_aligner_*``
+     - aligner
+     - 1,432 to 1,492, 634 to 721
+     - ``u_aligner.u_gate_entry.u_cell_part10`` (sdlclkp_4), net ``_00585__part10``
+     - 5
+     - 27.3
+     - 11.7
+   * - ``spare_framer_*``
+     - framer
+     - 1,704 to 1,754, 642 to 677
+     - ``u_framer.u_gate_entry.u_cell_part12`` (sdlclkp_4), net ``_00584__part12``
+     - 4
+     - 31.4
+     - 6.1
+   * - ``spare_pass_west_*``
+     - pass-through, west stage
+     - 20 to 44, 808 to 835
+     - ``core_leaf_23`` (clkbuf_4), net ``core_leaf_23_clk``
+     - 11
+     - 31.4
+     - 17.2
+   * - ``spare_pass_east_*``
+     - pass-through, east stage
+     - 3,217 to 3,228, 794 to 827
+     - ``core_leaf_151`` (clkbuf_4), net ``core_leaf_151_clk``
+     - 11
+     - 29.9
+     - 10.8
+
+The table comes from ``build/eco/work/spare_leaves.txt``, which ``make functional-eco`` writes for run ``e14-release``.
 
 Corners
 -------
@@ -330,7 +531,7 @@ Define it at the top as the block's SDC does, as a generated clock at the block'
 When dclkn starts while the domain's reset is asserted, and again after ``core_rst_n`` falls, up to three pulses can pass before the gate closes, so the link's logic must accept them.
 In shift mode the same pins carry scan_clk.
 
-In run ``r13-release`` at ss the forwarded clocks reach ``gclk0`` to ``gclk2`` 1.247 to 1.411 ns after their dclk pins, and 1.770 to 2.053 ns after scan_clk in shift mode (clock report).
+In runs ``r13-release`` and ``e14-release`` alike, at ss the forwarded clocks reach ``gclk0`` to ``gclk2`` 1.247 to 1.411 ns after their dclk pins, and 1.770 to 2.053 ns after scan_clk in shift mode (clock report).
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +539,7 @@ Insertion delay and skew
 Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock.
 The budget is 3.5 ns of insertion for every clock at ss, and a skew of 0.6 ns on core_clk and 0.5 ns on each dclk.
 scan_clk has no skew limit, because no scan chain crosses a domain.
-The figures of run ``r13-release`` (release 1.3), from the clock report with extracted parasitics, in ns:
+The figures of run ``e14-release`` (release 1.4), from the clock report with extracted parasitics, in ns. Each lies within 1 ps of release 1.3's (run ``r13-release``):
 
 .. list-table::
    :header-rows: 1
@@ -351,25 +552,25 @@ The figures of run ``r13-release`` (release 1.3), from the clock report with ext
      - ff insertion
      - ff skew
    * - core_clk
-     - 2.983
-     - 0.380
+     - 2.984
+     - 0.381
      - 1.752
      - 0.239
-     - 1.245
+     - 1.246
      - 0.185
    * - dclk0
-     - 2.448
-     - 0.221
+     - 2.447
+     - 0.220
      - 1.344
      - 0.100
      - 0.915
      - 0.067
    * - dclk1
-     - 2.380
+     - 2.379
      - 0.061
      - 1.334
-     - 0.059
-     - 0.913
+     - 0.060
+     - 0.914
      - 0.054
    * - dclk2
      - 2.313
@@ -380,10 +581,10 @@ The figures of run ``r13-release`` (release 1.3), from the clock report with ext
      - 0.054
    * - scan_clk
      - 3.254
-     - 0.579
-     - 1.843
+     - 0.578
+     - 1.842
      - 0.335
-     - 1.273
+     - 1.274
      - 0.251
 
 The clock report takes late arrivals only, so the 5% late derate adds only 5% of the real spread to the skew.
@@ -412,7 +613,7 @@ You need no timing relation between them and any clock at the top, but each low 
 A domain whose clock does not run during a core reset is reset as its clock starts.
 
 Every release is checked for recovery and removal from the synchronizer's second stage.
-In run ``r13-release`` the worst recovery slack is +3.127 ns at ss and the worst removal slack +0.157 ns at ff, by the sign-off run's own timing.
+In run ``e14-release`` the worst recovery slack is +3.114 ns at ss and the worst removal slack +0.157 ns at ff, by the sign-off run's own timing (``r13-release``: +3.127 and +0.157 ns).
 The report *Recovery and removal* in the sign-off reports lists the checks of each reset and corner, and ``scripts/recovery_report.py`` writes it from the timing reports of a sign-off run.
 
 Pass-through bus
@@ -421,7 +622,7 @@ Pass-through bus
 ``pass_in_valid`` and ``pass_in_data`` enter on the west edge, and ``pass_out_valid`` and ``pass_out_data`` leave on the east edge, exactly two core_clk cycles later.
 The bus is registered at both ends, and the block budgets 6.6 ns of the 12 ns cycle outside it at each end.
 The budgets count from the mean arrival of core_clk at the block's port registers, so when you balance the bus against the neighbour, count the block's own clock arrival at its pass-through registers.
-The table gives it for run ``r13-release`` from the core_clk pin, in ns.
+The table gives it for run ``e14-release`` from the core_clk pin, in ns. Run ``r13-release`` read the same except 1 ps earlier at the first stage's earliest register at ss and tt.
 
 .. list-table::
    :header-rows: 1
@@ -430,10 +631,10 @@ The table gives it for run ``r13-release`` from the core_clk pin, in ns.
      - first stage (``pass_in`` capture), earliest to latest, mean
      - second stage (``pass_out`` launch), earliest to latest, mean
    * - ss_100C_1v60
-     - 2.718 to 2.877, 2.768
+     - 2.719 to 2.877, 2.768
      - 2.635 to 2.784, 2.684
    * - tt_025C_1v80
-     - 1.615 to 1.723, 1.649
+     - 1.616 to 1.723, 1.649
      - 1.564 to 1.669, 1.600
    * - ff_n40C_1v95
      - 1.148 to 1.222, 1.172
@@ -464,8 +665,8 @@ Pins are placed in bit order, so the neighbour's bus can run straight.
      - dclkn
      - 9.0 ns in
 
-Every budget is met in run ``r13-release`` by the sign-off run's slack check.
-There the port registers' clock arrivals lie at most 0.137 ns from the mean arrival of core_clk at ss that the budgets count from, and at most 0.291 ns from that of scan_clk in shift mode.
+Every budget is met in runs ``r13-release`` and ``e14-release`` by the sign-off run's slack check.
+In ``e14-release`` the port registers' clock arrivals lie at most 0.138 ns from the mean arrival of core_clk at ss that the budgets count from (``r13-release``: 0.137 ns), and at most 0.291 ns from that of scan_clk in shift mode, as in ``r13-release``.
 
 Power and IR drop
 -----------------
@@ -477,12 +678,14 @@ The drop of your grid from the pads to the block's met5 pins adds to it, and the
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ``r13-release``)
+   * - Figure (run ``e14-release``)
      - Value
    * - worst static IR drop, either rail
-     - 0.187% (3.36 mV), with each rail fed at one met4 strap in eight (release 1.2: 0.025%)
+     - 0.187% (3.36 mV), with each rail fed at one met4 strap in eight, as in ``r13-release`` (release 1.2: 0.025%)
    * - power at the workload
-     - 85.2 mW, of which 47.9 mW is the SRAM estimate
+     - 85.3 mW, of which 47.9 mW is the SRAM estimate (``r13-release``: 85.2 mW)
+   * - current density of the supply network, worst ratio to the technology LEF's limit
+     - 0.293 on via4 next to the SRAM supply bars, 0.085 on met4, 0.062 on the rail via stacks, the same on ``r13-release`` (``make current-density``)
 
 Both figures are estimates for the SRAMs, whose only power data are their typical view and the specification's allowance of 3 mW for each macro.
 
@@ -530,7 +733,7 @@ It leaves out the setup time of the ``SCE`` pins and the clock insertion delay a
 .. list-table::
    :header-rows: 1
 
-   * - Pins (run ``r13-release``, ss)
+   * - Pins (runs ``r13-release`` and ``e14-release``, ss)
      - Latest arrival
      - At
    * - test enables of the 1,040 clock gates
@@ -541,13 +744,14 @@ It leaves out the setup time of the ``SCE`` pins and the clock insertion delay a
      - ``u_ring0.u_slice0.dout_q[11]$_DFF_P_/SCE``
 
 The settle time of ``scan_en`` is therefore 11.163 ns, almost a whole core_clk period.
+The 14 spare flops of release 1.4 are left out, because their ``SCE`` pins stay tied low until a fix stitches one of them into a chain, and that fix must take the settle time again.
 
 Refreshing the figures
 ----------------------
 
-The figures on this page come from layout run ``r13-release`` (its sources at commit a99a164) and its whole sign-off run.
+The figures on this page come from layout runs ``e14-release`` and ``r13-release`` (the sources of ``r13-release`` at commit a99a164), each named where it is given, and their whole sign-off runs.
 When you take the views of a later run, run the commands below on its layout, refresh each figure from the output named, and name the new run beside it.
-The layout commands read ``build/flow/results/sky130hd/kowloon_skb/base/``.
+The layout commands read ``build/flow/results/sky130hd/kowloon_skb/base/``. For the ECO's layout, give them ``RESULTS=$PWD/build/flow/results/sky130hd/kowloon_skb/e14 ROUTED_STAGE=``, or use the ``eco-`` targets of the Makefile, and read the sign-off run in ``build/signoff/kowloon_skb-eco``.
 Run ``make scan-en-settle`` after ``make handoff``, whose ss parasitics it reads, and the recovery report on the folder of a whole sign-off run (``make signoff-run``).
 
 .. list-table::

@@ -1,6 +1,37 @@
 Kowloon-SKB release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 is a functional ECO on the routed layout of release 1.3. ID[15:8] reads the block revision from eight tie cells, 0x14 in this release, and 14 spare clusters stand ready for later fixes that change metal only. The pins, outline, placement and clock tree of release 1.3 are kept, and ``make`` still rebuilds ``r13-release`` to the byte before it runs the ECO.
+It is layout ``e14-release``, from the sources of commit 0b7bea7. The README names the release commit and the results of ``make signoff`` in a clean clone of it.
+
+Changes
+~~~~~~~
+
+- The RTL and bench changes are a patch, ``eco/release-1.4.patch``, which make applies to a copy under ``build/``. ``skb_revision`` holds one sky130_fd_sc_hd__conb_1 for each revision bit, and the command unit reads it for ID[15:8].
+- ``make functional-eco`` carries the changed cone of the patched netlist (the read path of ID[15:8]) into the routed database, reuses 14 of its gates that the layout already has, removes the 64 gates that drive nothing afterwards, and adds the spare clusters, each beside a clock leaf with room for its flop.
+- The new cells are seated on fill sites with every start cell locked, clear of clock wires, and the repair sizes and buffers only the changed nets. The changed nets are routed with every other net held as special wiring, one track off every long clock wire, and their routes are spliced back into the DEF. Held signal nets whose met1 runs over a seat are routed again with them.
+- The ECO has its own sign-off configuration (``signoff/kowloon_skb_eco.toml``) with the same locked limits, a frozen table and the goals of release 1.3, and ``make signoff`` runs both configurations and every own check on both layouts.
+- A current-density check holds the supply network's per-segment currents against the technology LEF's DCCURRENTDENSITY on every layer and via cut, and a test shows it failing on six bad inputs.
+- The clock report of the ECO is compared with that of release 1.3 within 5 ps, with the same sinks on every clock.
+- The bench expects the revision and gains the newer_ring run, which dumps rings whose entries are all newer than the common stop point and catches mutant 92 of seed 3.
+- CI runs the lock, design, bench, coverage and mutant checks of the ECO configuration on the patched copy.
+
+Results
+~~~~~~~
+
+The ECO's whole sign-off run gave SIGNOFF PASS (30 checks) with the frozen pins, pin order, outline, placement and clock tree, 297 cells added, 64 removed and none moved.
+Every clock lies within 1 ps of release 1.3 at ss, setup slack is +0.998 ns, hold +0.114 ns, the clock pin slew at tt 139.8 ps, standard-cell power 37.42 mW and cell area 449,799 um2.
+The supply network's current density is at most 29% of its limit (via4 next to the SRAM supply bars) on both layouts.
+
+Left open
+~~~~~~~~~
+
+The global-route overflow of the base flow (42 tracks) still stands in ``signoff/pending``, so neither release 1.3 nor release 1.4 is signed off in full by the project's own definition, although the command gives SIGNOFF PASS on both.
+The routed repair of the base flow is not run on the ECO's routed wires, because it moved clock registers (``runs/e14-release.rst``). 155 held signal nets were routed again beside the new cells.
+
 Release 1.3
 -----------
 

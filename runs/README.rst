@@ -469,6 +469,15 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 42
      - 0
      - cells 448,302 (sign-off)
+   * - ``e14-release``
+     - sources of 0b7bea7
+     - functional ECO on ``r13-release`` to GDS and hand-off views
+     - +0.998 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - 42 (base flow)
+     - 0
+     - cells 449,799 (sign-off)
 
 ``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
 The trial routes of ``d20-place`` come from the picture step (``make images``).
@@ -491,4 +500,5 @@ Records
 - ``d11-ports.rst``: the fixed RTL, the upper core tree, the size correction to FIFO_DEPTH = 11 and the layout of release 1.0.
 - ``g11-release.rst``: the runs of release 1.1 (gated RTL, pass-through placement), their table, and the layout ``g11-release``.
 - ``r12-release.rst``: the runs of release 1.2 (the core tree's last level by script, the pass_out pins in their rows), the trials of the tree stage, the area ledger, and the layout ``r12-release`` that the documents quote. The r12 rows before ``r12-steiner`` give no WNS or hold, which were read from the clock report and the flow's logs only.
+- ``e14-release.rst``: the runs of the release 1.4 functional ECO on ``r13-release`` (placement of the new cells, routing with every other net held, the routed repair that was not kept, the coupling onto the clock trunk), and the layout ``e14-release``.
 - ``r13-release.rst``: the runs of release 1.3 (the macros' port-0 edges on the gcell grid, the rows cut in front of their pins, the rail via stacks thinned), the diagnosis of the overflow, the congestion maps, and the layout ``r13-release``. Its runs before ``r13-vias`` were judged at global route only, and the sign-off figures of its routed trials come from sign-off's slack and electrical checks alone.

@@ -39,3 +39,43 @@ kowloon_skb,setup_slack_ns,0.997225
 kowloon_skb,synth_cells,19214
 kowloon_skb,timed_endpoints,43418
 kowloon_skb,wire_length_um,4.12118e+06
+kowloon_skb-eco,bench_dump_cycles,3075
+kowloon_skb-eco,bench_random_dumps_command,2
+kowloon_skb-eco,bench_random_dumps_pin,8
+kowloon_skb-eco,bench_random_gclk0_half_period_ps,16000
+kowloon_skb-eco,bench_random_gclk0_high_min_ps,16000
+kowloon_skb-eco,bench_random_gclk0_low_min_ps,16000
+kowloon_skb-eco,bench_random_gclk1_half_period_ps,16000
+kowloon_skb-eco,bench_random_gclk1_high_min_ps,16000
+kowloon_skb-eco,bench_random_gclk1_low_min_ps,16000
+kowloon_skb-eco,bench_random_gclk2_half_period_ps,12000
+kowloon_skb-eco,bench_random_gclk2_high_min_ps,12000
+kowloon_skb-eco,bench_random_gclk2_low_min_ps,12000
+kowloon_skb-eco,bench_random_restarts_dclk0,60
+kowloon_skb-eco,bench_random_restarts_dclk1,60
+kowloon_skb-eco,bench_random_restarts_dclk2,65
+kowloon_skb-eco,bench_random_snapshots_compared,10
+kowloon_skb-eco,bench_random_snapshots_matched,10
+kowloon_skb-eco,bench_random_stop_bound_dclk0_ps,172000
+kowloon_skb-eco,bench_random_stop_bound_dclk1_ps,172000
+kowloon_skb-eco,bench_random_stop_bound_dclk2_ps,132000
+kowloon_skb-eco,bench_random_stop_latency_dclk0_ps,105000
+kowloon_skb-eco,bench_random_stop_latency_dclk1_ps,101000
+kowloon_skb-eco,bench_random_stop_latency_dclk2_ps,81000
+kowloon_skb-eco,bench_random_stops_dclk0,63
+kowloon_skb-eco,bench_random_stops_dclk1,63
+kowloon_skb-eco,bench_random_stops_dclk2,60
+kowloon_skb-eco,cell_area_um2,449799
+kowloon_skb-eco,cell_power_mw,37.4164
+kowloon_skb-eco,core_area_um2,6.52751e+06
+kowloon_skb-eco,die_area_um2,6.64451e+06
+kowloon_skb-eco,excepted_endpoints,2388
+kowloon_skb-eco,exceptions,10
+kowloon_skb-eco,hold_slack_ns,0.114252
+kowloon_skb-eco,max_delays_ns,10
+kowloon_skb-eco,period_ns,12
+kowloon_skb-eco,power_mw,85.3007
+kowloon_skb-eco,setup_slack_ns,0.997699
+kowloon_skb-eco,synth_cells,19219
+kowloon_skb-eco,timed_endpoints,43418
+kowloon_skb-eco,wire_length_um,4.13287e+06
