@@ -334,4 +334,4 @@ The figures in the last column come from layout ``e14-release``, its whole sign-
      - medium
      - CI already takes about 20 minutes, and running the ECO configuration's design and bench checks as well as the base ones adds about 8.
      - CI runs lock, design, bench, coverage and mutants of the ECO configuration on the patched copy in place of the base configuration's, and keeps the base flow through global placement.
-     - CI time in the README
+     - ``.ci/run`` in a clean clone of release 1.4: 8 min 20 s (``signoff/reports/release-1.4.txt``)

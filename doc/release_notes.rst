@@ -5,7 +5,7 @@ Release 1.4
 -----------
 
 Release 1.4 is a functional ECO on the routed layout of release 1.3. ID[15:8] reads the block revision from eight tie cells, 0x14 in this release, and 14 spare clusters stand ready for later fixes that change metal only. The pins, outline, placement and clock tree of release 1.3 are kept, and ``make`` still rebuilds ``r13-release`` to the byte before it runs the ECO.
-It is layout ``e14-release``, from the sources of commit 0b7bea7. The README names the release commit and the results of ``make signoff`` in a clean clone of it.
+It is commit 1237025, layout ``e14-release`` from the sources of commit 0b7bea7. In a clean clone of that commit ``make signoff`` built both layouts to the byte and ended in a failure on the overflow check alone: both sign-off runs gave SIGNOFF PASS (30 checks on the base configuration and 31 on the ECO's, the lock and the record among them), and 15 of its 16 own checks passed. ``signoff run --release`` on the ECO's configuration in a second clean clone gave SIGNOFF PASS (31 checks), as ``signoff/reports/release-1.4.txt`` records.
 
 Changes
 ~~~~~~~
