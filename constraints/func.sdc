@@ -1,7 +1,20 @@
 # Kowloon-SKB functional mode
 
 # core clock
-create_clock -name core_clk -period 12.0 [get_ports core_clk]
+# The 83.3 MHz grade runs it at 12.0 ns. A speed grade gives its own period in
+# CORE_PERIOD_NS (the 100 MHz grade: 10.0), and every budget below that
+# follows the period is derived from it.
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 12.0
+}
+# half a core cycle, the budget of the idle scan ports
+set half_core [expr {$core_period / 2.0}]
+# one core period less the skew at both ends and the capture window, the
+# bound of every crossing and of the reset release
+set crossing_bound [expr {$core_period - 2.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.36 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -80,15 +93,15 @@ foreach {clock first last} {core_clk 0 6 dclk0 7 9 dclk1 10 12 dclk2 13 15} {
         lappend chain_inputs "scan_in\[$chain\]"
         lappend chain_outputs "scan_out\[$chain\]"
     }
-    set_input_delay {*}$chain_outside -max 6.0 [get_ports $chain_inputs]
+    set_input_delay {*}$chain_outside -max $half_core [get_ports $chain_inputs]
     set_input_delay {*}$chain_outside -min 0.0 [get_ports $chain_inputs]
-    set_output_delay {*}$chain_outside -max 6.0 [get_ports $chain_outputs]
+    set_output_delay {*}$chain_outside -max $half_core [get_ports $chain_outputs]
     set_output_delay {*}$chain_outside -min 0.0 [get_ports $chain_outputs]
 }
 # scan_clk is deselected at every clock mux while test_mode is 0, so it starts
 # no path in this mode. It takes the scan ports' budget only to mark it as
 # driven.
-set_input_delay {*}$outside -max 6.0 [get_ports scan_clk]
+set_input_delay {*}$outside -max $half_core [get_ports scan_clk]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_clk]
 
 # link taps
@@ -103,15 +116,15 @@ foreach domain {0 1 2} {
 foreach domain {dclk0 dclk1 dclk2} {
     # Core to domain: the stop request into its synchronizer, the read pointer
     # into its synchronizer, and the Gray timestamp that every FIFO entry
-    # samples. 10 ns keeps the bits of each word within one core period.
-    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $domain]
+    # samples. The bound keeps the bits of each word within one core period.
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $domain]
     # No hold relation exists between asynchronous clocks.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $domain]
 
     # Domain to core: the write pointer, change count, activity toggle and
     # overflow flag into their synchronizers, and the FIFO words that the core
     # reads two synchronizer stages after the write pointer moved.
-    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $domain] -to [get_clocks core_clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $domain] -to [get_clocks core_clk]
     # No hold relation exists between asynchronous clocks.
     set_false_path -hold -from [get_clocks $domain] -to [get_clocks core_clk]
 }
@@ -126,6 +139,6 @@ foreach domain {0 1 2} {
 }
 # The resets assert at any time and release through synchronizers in every
 # domain. The bound keeps the release within one core period of the pin.
-set_max_delay 10.0 -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 # An asynchronous pin has no hold relation to any clock.
 set_false_path -hold -from $resets

@@ -1,13 +1,7 @@
-# Kowloon-SKB sign-off settings of every configuration
+# Kowloon-SKB sign-off settings of every grade
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Modes, goals and every budget that follows the core period stand in each
+# grade's own file, since included files add up.
 
 # The kit's LEF has no antenna gate area on the inputs. The flow and sign-off
 # read a copy that adds it, made at run time into build/.
@@ -40,15 +34,6 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_en"
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10
-
-# The scan chains are idle in functional mode and held to half a core cycle.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
@@ -136,17 +121,3 @@ reason = "held at 0 in functional operation"
 [power]
 workload = "test=workload"
 
-# Release 1.1 targets: standard-cell power on the workload, cell area and
-# setup slack at the slow corner
-[[goal]]
-figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 50.0
-
-[[goal]]
-figure = "cell_area_um2"
-max = 450000
-
-[[goal]]
-figure = "setup_slack_func_ss_100C_1v60_ns"
-min = 0.60

@@ -1,6 +1,6 @@
 # Kowloon-SKB sign-off
 
-include = ["signoff/kowloon_skb.limits.toml", "signoff/kowloon_skb.common.toml"]
+include = ["signoff/kowloon_skb.limits.toml", "signoff/kowloon_skb.common.toml", "signoff/kowloon_skb.83mhz.toml"]
 design = "design.json"
 
 [files]

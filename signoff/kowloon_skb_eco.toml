@@ -1,6 +1,6 @@
 # Kowloon-SKB sign-off of the release 1.4 ECO
 
-include = ["signoff/kowloon_skb.limits.toml", "signoff/kowloon_skb.common.toml"]
+include = ["signoff/kowloon_skb.limits.toml", "signoff/kowloon_skb.common.toml", "signoff/kowloon_skb.83mhz.toml"]
 name = "kowloon_skb-eco"
 design = "build/eco/design.json"
 
