@@ -20,6 +20,8 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/kowloon_skb.v
 SYNTH_CMD ?= gatesyn tools/synth.tcl $(SYNTH_DIR) $(FIFO_DEPTH) $(TOOL_THREADS)
 # synthesis of the patched copy of the release 1.4 ECO, run in the copy's root
 ECO_SYNTH_CMD ?= cd $(ECO_SRC) && gatesyn $(CURDIR)/tools/synth.tcl $(abspath $(ECO_DIR))/synth $(FIFO_DEPTH) $(TOOL_THREADS)
+# synthesis of the patched copy of the 100 MHz grade, run in the copy's root
+GRADE_SYNTH_CMD ?= cd $(GRADE_SRC) && gatesyn $(CURDIR)/tools/synth.tcl $(abspath $(GRADE_DIR))/synth $(FIFO_DEPTH) $(TOOL_THREADS)
 
 # place and route program, in place of openroad in the layout flow
 PNR_EXE ?= $(or $(shell command -v laypnr),laypnr)
