@@ -1,5 +1,28 @@
 # Kowloon-SKB build
 
+# Speed grade: empty for the 83.3 MHz grade, f100 for the 100 MHz grade of
+# release 2.0. The grade implements the release 1.4 sources with a patch of
+# its own, in a copy of its own, and its layout is the variant f20 of the
+# same flow at a core period of 10.0 ns, with its own netlist, layout
+# settings and stage records.
+GRADE ?=
+GRADE_DIR = build/f20
+GRADE_SRC = $(GRADE_DIR)/src
+ifeq ($(GRADE),f100)
+FLOW_VARIANT = f20
+FLOW_CONFIG = flow/config_f20.mk
+CORE_PERIOD_NS = 10.0
+SYNTH_DIR = $(GRADE_DIR)/synth
+SYNTH_SOURCE = $(GRADE_SRC)/
+SYNTH_CMD = $(GRADE_SYNTH_CMD)
+HANDOFF = build/handoff_f20
+CHECK_WORK = build/check_views_f20
+OWN_RESULTS = $(CURDIR)/build/flow/results/sky130hd/kowloon_skb/f20
+OWN_LOGS = $(CURDIR)/build/flow/logs/sky130hd/kowloon_skb/f20
+else ifneq ($(GRADE),)
+$(error GRADE is empty or f100, not $(GRADE))
+endif
+
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 include tools/own_checks.mk
@@ -10,13 +33,23 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/kowloon_skb.toml
 FLOW_SDC = constraints/func.sdc
 
+# Layout variant: base is release 1.3's layout at 83.3 MHz. A speed grade
+# runs the same stages as a variant of its own, with its own netlist, its
+# own layout settings (a file that includes flow/config.mk), its core period
+# in CORE_PERIOD_NS, which the constraints read, and its own stage records.
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
 WORK_HOME = $(CURDIR)/build/flow
-RESULTS = $(WORK_HOME)/results/sky130hd/kowloon_skb/base
-STAMPS = $(WORK_HOME)/stamps
+RESULTS = $(WORK_HOME)/results/sky130hd/kowloon_skb/$(FLOW_VARIANT)
+LOGS = $(WORK_HOME)/logs/sky130hd/kowloon_skb/$(FLOW_VARIANT)
+STAMPS = $(WORK_HOME)/stamps$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 VIEWS = $(WORK_HOME)/views
+ifneq ($(CORE_PERIOD_NS),)
+export CORE_PERIOD_NS
+endif
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	FLOW_SDC=$(abspath $(FLOW_SDC)) SRAM_VIEWS=$(VIEWS)
 
@@ -37,7 +70,7 @@ RULES_ss_100C_1v60 = $(RC_RULES).max.calibre
 RULES_tt_025C_1v80 = $(RC_RULES).nom.calibre
 RULES_ff_n40C_1v95 = $(RC_RULES).min.calibre
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(sort flow/config.mk $(FLOW_CONFIG)) | tail -n 1)
 
 .PHONY: layout-image all synth views floorplan place cts grt route eco gds signoff ci model bench \
 	check-floorplan check-constraints signoff-run placed-def placed-netlist images equivalence early \
@@ -63,10 +96,10 @@ define stage
 	test -f $(STAMPS)/$(1)
 endef
 
-FLOW_SETTINGS = $(PNR_EXE) $(FLOW_HOME) $(PDK_ROOT)
+FLOW_SETTINGS = $(PNR_EXE) $(FLOW_HOME) $(PDK_ROOT)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
 VIEW_INPUTS = flow/sram_views.tcl $(SRAM_KIT)/lef/$(SRAM_NAME).lef \
 	$(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
-FLOORPLAN_INPUTS = $(STAMPS)/views $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk \
+FLOORPLAN_INPUTS = $(STAMPS)/views $(SYNTH_NETLIST) $(FLOW_SDC) $(sort flow/config.mk $(FLOW_CONFIG)) \
 	flow/plan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
 	flow/pdn.tcl flow/rail_vias.tcl flow/layers.tcl flow/domain_regions.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_roots.tcl flow/scan_stitch.tcl flow/scan_pins.tcl \
@@ -78,7 +111,16 @@ ROUTE_INPUTS = $(STAMPS)/grt
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl $(ROUTED_REPAIR_TCL)
 GDS_INPUTS = $(STAMPS)/eco flow/gds_pins.py
 
-SYNTH_INPUTS = rtl/files.f $(wildcard rtl/*.sv) $(FLOW_SDC) tools/synth.tcl
+# The grade's own hooks, and the layout whose pins it keeps
+ifeq ($(GRADE),f100)
+PIN_REFERENCE_DEF = $(ECO_RESULTS)/6_final.def
+PLACE_INPUTS += flow/scan_pins_fixed.tcl $(PIN_REFERENCE_DEF)
+FLOORPLAN_INPUTS += flow/revision_ties.tcl
+CTS_INPUTS += flow/cts_spares.tcl flow/spares.tcl flow/padding.tcl
+export PIN_REFERENCE_DEF
+endif
+
+SYNTH_INPUTS = $(SYNTH_SOURCE)rtl/files.f $(wildcard $(SYNTH_SOURCE)rtl/*.sv) $(FLOW_SDC) tools/synth.tcl
 
 # Synthesis
 synth:
@@ -106,8 +148,8 @@ grt: cts
 		STAGE_DB=$(RESULTS)/5_1_grt.odb FUNC_SDC=$(FLOW_SDC) SHIFT_SDC=constraints/shift.sdc \
 		HOLD_SLACK_MARGIN=$(HOLD_MARGIN) \
 		$(CORNER_LIBS) FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit flow/shift_repair.tcl \
-		> $(WORK_HOME)/logs/sky130hd/kowloon_skb/base/5_1_shift_repair.log 2>&1 || \
-		{ tail -n 20 $(WORK_HOME)/logs/sky130hd/kowloon_skb/base/5_1_shift_repair.log; exit 1; })
+		> $(LOGS)/5_1_shift_repair.log 2>&1 || \
+		{ tail -n 20 $(LOGS)/5_1_shift_repair.log; exit 1; })
 
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(FLOW_SETTINGS),$(RESULTS)/5_2_route.odb,$(FLOW) do-5_2_route)
@@ -204,6 +246,26 @@ eco-gds: functional-eco
 		$(ECO_FLOW) do-finish do-gds > $(ECO_WORK)/finish.log 2>&1 && \
 		klayout -b -r flow/gds_pins.py -rd gds=$(ECO_RESULTS)/6_final.gds)
 
+# Release 2.0: the 100 MHz grade
+GRADE_PATCH = eco/release-2.0.patch
+GRADE_SOURCES = $(ECO_SOURCES) $(GRADE_PATCH)
+
+.PHONY: grade-source
+
+# Copy of the sources with both patches, and its design description
+grade-source:
+	$(call stage,grade-source,$(GRADE_SOURCES),,$(GRADE_DIR)/design.json,\
+		rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC) && \
+		tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(GRADE_SRC) && \
+		patch -s -p1 -d $(GRADE_SRC) < $(ECO_PATCH) && \
+		patch -s -p1 -d $(GRADE_SRC) < $(GRADE_PATCH) && \
+		python3 scripts/eco_design.py $(GRADE_SRC)/design.json $(GRADE_DIR)/design.json $(GRADE_SRC))
+
+# Any target of this makefile on the grade, as in 'make grade-place'
+# The grade's layout keeps the pins of e14-release, so that layout comes first.
+grade-%: grade-source eco-gds
+	$(MAKE) --no-print-directory GRADE=f100 $*
+
 # Placed database as DEF and netlist
 placed-def: place
 	$(call stage,placed-def,$(STAMPS)/place flow/write_placed.tcl,$(FLOW_SETTINGS),$(WORK_HOME)/placed.def,\
@@ -247,7 +309,7 @@ timing-report: $(ROUTED_STAGE)
 # mode. The views are timed without set_driving_cell, which would otherwise
 # count the port driver into every arc of the model. The functional session
 # of a corner extracts its parasitics, and the shift session reads them.
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
 VIEW_THREADS = 8
 # $(1) corner, $(2) mode, $(3) 1 to extract, $(4) 1 to write the abstract and the netlist too
 define handoff_view
@@ -313,7 +375,7 @@ handoff: $(ROUTED_STAGE)
 # both modes with the standalone SDC. Run it after make handoff, or name
 # another folder of views in CHECK_VIEWS_DIR.
 CHECK_VIEWS_DIR ?= $(HANDOFF)
-CHECK_WORK = build/check_views
+CHECK_WORK ?= build/check_views
 CHECK_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_KIT)/lef/$(SRAM_NAME).lef
 check-views:

@@ -154,7 +154,53 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "cts_post: $mended input ports buffered again"
+
+# Free the kept cells that a widened clock mux overlaps
+# Each mux was legalized beside its root gate and port buffer at the width
+# of a mux2_4, and then fixed. Where its mux2_8 now overlaps a neighbour,
+# the mux and every kept or fixed root cell under it are legalized again
+# with the rest, and then kept and fixed as before.
+proc overlaps {inst} {
+    set box [$inst getBBox]
+    set found {}
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+            && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            lappend found $other
+        }
+    }
+    return $found
+}
+set freed {}
+foreach name {u_core_clk_mux.u_cell u_stop0.u_clk_mux.u_cell u_stop1.u_clk_mux.u_cell u_stop2.u_clk_mux.u_cell} {
+    set mux [$block findInst $name]
+    set neighbours [overlaps $mux]
+    if {![llength $neighbours]} {
+        continue
+    }
+    foreach inst [concat $mux $neighbours] {
+        set status [$inst getPlacementStatus]
+        if {$status in {FIXED COVER LOCKED} || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        if {[$inst isDoNotTouch] || $status eq "FIRM"} {
+            lappend freed [list $inst [$inst isDoNotTouch] $status]
+            $inst setDoNotTouch 0
+            $inst setPlacementStatus PLACED
+        }
+    }
+    puts "cts_post: $name overlaps [llength $neighbours] cells, legalized again"
+}
 detailed_placement
+foreach entry $freed {
+    lassign $entry inst kept status
+    $inst setPlacementStatus $status
+    $inst setDoNotTouch $kept
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
