@@ -310,7 +310,7 @@ Units
      -
      - clock gate, clock mux, two-flop synchronizer, reset synchronizer with test bypass
 
-FIFO_DEPTH is the sizing parameter, 10 to 20. It changes no throughput, and it is set to 20 (see *Size*).
+FIFO_DEPTH is the sizing parameter, 10 to 20. It changes no throughput, and it is set to 11 (see *Size*).
 
 Capture
 -------
