@@ -8,10 +8,11 @@
 GRADE ?=
 GRADE_DIR = build/f20
 GRADE_SRC = $(GRADE_DIR)/src
+GRADE_PERIOD_NS = 10.0
 ifeq ($(GRADE),f100)
 FLOW_VARIANT = f20
 FLOW_CONFIG = flow/config_f20.mk
-CORE_PERIOD_NS = 10.0
+CORE_PERIOD_NS = $(GRADE_PERIOD_NS)
 SYNTH_DIR = $(GRADE_DIR)/synth
 SYNTH_SOURCE = $(GRADE_SRC)/
 SYNTH_CMD = $(GRADE_SYNTH_CMD)
@@ -19,6 +20,13 @@ HANDOFF = build/handoff_f20
 CHECK_WORK = build/check_views_f20
 OWN_RESULTS = $(CURDIR)/build/flow/results/sky130hd/kowloon_skb/f20
 OWN_LOGS = $(CURDIR)/build/flow/logs/sky130hd/kowloon_skb/f20
+SIGNOFF_CONFIG = signoff/kowloon_skb_f100.toml
+SIGNOFF_OUT = build/signoff/kowloon_skb_f100
+CURRENT_RUN = $(SIGNOFF_OUT)
+RECOVERY_RUN = $(SIGNOFF_OUT)
+export XPROP_WORK = $(CURDIR)/build/own_checks/xprop_f20
+export SCAN_WORK = $(CURDIR)/build/own_checks/scan_f20
+export CLOCK_REPORT_DIR = $(CURDIR)/build/own_checks/clock_f20
 else ifneq ($(GRADE),)
 $(error GRADE is empty or f100, not $(GRADE))
 endif
@@ -30,7 +38,7 @@ include tools/own_checks.mk
 SYNTH_NETLIST ?= build/synth/kowloon_skb.v
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/kowloon_skb.toml
+SIGNOFF_CONFIG ?= signoff/kowloon_skb.toml
 FLOW_SDC = constraints/func.sdc
 
 # Layout variant: base is release 1.3's layout at 83.3 MHz. A speed grade
@@ -116,7 +124,7 @@ ifeq ($(GRADE),f100)
 PIN_REFERENCE_DEF = $(ECO_RESULTS)/6_final.def
 PLACE_INPUTS += flow/scan_pins_fixed.tcl $(PIN_REFERENCE_DEF)
 FLOORPLAN_INPUTS += flow/revision_ties.tcl
-CTS_INPUTS += flow/cts_spares.tcl flow/spares.tcl flow/padding.tcl
+CTS_INPUTS += flow/cts_spares.tcl flow/spares.tcl flow/padding.tcl flow/plan.tcl
 export PIN_REFERENCE_DEF
 endif
 
@@ -248,7 +256,7 @@ eco-gds: functional-eco
 
 # Release 2.0: the 100 MHz grade
 GRADE_PATCH = eco/release-2.0.patch
-GRADE_SOURCES = $(ECO_SOURCES) $(GRADE_PATCH)
+GRADE_SOURCES = $(ECO_SOURCES) $(GRADE_PATCH) $(wildcard tests/xprop/*)
 
 .PHONY: grade-source
 
@@ -265,6 +273,15 @@ grade-source:
 # The grade's layout keeps the pins of e14-release, so that layout comes first.
 grade-%: grade-source eco-gds
 	$(MAKE) --no-print-directory GRADE=f100 $*
+
+# Four-state reset test on the grade's RTL, in its copy
+grade-xprop-rtl: grade-source
+	cd $(GRADE_SRC) && CORE_PERIOD_NS=$(GRADE_PERIOD_NS) XPROP_WORK=$(CURDIR)/build/own_checks/xprop_f20 \
+		tests/xprop/run.sh
+
+# Own checks of the grade, after its whole sign-off run
+GRADE_CHECKS = grade-signoff-run grade-check-floorplan grade-xprop-rtl grade-xprop-netlist grade-scan-shift \
+	grade-clock-report grade-grt-overflow grade-current-density grade-handoff grade-check-views grade-scan-en-settle
 
 # Placed database as DEF and netlist
 placed-def: place
@@ -471,10 +488,10 @@ BASE_CHECKS = signoff-run check-floorplan $(OWN_CHECK_LIST) current-density curr
 ECO_CHECKS = signoff-run-eco eco-xprop eco-xprop-netlist eco-scan-shift eco-clock-report eco-clock-compare \
 	eco-current-density
 
-# Both layouts: release 1.3's configuration on the base layout and the
-# ECO's on e14, each with its own checks
-signoff: gds eco-gds
-	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="$(BASE_CHECKS) $(ECO_CHECKS)"
+# Every layout: release 1.3's configuration on the base layout, the ECO's
+# on e14 and the 100 MHz grade's on f20, each with its own checks
+signoff: gds eco-gds grade-gds
+	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="$(BASE_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS)"
 
 # Buffers, inverters, delay and tie cells of the layout by cause
 buffer-count: gds

@@ -11,6 +11,12 @@ export CORE_PERIOD_NS ?= 10.0
 # The flow's tie repair runs after this hook.
 export FOOTPRINT_TCL = $(FLOW_DIR)/revision_ties.tcl
 
+# placement
+# The bus segments across the channel route round the grade's denser logic,
+# up to 590 um where the inv_2 reaches the 0.75 ns slew limit at 320 um, and
+# the repeaters are kept from repair. An inv_4 drives twice the wire.
+export PASS_REPEATER_CELL = sky130_fd_sc_hd__inv_4
+
 # clock tree
 # The spare clusters are added once the tree is built.
 export POST_CTS_TCL = $(FLOW_DIR)/cts_spares.tcl

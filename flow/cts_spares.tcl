@@ -28,10 +28,23 @@ proc connect {iterm net} {
     $iterm connect $net
 }
 
+# Keep the clusters off the foot of the bus channel
+# The pass-through bus runs a repeater chain along every row of the channel,
+# and its rows next to the tie channel above row C already hold most of the
+# router's overflow. A cluster there (the aligner's, in the first trial)
+# pushed bus segments into detours of twice their length, past the slew
+# limit, and the repeaters are kept from repair.
+source [file join [file dirname [info script]] plan.tcl]
+set plan [plan_derive]
+lassign [dict get $plan core] core_left core_bottom core_right core_top
+set foot [lindex [dict get $plan bus_band] 0]
+set keep_out [list [list [expr {round($core_left * $::micron)}] [expr {round($foot * $::micron)}] \
+    [expr {round($core_right * $::micron)}] [expr {round(($foot + 60.0) * $::micron)}]]]
+
 # Choose the leaves and create the clusters
 set ::new_places [dict create]
 set clocked_registers [spare_clocked_registers]
-spare_choose_leaves $clocked_registers
+spare_choose_leaves $clocked_registers $keep_out
 spare_all_leaves $clocked_registers
 set spare_names [spare_create_clusters]
 global_connect

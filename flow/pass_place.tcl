@@ -192,7 +192,12 @@ puts [format "pass_place: %d stage-1 and %d stage-2 registers against the west a
 # other eleven split the rest into twelve pieces of about 267 um. The met3
 # side-area rule allows 860 um on an inv_2 input that also sees the
 # driver's diffusion, so slew sets the pitch.
-set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2]
+# A layout setting may name a stronger repeater (PASS_REPEATER_CELL).
+set repeater_cell sky130_fd_sc_hd__inv_2
+if {[info exists ::env(PASS_REPEATER_CELL)] && $::env(PASS_REPEATER_CELL) ne ""} {
+    set repeater_cell $::env(PASS_REPEATER_CELL)
+}
+set repeater_master [[ord::get_db] findMaster $repeater_cell]
 set repeater_count 12
 set repeaters 0
 set longest 0.0
@@ -229,4 +234,5 @@ global_connect
 foreach object $kept {
     $object setDoNotTouch 1
 }
-puts [format "pass_place: %d inv_2 repeaters on the middle wires, pitch up to %.1f um" $repeaters $longest]
+puts [format "pass_place: %d %s repeaters on the middle wires, pitch up to %.1f um" $repeaters \
+          [$repeater_master getName] $longest]

@@ -36,14 +36,18 @@ if {[llength $placed] != 64} {
     error "scan_pins_fixed: expected 32 scan ports in $reference, found [expr {[llength $placed] / 2}]"
 }
 
-# Place each port with the shape and centre that the reference gives
-set micron [[ord::get_db_block] getDbUnitsPerMicron]
+# Give each port the shape that the reference has, fixed
+# place_pin rounds a shape to its own grid, so the pin shapes are made here.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 foreach {name shape} $placed {
     lassign $shape layer x0 y0 x1 y1 x y
-    set width [expr {double($x1 - $x0) / $micron}]
-    set height [expr {double($y1 - $y0) / $micron}]
-    set centre_x [expr {($x + ($x0 + $x1) / 2.0) / $micron}]
-    set centre_y [expr {($y + ($y0 + $y1) / 2.0) / $micron}]
-    place_pin -pin_name $name -layer $layer -location [list $centre_x $centre_y] -pin_size [list $width $height]
+    set bterm [$block findBTerm $name]
+    foreach old [$bterm getBPins] {
+        odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus FIRM
 }
 puts "scan_pins_fixed: [expr {[llength $placed] / 2}] scan ports placed as in $reference"

@@ -101,9 +101,11 @@ proc spare_clocked_registers {} {
 
 # Choose a clock leaf for each spare cluster
 # The leaf is the one whose registers lie in the region and which can take
-# one more register under the leaf rule, nearest the region's centre. The
-# choice goes to ::cluster_places, ::leaf_report and ::leaf_candidates.
-proc spare_choose_leaves {clocked_registers} {
+# one more register under the leaf rule, nearest the region's centre. A leaf
+# whose registers centre in one of the keep-out boxes (x0 y0 x1 y1 in
+# database units) is passed over. The choice goes to ::cluster_places,
+# ::leaf_report and ::leaf_candidates.
+proc spare_choose_leaves {clocked_registers {keep_out {}}} {
     set ::spare_flop_cap [pin_cap_ff sky130_fd_sc_hd__sdfrtp_1 CLK]
     set ::cluster_places [dict create]
     set ::leaf_report {}
@@ -159,6 +161,16 @@ proc spare_choose_leaves {clocked_registers} {
             }
             set leaf_x [expr {$sum_x / $sinks}]
             set leaf_y [expr {$sum_y / $sinks}]
+            set kept_out 0
+            foreach box $keep_out {
+                lassign $box x0 y0 x1 y1
+                if {$leaf_x >= $x0 && $leaf_x <= $x1 && $leaf_y >= $y0 && $leaf_y <= $y1} {
+                    set kept_out 1
+                }
+            }
+            if {$kept_out} {
+                continue
+            }
             lassign [leaf_load $net $leaf_x $leaf_y] registers load wire
             set load [expr {$load + $::spare_flop_cap}]
             if {$registers + 1 > $::spare_leaf_registers || $load > $::spare_leaf_load_ff} {

@@ -59,6 +59,7 @@ write_file_list() {
   {
     echo "+define+FUNCTIONAL"
     echo "+define+UNIT_DELAY="
+    [ -z "${CORE_PERIOD_NS:-}" ] || echo "+define+XPROP_CORE_PERIOD=$CORE_PERIOD_NS"
     echo "$cells/primitives.v"
     echo "$cells/sky130_fd_sc_hd.v"
     echo "$sram_model"

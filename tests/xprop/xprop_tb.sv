@@ -5,7 +5,11 @@
 
 module xprop_tb;
 
-  localparam real CORE_PERIOD = 12.0;
+`ifndef XPROP_CORE_PERIOD
+`define XPROP_CORE_PERIOD 12.0
+`endif
+
+  localparam real CORE_PERIOD = `XPROP_CORE_PERIOD;
   localparam real DCLK0_PERIOD = 20.0;
   localparam real DCLK1_PERIOD = 21.0;
   localparam real DCLK2_PERIOD = 23.0;
