@@ -256,9 +256,10 @@ eco-gds: functional-eco
 
 # Release 2.0: the 100 MHz grade
 GRADE_PATCH = eco/release-2.0.patch
+GRADE_RESULTS = $(WORK_HOME)/results/sky130hd/kowloon_skb/f20
 GRADE_SOURCES = $(ECO_SOURCES) $(GRADE_PATCH) $(wildcard tests/xprop/*)
 
-.PHONY: grade-source
+.PHONY: grade-source grade-xprop-rtl layout-image-grade
 
 # Copy of the sources with both patches, and its design description
 grade-source:
@@ -529,13 +530,20 @@ layout-image-eco: eco-gds
 	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(ECO_RESULTS)/6_final.def SRAM_LEF=$(VIEWS)/$(SRAM_NAME).lef \
 		IMAGE_FILE=doc/images/kowloon_skb_layout.png openroad -threads 4 -exit flow/layout_image.tcl
 
+# Picture of the 100 MHz grade's layout, beside that of e14-release
+layout-image-grade: grade-gds
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(GRADE_RESULTS)/6_final.def SRAM_LEF=$(VIEWS)/$(SRAM_NAME).lef \
+		IMAGE_FILE=doc/images/kowloon_skb_f20_layout.png openroad -threads 4 -exit flow/layout_image.tcl
+
 early: placed-def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(WORK_HOME)/placed.def
 
 # The RTL and bench of release 1.3 are frozen, so the checks run on the
-# patched copy with the ECO's configuration.
-lock-design-bench: eco-source
+# patched copies, with the ECO's configuration and the 100 MHz grade's.
+lock-design-bench: eco-source grade-source
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci
+	$(SIGNOFF) run signoff/kowloon_skb_f100.toml --only lock,design,bench -j 6 --out build/signoff_ci_f100
 
 # Models and bench
 model:

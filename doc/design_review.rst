@@ -335,3 +335,54 @@ The figures in the last column come from layout ``e14-release``, its whole sign-
      - CI already takes about 20 minutes, and running the ECO configuration's design and bench checks as well as the base ones adds about 8.
      - CI runs lock, design, bench, coverage and mutants of the ECO configuration on the patched copy in place of the base configuration's, and keeps the base flow through global placement.
      - ``.ci/run`` in a clean clone of release 1.4: 8 min 20 s (``signoff/reports/release-1.4.txt``)
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (a 100 MHz grade in the outline and pins of release 1.4) was reviewed from the plan, the released testbench, the sign-off configurations and the integration notes before the work started.
+The figures in the last column come from layout ``f20-release``, its whole sign-off run and the runs in ``runs/f20-release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 33 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - serious
+     - At 10 ns the dclk2 edges fall on core edges, so the model's timestamp of every domain 2 beat is one count off. The design description passed no period, the bench script fixed 12 ns, and the revision was a constant of the release 1.4 patch, so a bench locked as a whole could not check the grade.
+     - The grade's own patch, applied after the release 1.4 patch, carries the three bench changes: every run at 10 ns (the design description's core period and the bench script), dclk edges placed from the core period at least 1 ns from every core edge, with a check that fails any run where one comes closer, and the expected revision 0x20. The release 1.4 patch keeps its RTL and bench hunks.
+     - the bench of the grade's whole sign-off run at 10 ns, 12 runs in BENCH PASS; ``diff`` of ``eco/release-2.0.patch``, which touches no file of the locked tb/ in the repository; with the revision and period alone, 16 of 18 runs failed (``dump 1 beat 6 is e0190000000005a5, the model e2910000000005a6``), and the edge check fails a copy with the old edges (``dclk2 edge 0 ps after a core_clk edge``)
+   * - U2
+     - serious
+     - The common sign-off file held the goals on cell power, cell area and setup, and included files add up, so the grade would have been held to the 83.3 MHz goals.
+     - Modes, goals and the idle scan ports' budget left the common file. The 83.3 MHz grade's stand in ``signoff/kowloon_skb.83mhz.toml``, which the base and ECO configurations include, and the grade's in ``signoff/kowloon_skb_f100.toml``. The functional constraints take the core period from ``CORE_PERIOD_NS`` and derive the scan budget and the crossing bound from it.
+     - goals of each configuration's whole sign-off run; ``r13-release`` and ``e14-release`` rebuild to the same DEF, netlist and database from the new constraints
+   * - U3
+     - serious
+     - The deficit was given as about 1.0 ns, but +0.30 ns needs 2.30 - S ns on a path of slack S at 12 ns, and the trigger to the clock-gate enables starts at a pin.
+     - The first placed trial lists every endpoint below the goal by class, and the flow's repair closes them at the tree stage with no RTL change. Retiming stays allowed on the plan's terms, and none was needed.
+     - ``runs/f20-release.rst``: 116 internal, 2 port and 5 clock-gating endpoints below +0.30 ns in the first trial, none after the tree; sign-off setup per mode and corner
+   * - U4
+     - serious
+     - Spare clusters with dont_touch flops stop the tree builder, and no leaf exists before the tree is built.
+     - The clusters are added after the tree (``flow/cts_spares.tcl``), with the procedures, contents and leaf rule of release 1.4, and each spare flop is checked against the rule at its legalized seat.
+     - spare table in the integration notes (*Release 2.0: the 100 MHz grade*); ``make grade-clock-report``; the scan shift check, which lists the 14 spare flops off the chains
+   * - U5
+     - serious
+     - A new placement builds new trees, so the core_clk arrival at the pass-through stages and each gclkn arrival move, and the frozen pins do not show it.
+     - The drop-in claim is limited to pins, pin order and outline, and the integration notes give the grade's arrivals at every corner beside those of ``e14-release``.
+     - the arrival table of the integration notes from both clock reports (pass-through stages 0.24 to 0.28 ns later at ss); ``[frozen]`` of the grade's sign-off run, 4 of 4 items
+   * - L1
+     - minor
+     - *Units* in the specification gave FIFO_DEPTH as 20, against 11 in *Size* and the RTL.
+     - The sentence now says 11. Only that context line of the release 1.4 patch changed.
+     - ``patch --dry-run`` of the release 1.4 patch on the corrected tree; e14-release rebuilds to the same DEF
+   * - L2
+     - minor
+     - Seeds 1 and 2 of the mutant draw had not been run on the release 1.4 RTL.
+     - Both draws were run on the release 1.4 RTL.
+     - see *Surviving mutants* in ``tb/README.rst`` of the grade's copy and the release notes

@@ -366,6 +366,188 @@ A leaf that is a clock gate (sdlclkp) passes edges only while its enable is on, 
 
 The table comes from ``build/eco/work/spare_leaves.txt``, which ``make functional-eco`` writes for run ``e14-release``.
 
+Release 2.0: the 100 MHz grade
+------------------------------
+
+Release 2.0 adds a 100 MHz grade of the block, layout ``f20-release``, with core_clk at 10.0 ns at ss.
+Its die, pins and pin order are those of ``e14-release``, and the sign-off run of the grade checks them against the DEF of ``e14-release`` (``[frozen]`` with ports, pins, pin order and outline).
+That is the whole drop-in claim. The placement and the clock trees are new, so the clock arrivals differ, and a top built for release 1.4 must be timed and balanced again with the views of the grade that it uses.
+Release 1.4 stays the 83.3 MHz grade, and ``make signoff`` builds and signs off both from one checkout.
+
+The grade's RTL is that of release 1.4 with the revision set to 0x20, so ID reads 0x534B20xx.
+The major number of the revision is the grade (1 for 83.3 MHz, 2 for 100 MHz) and the minor number counts the grade's layout revisions, so a later metal-only change of either grade moves only its minor number.
+The grade's sources are built by ``make grade-source`` in ``build/f20/src``, where the patched interface and specification lie too, and ``make grade-STAGE`` runs any stage or check of the project's makefile on the grade (for example ``make grade-gds`` and ``make grade-handoff``, whose views go to ``build/handoff_f20``).
+
+Budgets
+~~~~~~~
+
+Every port budget outside the block keeps its value in ns (see *Pass-through bus*), so the block keeps less of the shorter cycle.
+At 10 ns, with 0.36 ns of setup uncertainty, a pass-through pin has 3.04 ns to or from its register, host data out 3.64 ns, host command in 4.24 ns and the trigger 4.84 ns (5.04, 5.64, 6.24 and 6.84 ns at 83.3 MHz).
+The idle scan ports keep half a core cycle, 5.0 ns, and every crossing and the release of every reset are bounded at 8.0 ns.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The table gives the arrival of each clock from its pin in both layouts, from the clock report of each (``make eco-clock-report`` and ``make grade-clock-report``), in ns: latest insertion with the skew in parentheses for the register clocks, mean arrival and range at the two pass-through stages, and the delay of each forwarded clock to its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Arrival
+     - e14 ss
+     - f20 ss
+     - e14 tt
+     - f20 tt
+     - e14 ff
+     - f20 ff
+   * - core_clk, all registers
+     - 2.984 (0.381)
+     - 3.197 (0.357)
+     - 1.752 (0.239)
+     - 1.881 (0.229)
+     - 1.246 (0.185)
+     - 1.338 (0.179)
+   * - pass first stage, mean
+     - 2.768
+     - 3.011
+     - 1.649
+     - 1.784
+     - 1.172
+     - 1.266
+   * - pass first stage, range
+     - 2.719 to 2.877
+     - 2.977 to 3.123
+     - 1.616 to 1.723
+     - 1.762 to 1.863
+     - 1.148 to 1.222
+     - 1.245 to 1.319
+   * - pass second stage, mean
+     - 2.684
+     - 2.968
+     - 1.600
+     - 1.767
+     - 1.141
+     - 1.262
+   * - pass second stage, range
+     - 2.635 to 2.784
+     - 2.941 to 3.075
+     - 1.564 to 1.669
+     - 1.749 to 1.840
+     - 1.114 to 1.188
+     - 1.241 to 1.310
+   * - dclk0 / dclk1 / dclk2, registers
+     - 2.447 / 2.379 / 2.313
+     - 2.573 / 2.420 / 2.444
+     - 1.344 / 1.334 / 1.306
+     - 1.411 / 1.363 / 1.335
+     - 0.915 / 0.914 / 0.893
+     - 0.957 / 0.931 / 0.910
+   * - gclk0 / gclk1 / gclk2 port
+     - 1.247 / 1.372 / 1.411
+     - 1.335 / 1.411 / 1.431
+     - 0.667 / 0.742 / 0.768
+     - 0.718 / 0.771 / 0.781
+     - 0.444 / 0.498 / 0.517
+     - 0.480 / 0.519 / 0.527
+
+The grade's core tree reaches the pass-through registers 0.24 to 0.28 ns later at ss than that of ``e14-release``.
+A top that balanced its bus against ``e14-release`` would lose that much of the grade's 3.04 ns at the pass_out end, so balance it against the grade's own figures.
+
+Revision ties and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight revision ties are the RTL's own cells, kept by the flow ahead of its tie repair, and each stands 2.5 to 3.9 um from the read multiplexer gate that it drives.
+Bit 13 (``gen_bit[5]``) drives its gate from HI and the other seven from LO, for 0x20.
+A metal-only change moves a bit as described for release 1.4 under *Revision bits*.
+
+The grade has the 14 spare clusters of release 1.4, with the same cells, names, ties and leaf rule (1,121 um2 in all).
+They are added once the clock tree is built, since a dont_touch flip-flop stops the tree builder, then placed at their leaf and legalized with the rest, and each spare flip-flop is then checked against the leaf rule at its seat.
+No cluster goes to a leaf that centres in the lowest 60 um of the bus channel, because a cluster there pushed bus segments of the pass-through bus into long detours (``runs/f20-release.rst``).
+The loads are the estimate of the leaf rule at the time of the choice, with the spare flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 12 10 18
+
+   * - Cluster
+     - Leaf (driver)
+     - Registers
+     - Load (fF)
+     - Flop place (um)
+   * - north0
+     - ``clkbuf_leaf_0__00687__part3``
+     - 5
+     - 25.7
+     - 622.6, 1,932.6
+   * - north1
+     - ``clkbuf_leaf_2__00701_``
+     - 5
+     - 30.0
+     - 1,521.9, 1,943.4
+   * - north2
+     - ``clkbuf_leaf_9_gclk2_tree``
+     - 7
+     - 26.8
+     - 2,551.8, 1,987.0
+   * - fifo0_core
+     - ``core_leaf_97``
+     - 2
+     - 10.5
+     - 651.1, 1,897.2
+   * - fifo1_core
+     - ``core_leaf_105``
+     - 9
+     - 33.8
+     - 1,374.2, 1,875.4
+   * - fifo2_core
+     - ``core_leaf_166``
+     - 6
+     - 33.2
+     - 2,396.4, 1,891.8
+   * - ring0
+     - ``u_ring0.u_gate_rebuilt_slice1.u_cell_part1``
+     - 5
+     - 22.9
+     - 683.3, 945.2
+   * - ring1
+     - ``u_ring1.u_gate_queue0.u_cell_part5``
+     - 3
+     - 29.0
+     - 1,570.7, 738.5
+   * - ring2
+     - ``u_ring2.u_gate_queue3.u_cell_part18``
+     - 4
+     - 16.7
+     - 2,364.2, 947.9
+   * - cmd
+     - ``u_cmd.gen_point[2].u_gate_point.u_cell``
+     - 7
+     - 30.7
+     - 1,205.0, 599.8
+   * - aligner
+     - ``u_aligner.u_gate_entry.u_cell_part9``
+     - 4
+     - 29.1
+     - 1,533.4, 719.4
+   * - framer
+     - ``u_framer.u_gate_entry.u_cell``
+     - 5
+     - 27.8
+     - 1,768.0, 700.4
+   * - pass_west
+     - ``core_leaf_19``
+     - 11
+     - 33.3
+     - 29.2, 820.1
+   * - pass_east
+     - ``core_leaf_180``
+     - 7
+     - 26.9
+     - 3,219.8, 806.5
+
+Six spare flops of the grade sit on clock-gate leaves (ring0, ring1, ring2, cmd, aligner and framer), which pass edges only while their enable is on.
+
 Corners
 -------
 

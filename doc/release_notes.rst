@@ -1,6 +1,34 @@
 Kowloon-SKB release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 adds the 100 MHz grade of the block, layout ``f20-release``, closed at 10.0 ns on core_clk at ss in the die and with the pins and pin order of ``e14-release``. Release 1.4 stays the 83.3 MHz grade, unchanged.
+The grade's layout comes from the sources of commit 8cb3259. The release commit and its clean-clone runs are marked in the README.
+
+Changes
+~~~~~~~
+
+- The sign-off settings are split by grade. ``signoff/kowloon_skb.common.toml`` holds what both grades share, ``signoff/kowloon_skb.83mhz.toml`` the modes, goals and idle scan budget of the 83.3 MHz grade (included by the base and ECO configurations), and ``signoff/kowloon_skb_f100.toml`` those of the 100 MHz grade with the locked limits of the grade.
+- The functional constraints take the core period from ``CORE_PERIOD_NS`` (12.0 ns unless it is set) and derive the idle scan budget (half a cycle) and the bound of every crossing and reset release (the period less 2 ns) from it.
+- ``eco/release-2.0.patch``, applied after the release 1.4 patch, sets the revision to 0x20 (the major number is the grade), and carries the grade's bench changes: every run at 10 ns, every dclk edge at least 1 ns from a core edge with a check that fails any run where one comes closer, and the expected revision.
+- The layout variant ``f20`` (``make grade-gds``) runs the release 1.3 flow at 10 ns with the revision ties kept, the scan ports of ``e14-release``, inv_4 bus repeaters and the spare clusters of release 1.4 added after the tree. The spare procedures are shared with the release 1.4 ECO, whose layout is unchanged.
+- A design clock mux that overlaps a neighbour once widened to mux2_8 is legalized again (it stopped the tree stage of the first trial).
+- The specification gives FIFO_DEPTH as 11 in *Units* too (finding L1).
+
+Figures
+~~~~~~~
+
+The whole sign-off run of ``f20-release`` gave SIGNOFF PASS with 30 checks passed: setup +0.422 ns at ss, hold +0.123 ns, cell power 46.40 mW at 100 MHz, cell area 459,542 um2, clock pin slew at tt 130.4 ps, IR drop 0.166%, frozen ports, pins, pin order and outline against ``e14-release`` passed.
+core_clk reaches its registers at 3.197 ns at ss with 0.357 ns of skew, scan_clk at 3.266 ns, and the dclks at 2.444 to 2.573 ns.
+
+Open
+~~~~
+
+- Global-route overflow of the grade, 53 tracks, in ``signoff/pending`` beside the base flow's 42.
+- The grade's clock arrivals differ from those of ``e14-release``, so a top must time and balance the grade that it uses (``doc/integration.rst``).
+
 Release 1.4
 -----------
 

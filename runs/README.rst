@@ -478,6 +478,33 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 42 (base flow)
      - 0
      - cells 449,799 (sign-off)
+   * - ``f20-trial1``
+     - uncommitted
+     - release 1.4 netlist placed at 10 ns; tree stage stopped (DPL-0033)
+     - -0.799 (placement, ideal clocks)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``f20-pins``
+     - uncommitted
+     - 100 MHz grade to GDS, spares after the tree, scan pins of e14-release
+     - -
+     - -
+     - -
+     - 84
+     - -
+     - four bus repeater inputs over the slew limit
+   * - ``f20-release``
+     - sources of 8cb3259
+     - 100 MHz grade to GDS and hand-off views
+     - +0.422 (sign-off, 10 ns)
+     - 0
+     - +0.123 (sign-off)
+     - 53
+     - 0
+     - cells 459,542 (sign-off)
 
 ``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
 The trial routes of ``d20-place`` come from the picture step (``make images``).
@@ -500,5 +527,6 @@ Records
 - ``d11-ports.rst``: the fixed RTL, the upper core tree, the size correction to FIFO_DEPTH = 11 and the layout of release 1.0.
 - ``g11-release.rst``: the runs of release 1.1 (gated RTL, pass-through placement), their table, and the layout ``g11-release``.
 - ``r12-release.rst``: the runs of release 1.2 (the core tree's last level by script, the pass_out pins in their rows), the trials of the tree stage, the area ledger, and the layout ``r12-release`` that the documents quote. The r12 rows before ``r12-steiner`` give no WNS or hold, which were read from the clock report and the flow's logs only.
+- ``f20-release.rst``: the runs of the 100 MHz grade (the first trial at 10 ns by endpoint class, the grade's netlist, the scan pins, the spare clusters against the bus channel, the bus repeaters), and the layout ``f20-release``.
 - ``e14-release.rst``: the runs of the release 1.4 functional ECO on ``r13-release`` (placement of the new cells, routing with every other net held, the routed repair that was not kept, the coupling onto the clock trunk), and the layout ``e14-release``.
 - ``r13-release.rst``: the runs of release 1.3 (the macros' port-0 edges on the gcell grid, the rows cut in front of their pins, the rail via stacks thinned), the diagnosis of the overflow, the congestion maps, and the layout ``r13-release``. Its runs before ``r13-vias`` were judged at global route only, and the sign-off figures of its routed trials come from sign-off's slack and electrical checks alone.

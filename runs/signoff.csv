@@ -79,3 +79,43 @@ kowloon_skb-eco,setup_slack_ns,0.997699
 kowloon_skb-eco,synth_cells,19219
 kowloon_skb-eco,timed_endpoints,43418
 kowloon_skb-eco,wire_length_um,4.13287e+06
+kowloon_skb_f100,bench_dump_cycles,3075
+kowloon_skb_f100,bench_random_dumps_command,2
+kowloon_skb_f100,bench_random_dumps_pin,8
+kowloon_skb_f100,bench_random_gclk0_half_period_ps,20000
+kowloon_skb_f100,bench_random_gclk0_high_min_ps,20000
+kowloon_skb_f100,bench_random_gclk0_low_min_ps,20000
+kowloon_skb_f100,bench_random_gclk1_half_period_ps,20000
+kowloon_skb_f100,bench_random_gclk1_high_min_ps,20000
+kowloon_skb_f100,bench_random_gclk1_low_min_ps,20000
+kowloon_skb_f100,bench_random_gclk2_half_period_ps,17500
+kowloon_skb_f100,bench_random_gclk2_high_min_ps,17500
+kowloon_skb_f100,bench_random_gclk2_low_min_ps,17500
+kowloon_skb_f100,bench_random_restarts_dclk0,74
+kowloon_skb_f100,bench_random_restarts_dclk1,60
+kowloon_skb_f100,bench_random_restarts_dclk2,60
+kowloon_skb_f100,bench_random_snapshots_compared,10
+kowloon_skb_f100,bench_random_snapshots_matched,10
+kowloon_skb_f100,bench_random_stop_bound_dclk0_ps,210000
+kowloon_skb_f100,bench_random_stop_bound_dclk1_ps,210000
+kowloon_skb_f100,bench_random_stop_bound_dclk2_ps,185000
+kowloon_skb_f100,bench_random_stop_latency_dclk0_ps,110250
+kowloon_skb_f100,bench_random_stop_latency_dclk1_ps,115250
+kowloon_skb_f100,bench_random_stop_latency_dclk2_ps,100250
+kowloon_skb_f100,bench_random_stops_dclk0,60
+kowloon_skb_f100,bench_random_stops_dclk1,67
+kowloon_skb_f100,bench_random_stops_dclk2,70
+kowloon_skb_f100,cell_area_um2,459542
+kowloon_skb_f100,cell_power_mw,46.4002
+kowloon_skb_f100,core_area_um2,6.52751e+06
+kowloon_skb_f100,die_area_um2,6.64451e+06
+kowloon_skb_f100,excepted_endpoints,2388
+kowloon_skb_f100,exceptions,10
+kowloon_skb_f100,hold_slack_ns,0.123489
+kowloon_skb_f100,max_delays_ns,8
+kowloon_skb_f100,period_ns,10
+kowloon_skb_f100,power_mw,103.829
+kowloon_skb_f100,setup_slack_ns,0.421847
+kowloon_skb_f100,synth_cells,19226
+kowloon_skb_f100,timed_endpoints,43406
+kowloon_skb_f100,wire_length_um,4.16027e+06

@@ -80,3 +80,54 @@ The gate-level check passed its 24 items on the routed netlist of ``r12-release`
 
 In the whole sign-off run of layout ``r13-release`` the stop and restart figures that the sign-off records (``runs/signoff.csv``: 63, 63 and 60 STOPs, 60, 60 and 65 RESTARTs, 8 dumps by pin and 2 by command, 10 of 10 snapshots matched) equal those of release 1.2. The bench now gives every reset an edge at the start and counts STOPS by the interface's rule, and every STOPS figure of the random runs is unchanged (``tb/README.rst``); power_up is chained before gaps.
 The gate-level check passed its 24 items on the routed netlist of ``r13-release``, the twelve design runs among them; their own figures were not read out for this record.
+
+Release 2.0, the 100 MHz grade
+------------------------------
+
+The whole sign-off run of layout ``f20-release`` runs the grade's bench on the grade's RTL at a 10 ns core period, with the dclk edges of the grade's bench (every edge at least 1.25 ns from a core_clk edge), so the command sequences and the figures differ from those at 12 ns.
+Every bar is met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - STOPs, domains 0 / 1 / 2 (at least 50)
+     - 60 / 67 / 70
+     - 60 / 61 / 66
+     - 61 / 61 / 61
+   * - RESTARTs, domains 0 / 1 / 2 (at least 50)
+     - 74 / 60 / 60
+     - 61 / 60 / 60
+     - 60 / 60 / 60
+   * - dumps by pin / by command (ten in all)
+     - 8 / 2
+     - 8 / 2
+     - 8 / 2
+   * - shortest gclk0 / gclk1 / gclk2 pulse, high and low alike, ps (half its period)
+     - 20,000 / 20,000 / 17,500
+     - 17,500 / 15,000 / 12,500
+     - 15,000 / 15,000 / 17,500
+   * - worst stop latency against its bound, dclk0, ps
+     - 110,250 of 210,000
+     - 105,250 of 185,000
+     - 90,250 of 160,000
+   * - worst stop latency against its bound, dclk1, ps
+     - 115,250 of 210,000
+     - 95,250 of 160,000
+     - 95,250 of 160,000
+   * - worst stop latency against its bound, dclk2, ps
+     - 100,250 of 185,000
+     - 80,250 of 135,000
+     - 105,250 of 185,000
+   * - snapshots compared / matched with the reference model
+     - 10 / 10
+     - 10 / 10
+     - 10 / 10
+
+The bound is one core cycle of 10 ns plus five cycles of the domain's dclk at the period that the run gave it, and the worst latency is at most 0.59 of it.
+The full dump of the workload run takes 3,075 core cycles, within the 3,100 of the specification.
+The gate-level check passed its 24 items on the routed netlist of ``f20-release``, the twelve random runs among them; their own figures were not read out for this record.
