@@ -9,6 +9,15 @@
      {"port": "dclk0", "period_ns": 20.0, "target_ns": 20.0},
      {"port": "dclk1", "period_ns": 20.0, "target_ns": 20.0},
      {"port": "dclk2", "period_ns": 20.0, "target_ns": 20.0},
+@@ -46,7 +46,7 @@
+       "+test=resets",
+       "+test=dead",
+       "+test=dead_race",
+-      "+test=time",
++      "+test=time +then=preset_back,test_mode",
+       "+test=commands",
+       "+test=power_up +then=gaps",
+       "+test=overrate +then=newer_ring",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -23,7 +23,7 @@
@@ -113,7 +122,7 @@
     * - overflow_again
       - ``+test=overflow_again``
       - domain 2 overflows a second time after a CLEAR, and the overflow bit must be set again
-@@ -63,7 +63,7 @@
+@@ -63,10 +63,16 @@
       - a read response held by ``host_out_ready`` for exactly 1 to 8 cycles, each answered once with its value, then a response held for 1 to 4 cycles with a dump triggered behind it
     * - fast_return
       - ``+test=fast_return``
@@ -122,7 +131,28 @@
     * - newer_ring
       - ``+test=newer_ring``
       - for each ring, from a core reset: 24 beats on the other two links, a STOP of the next domain, which sets the common stop point, then none, one or 600 beats on the ring's own link (an empty ring, one entry, a full ring) and 24 more on the third link, and a dump in which the ring keeps no entry; the header counts are checked as soon as the header is taken (0 for the ring, 24 for the other two), and every beat of the ring must be newer than the common stop point
-@@ -95,7 +95,7 @@
++   * - preset_back
++     - ``+test=preset_back``
++     - every ring takes 40 beats at a count of 2^30, the count is preset back to 4096 and every ring takes 30 more, so the older beats have the later times; the dump must keep all 70 beats of each ring by position and match the model, and 40 beats must be newer than the common stop point. The step back is more than 2^23, which the ring records as a long gap, so the RTL rebuilds the older times exactly, although the interface allows wrong times after a backward preset
++   * - test_mode
++     - ``+test=test_mode``
++     - the block in capture mode on ``scan_clk`` with the monitors off: ID is read, ``core_rst_n`` pulses for 10 ns between two ``scan_clk`` edges while every link runs at full rate, and a dump follows, whose entry counts, trailer and times are checked for each domain (times never increase, the oldest at 0); the run then leaves test mode with every reset held and starts normally
+    * - fifo_depths
+      - none (top ``skb_cdc_fifo_tb``)
+      - ``skb_cdc_fifo`` at every depth from 10 to 20: exactly FIFO_DEPTH entries fit, order and data over many pointer wraps, both sides reset together in traffic
+@@ -74,9 +80,9 @@
+      - none (top ``skb_scan_gates_tb``)
+      - every clock gate of the block passes every edge of its clock while ``scan_en`` is high: in core and domain reset, with the links running, and with every domain stopped after a trigger
+ 
+-The sign-off accepts at most twelve runs, so the design description chains tests in three of them: ``+test=power_up +then=gaps``, ``+test=overrate +then=newer_ring`` and ``+test=overflow_again +then=response_stall,fast_return``.
++The sign-off accepts at most twelve runs, so the design description chains tests in four of them: ``+test=time +then=preset_back,test_mode``, ``+test=power_up +then=gaps``, ``+test=overrate +then=newer_ring`` and ``+test=overflow_again +then=response_stall,fast_return``.
+ ``+then`` takes a comma-separated list of tests that run one after the other once the first has ended, each from its own start and core reset, with the dump and read accounting of a run after each.
+-``tests/run_bench.sh`` runs all sixteen tests one by one, then the FIFO and clock gate benches.
++``tests/run_bench.sh`` runs all eighteen tests one by one, then the FIFO and clock gate benches.
+ 
+ The four fast edges of the fast_return run are faster than the interface allows for a dclk, as in the overrate run.
+ They are placed so that the activity toggle changes back before every core sample, and the core sees the change count and the FIFO entries of those edges but no toggle.
+@@ -95,7 +101,7 @@
  A two-state simulator sees no falling edge on a reset that is low from time zero.
  The domain copies of the core reset come from synchronizer stages that may start low, so they would get no edge either, and while a dclk is stopped its domain's registers with an asynchronous reset (the change count, the activity and overflow toggles, the FIFO write side) would keep their start values.
  ``test_mode`` selects the bypass of every reset synchronizer, which carries the edge of ``core_rst_n`` to every domain.
@@ -131,7 +161,7 @@
  In the silicon the reset holds these registers by level, so the edge only makes a simulation do the same.
  With the resets given edges but without the bypass, power_up still failed from seven of eight two-state random starts in the simulator (``STATUS after power-up with every dclk stopped: register 01 reads 00007200``).
  
-@@ -105,7 +105,7 @@
+@@ -105,7 +111,7 @@
  A dclk that runs through a core reset of the minimum length closes its gate for those edges, so no STOPS figure of the other runs changed.
  
  The table gives the STOPS checks of each run from a zero start in Verilator, as the sign-off runs the RTL, with the last values read for STOPS0 to STOPS2.
@@ -140,7 +170,7 @@
  The random runs of the project's simulator draw other stops and give other values, which also agree between the two benches.
  
  .. list-table::
-@@ -137,6 +137,8 @@
+@@ -137,6 +143,8 @@
       - 0
       - 
  
@@ -149,7 +179,7 @@
  .. list-table::
     :header-rows: 1
     :widths: 44 28 28
-@@ -230,16 +232,20 @@
+@@ -230,16 +238,20 @@
  Timing rules
  ------------
  
@@ -175,7 +205,7 @@
  A pulse that short may be ignored, so STOPS is compared with the changes of gating that the bench sees on ``gclkn``.
  
  A dead domain's stop point must lie between the timestamp of its last dclk edge and six core cycles later.
-@@ -317,7 +323,9 @@
+@@ -317,7 +329,9 @@
  The sign-off mutant check was run on the RTL with the fix for finding 5 at FIFO_DEPTH = 20, with its default draw and with seeds 1, 2 and 3.
  Every draw meets both bars.
  At FIFO_DEPTH = 11 the default draw also holds a mutant that leaves bit 2 of ``overflow_seen_q`` in ``skb_cmd`` at 0, so that the overflow bit follows the level of the synchronized overflow toggle instead of its changes.
@@ -186,6 +216,21 @@
  With that run the default draw at FIFO_DEPTH = 11 catches 29 of 30 and 20 of 20, and its only survivor is number 15 below.
  
  The paragraph above and the two tables of release 1.0 at the end of this section describe the RTL of release 1.0.
+@@ -334,7 +348,13 @@
+ On the RTL of release 1.4, with the revision tie cells, the newer_ring run is chained behind overrate.
+ The default draw catches 28 of 30 (93.3%) and 18 of 20 (90%), with the same four survivors, and seed 3 catches 26 of 30 (86.7%) and 19 of 20 (95%), because newer_ring catches its number 92 (see below).
+ Neither draw holds a mutant of the tie cells.
+-Seeds 1 and 2 were not run again on this RTL, so their rows below are those of release 1.3.
++Seeds 1 and 2 were then run on this RTL with the release 1.4 runs. Each catches 27 of 30 (90%) and 18 of 20 (90%), with the survivors of release 1.3 (seed 1: 5, 11, 22, 90 and 91; seed 2: 4, 5, 9, 99 and 100).
++Four of them are shown at a port by the two runs that the 100 MHz grade adds, chained behind the time run: test_mode catches seed 1 number 11 (``the oldest beat of domain 2 is at time 1, not 0``), seed 2 number 9 (the core clock stuck in test mode) and seed 2 number 99 (``domain 1 entry at time 50 follows one at 0``), and preset_back catches seed 2 number 4 (the dump hangs).
++With them, on the release 1.4 RTL, seed 1 catches 28 of 30 and 18 of 20, and seed 2 29 of 30 and 19 of 20. The bench of release 1.4 is locked, so these runs stand in the grade's bench only, and release 1.4 keeps the survivors.
++Seed 1 number 5 (the SECOND_MIN case match in ``count_known_q``) and number 91 (``~rst_n`` stuck at 0 in the enable of ``u_aligner.u_gate_sent``) were proved to change no output by k-induction on the aligner and framer with free ring data and inputs (19 s and 22 s), each with a negative control that fails as it should.
++Numbers 22, 90, 100 and seed 2 number 5 rest on reasoning alone: the extra ring reads of 22 only fill the prefetch queue, the idle reads of 90 are never used, everything that 100 feeds is loaded again at the rebuild's start, and 5 acts only with ``scan_en`` high, where the scan_gates bench catches it.
++The reason that the table below gives for seed 2 number 4 was wrong: the rebuilt times never increase along the walk, so a beat newer than the stop point after the first kept one arises only after a backward preset, which preset_back makes.
++On the grade's RTL at 10 ns with the grade's runs, the default draw catches 28 of 30 and 18 of 20, with the four survivors of release 1.4.
+ 
+ .. list-table::
+    :header-rows: 1
 --- a/tb/kowloon_skb_tb.sv
 +++ b/tb/kowloon_skb_tb.sv
 @@ -21,7 +21,7 @@
@@ -351,7 +396,16 @@
      note($sformatf("test %s, seed %0d", test_name, seed));
      run_named(test_name);
      cycles(50);
-@@ -1759,7 +1797,7 @@
+@@ -1678,6 +1716,8 @@
+       "response_stall": run_response_stall();
+       "fast_return": run_fast_return();
+       "newer_ring": run_newer_ring();
++      "preset_back": run_preset_back();
++      "test_mode": run_test_mode();
+       default:    fail($sformatf("unknown test %s", name));
+     endcase
+   endtask
+@@ -1759,7 +1799,7 @@
      int     by_pin;
      int     by_command;
      for (int i = 0; i < 3; i++)
@@ -360,7 +414,7 @@
      bench_start(periods[0], periods[1], periods[2]);
      for (int i = 0; i < 3; i++) begin
        stops[i] = 0;
-@@ -2892,9 +2930,11 @@
+@@ -2892,9 +2932,11 @@
  
    // run: dclks faster than specified (FIFO overflow, double steps of the change count)
  
@@ -374,7 +428,7 @@
      quiesce();
      for (int d = 0; d < 3; d++) begin
        if (mask[d]) begin
-@@ -2924,7 +2964,7 @@
+@@ -2924,7 +2966,7 @@
          set_dclk_period(d, 20000);
    endtask
  
@@ -383,7 +437,7 @@
    task automatic drstn_glitch(int d, longint offset_ps);
      longint target;
      target = now_ps() - (now_ps() % core_period_ps) + offset_ps;
-@@ -2932,7 +2972,7 @@
+@@ -2932,7 +2974,7 @@
        target += core_period_ps;
      #(real'(target - now_ps()) / 1000.0);
      drstn[d] = 0;
@@ -392,7 +446,7 @@
      drstn[d] = 1;
    endtask
  
-@@ -2950,26 +2990,28 @@
+@@ -2950,26 +2992,28 @@
      settle();
      check_stops("after 16 STOP and RESTART pairs");
  
@@ -430,7 +484,7 @@
      overrun_domains(3'b100, 100);
      set_links(LINK_FULL);
      cycles(200);
-@@ -2984,7 +3026,7 @@
+@@ -2984,7 +3028,7 @@
      restart_domains(3'b111);
  
      // overflow domains 0 and 1, with domain 2's dropped beats still in its ring
@@ -439,7 +493,7 @@
      overrun_domains(3'b011, 100);
      set_links(LINK_FULL);
      cycles(100);
-@@ -3006,8 +3048,8 @@
+@@ -3006,8 +3050,8 @@
      bench_start(20000, 20000, 20000);
      set_links(LINK_FULL);
      cycles(100);
@@ -450,7 +504,7 @@
      // overflow toggle odd after its CLEAR, where a bit that followed the
      // toggle's level instead of its changes would stay set.
      for (int round = 1; round <= 6; round++) begin
-@@ -3015,7 +3057,7 @@
+@@ -3015,7 +3059,7 @@
        if (round <= 2)
          overrun_domains(3'b100, 100);
        else
@@ -459,7 +513,7 @@
        check_status(3'b111, 3'b000, $sformatf("after overflow %0d of domain 2", round));
        write_reg(REG_CLEAR, 32'h0000_0400);
        check_status(3'b111, 3'b000, $sformatf("after CLEAR %0d of overflow bit 2", round));
-@@ -3161,9 +3203,9 @@
+@@ -3161,9 +3205,9 @@
  
    // One snapshot from a core reset. dclk r stops long before the trigger, so
    // the domain is declared dead and its stop point is taken from its last
@@ -472,7 +526,7 @@
    // count and the FIFO entries of those edges, and the dump waits for them.
    task automatic fast_return_case(int r, bit others_held, int delay);
      bit [2:0] held;
-@@ -3176,8 +3218,8 @@
+@@ -3176,8 +3220,8 @@
      others = "running";
      if (others_held)
        others = "held in drstn";
@@ -483,7 +537,7 @@
      note(what);
  
      // start fresh, with the other domains at 40 ns so that they settle last
-@@ -3222,12 +3264,12 @@
+@@ -3222,12 +3266,12 @@
        fail($sformatf("%s: domain %0d settled by toggles, not by its declaration", what, r));
      cycles(delay);
  
@@ -499,11 +553,245 @@
      repeat (4) wait_dclk_rise(r);
      #1.0;
      kill_dclk(r);
+@@ -3352,4 +3396,230 @@
+     end
+   endtask
+ 
++  // run: a preset that moves the count backward
++
++  // Every ring takes 40 beats at 2^30, the count is preset back to 4096 and
++  // every ring takes 30 more. The older beats then have the later times, and
++  // the walk must keep them by position after its first kept beat. The step
++  // back is more than 2^23 modulo 2^48, so the ring records it as a long gap
++  // and rebuilds the older times exactly, which the model expects although
++  // the interface allows wrong times after a backward preset.
++  task automatic run_preset_back();
++    int shown;
++    int newer;
++    bench_start(20000, 20000, 20000);
++
++    // fill every ring above the count it returns to
++    preset_count(48'h0000_4000_0000);
++    for (int d = 0; d < 3; d++)
++      link_budget[d] = 40;
++    set_links(LINK_FULL);
++    for (int d = 0; d < 3; d++)
++      wait_accepted(d, 40);
++    quiesce();
++
++    // step back and add newer beats with earlier times
++    preset_count(48'h0000_0000_1000);
++    for (int d = 0; d < 3; d++)
++      link_budget[d] = 70;
++    set_links(LINK_FULL);
++    for (int d = 0; d < 3; d++)
++      wait_accepted(d, 70);
++    quiesce();
++    for (int d = 0; d < 3; d++)
++      link_budget[d] = -1;
++    snapshot_by_pin("preset back: 40 beats at 2^30, then 30 after a preset to 4096");
++
++    // check that every beat is kept and that the case was made
++    for (int d = 0; d < 3; d++) begin
++      shown = int'(last_dump_header[10 * d +: 10]);
++      if (shown != 70)
++        fail($sformatf("preset back: header count of ring %0d is %0d, expected 70", d, shown));
++      newer = 0;
++      foreach (model.frozen_ring[d].beats[i])
++        if (model.frozen_ring[d].beats[i].stamp > dump_csp)
++          newer++;
++      if (model.frozen_ring[d].size() != 70 || newer != 40)
++        fail($sformatf("preset back: ring %0d has %0d beats, %0d of them after the common stop point %0d, not 70 and 40",
++                       d, model.frozen_ring[d].size(), newer, dump_csp));
++    end
++    settle();
++    check_status(3'b000, 3'b000, "preset back, after the dump");
++    restart_domains(3'b111);
++    settle();
++  endtask
++
++  // run: capture mode, every clock root on scan_clk
++
++  // The monitors follow dclk and core_clk, so this run turns them off. It
++  // changes the host inputs between scan_clk edges and samples the outputs
++  // at the falling edge, while host_out_ready stays high.
++  bit [63:0] scan_beats [$];
++
++  task automatic scan_next_beat(output bit [63:0] beat, input string what);
++    int waited;
++    waited = 0;
++    forever begin
++      @(negedge scan_clk);
++      if (host_out_valid === 1'b1 && host_out_ready === 1'b1)
++        break;
++      waited++;
++      if (waited > 2000) begin
++        fail($sformatf("test mode: no host beat for %s", what));
++        end_run();
++      end
++    end
++    beat = host_out_data;
++  endtask
++
++  task automatic scan_send_word(bit [31:0] word);
++    int waited;
++    @(negedge scan_clk);
++    #5.0;
++    host_cmd_valid = 1;
++    host_cmd_data = word;
++    waited = 0;
++    while (host_cmd_ready !== 1'b1) begin
++      @(negedge scan_clk);
++      #5.0;
++      waited++;
++      if (waited > 2000) begin
++        fail($sformatf("test mode: command word %08h not accepted", word));
++        end_run();
++      end
++    end
++    @(posedge scan_clk);
++    #1.0;
++    host_cmd_valid = 0;
++  endtask
++
++  task automatic scan_check_id(string what);
++    bit [63:0] beat;
++    bit [15:0] tag;
++    tag = next_tag;
++    next_tag = next_tag + 16'h1357;
++    scan_send_word({OP_READ, 4'h0, REG_ID, tag});
++    scan_next_beat(beat, what);
++    if (beat[63:56] != 8'hA0 || beat[55:48] != REG_ID || beat[47:32] != tag || beat[31:16] != 16'h534B)
++      fail($sformatf("test mode: %s: %016h is no ID response with tag %04h", what, beat, tag));
++  endtask
++
++  task automatic scan_take_dump();
++    bit [63:0] beat;
++    int        total;
++    scan_beats.delete();
++    scan_next_beat(beat, "the dump header");
++    if (beat[63:56] != 8'hD0)
++      fail($sformatf("test mode: %016h where the dump header was due", beat));
++    scan_beats.push_back(beat);
++    total = int'(beat[9:0]) + int'(beat[19:10]) + int'(beat[29:20]);
++    for (int i = 0; i < 2 * total + 2; i++) begin
++      scan_next_beat(beat, "the dump");
++      scan_beats.push_back(beat);
++    end
++    if (scan_beats[scan_beats.size() - 1][63:56] != 8'hDF || scan_beats[scan_beats.size() - 1][10:0] != 11'(total))
++      fail($sformatf("test mode: dump ends with %016h, expected a trailer of %0d entries",
++                     scan_beats[scan_beats.size() - 1], total));
++  endtask
++
++  // With test_mode at 1 the reset pins act on the registers at once. A core
++  // reset pulse that no scan_clk edge samples resets the count, the rings,
++  // the FIFOs and the taps, but leaves the stop registers and the gates open,
++  // so every tap records from the first edge after the pulse, whose beats
++  // carry time 0.
++  task automatic run_test_mode();
++    int              count [3];
++    int              seen [3];
++    longint unsigned csp;
++    longint unsigned last [3];
++    longint unsigned stamp;
++    int              d;
++    bench_start(20000, 20000, 20000);
++
++    // switch to scan_clk with every reset held and every gate closed
++    note("test mode: every reset low, test_mode set");
++    to_quiet_time();
++    core_rst_n = 0;
++    drstn = 3'b000;
++    core_reset_fall();
++    #(real'(core_reset_min_ps()) / 1000.0);
++    monitors_on = 0;
++    set_links(LINK_FULL);
++    @(negedge scan_clk);
++    #5.0;
++    test_mode = 1;
++    repeat (4) @(negedge scan_clk);
++
++    // release the core first, then the domains, which open after three edges
++    #5.0;
++    core_rst_n = 1;
++    repeat (4) @(negedge scan_clk);
++    #5.0;
++    drstn = 3'b111;
++    repeat (8) @(negedge scan_clk);
++    scan_check_id("after the release");
++    repeat (40) @(negedge scan_clk);
++
++    // pulse core_rst_n inside the low phase of scan_clk
++    note("test mode: core_rst_n low for 10 ns between two scan_clk edges");
++    #5.0;
++    core_rst_n = 0;
++    #10.0;
++    core_rst_n = 1;
++    repeat (30) @(negedge scan_clk);
++    scan_check_id("after the reset pulse");
++
++    // trigger by pin and take the dump
++    note("test mode: trigger");
++    @(negedge scan_clk);
++    #5.0;
++    trigger = 1;
++    repeat (2) @(negedge scan_clk);
++    #5.0;
++    trigger = 0;
++    scan_take_dump();
++
++    // check each record against the pulse
++    csp = scan_beats[1][47:0];
++    for (d = 0; d < 3; d++) begin
++      count[d] = int'(scan_beats[0][10 * d +: 10]);
++      seen[d] = 0;
++      last[d] = csp;
++    end
++    for (int i = 2; i + 1 < scan_beats.size() - 1; i += 2) begin
++      d = int'(scan_beats[i][57:56]);
++      stamp = scan_beats[i][47:0];
++      if (d > 2 || scan_beats[i][63:60] != 4'hE) begin
++        fail($sformatf("test mode: dump beat %0d is %016h", i, scan_beats[i]));
++        continue;
++      end
++      if (stamp > last[d])
++        fail($sformatf("test mode: domain %0d entry at time %0d follows one at %0d", d, stamp, last[d]));
++      last[d] = stamp;
++      seen[d]++;
++    end
++    for (d = 0; d < 3; d++) begin
++      note($sformatf("test mode: domain %0d shows %0d beats, the oldest at time %0d", d, seen[d], last[d]));
++      if (seen[d] != count[d])
++        fail($sformatf("test mode: domain %0d shows %0d entries, its header count is %0d", d, seen[d], count[d]));
++      if (seen[d] < 30)
++        fail($sformatf("test mode: domain %0d shows %0d entries, fewer than the 30 cycles after the pulse", d, seen[d]));
++      else if (last[d] != 0)
++        fail($sformatf("test mode: the oldest beat of domain %0d is at time %0d, not 0 at the first edge after the reset pulse",
++                       d, last[d]));
++    end
++
++    // Leave test mode with every reset held. The trigger has closed every
++    // gate, and the synchronized core reset keeps them closed.
++    #5.0;
++    core_rst_n = 0;
++    drstn = 3'b000;
++    repeat (4) @(negedge scan_clk);
++    #5.0;
++    test_mode = 0;
++    set_links(LINK_IDLE);
++    note("test mode: test_mode cleared, functional start");
++    bench_start(20000, 20000, 20000);
++  endtask
++
+ endmodule
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -28,7 +28,7 @@
+@@ -27,8 +27,10 @@
+   "+test=response_stall"
    "+test=fast_return"
    "+test=newer_ring"
++  "+test=preset_back"
++  "+test=test_mode"
  )
 -period="+period_ns=12"
 +period="+period_ns=10"
