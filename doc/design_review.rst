@@ -384,5 +384,5 @@ The figures in the last column come from layout ``f20-release``, its whole sign-
    * - L2
      - minor
      - Seeds 1 and 2 of the mutant draw had not been run on the release 1.4 RTL.
-     - Both draws were run on the release 1.4 RTL.
-     - see *Surviving mutants* in ``tb/README.rst`` of the grade's copy and the release notes
+     - Both draws were run on the release 1.4 RTL: 27 of 30 and 18 of 20 each, with the survivors of release 1.3. The grade's patch adds the runs preset_back and test_mode, which catch four of them (seed 1 number 11, seed 2 numbers 4, 9 and 99); two more (seed 1 numbers 5 and 91) are proved to change no output, and four rest on reasoning. Release 1.4, whose bench is locked, keeps all ten as listed survivors.
+     - ``signoff run ... --only mutants --seed 1`` and ``--seed 2`` on the release 1.4 RTL, and again with the two runs (28 of 30, 18 of 20; 29 of 30, 19 of 20); the grade's bench check with both runs at 10 ns; *Surviving mutants* in ``tb/README.rst`` of the grade's copy

@@ -16,6 +16,7 @@ Changes
 - The layout variant ``f20`` (``make grade-gds``) runs the release 1.3 flow at 10 ns with the revision ties kept, the scan ports of ``e14-release``, inv_4 bus repeaters and the spare clusters of release 1.4 added after the tree. The spare procedures are shared with the release 1.4 ECO, whose layout is unchanged.
 - A design clock mux that overlaps a neighbour once widened to mux2_8 is legalized again (it stopped the tree stage of the first trial).
 - The specification gives FIFO_DEPTH as 11 in *Units* too (finding L1).
+- Seeds 1 and 2 of the mutant draw were run on the release 1.4 RTL (finding L2): 27 of 30 and 18 of 20 each. The grade's bench adds the runs preset_back and test_mode, which catch seed 1 number 11 and seed 2 numbers 4, 9 and 99. Release 1.4's bench is locked, so release 1.4 keeps these four and six more (seed 1 numbers 5, 22, 90, 91, seed 2 numbers 5, 100) as listed survivors; numbers 5 and 91 of seed 1 are proved to change no output.
 
 Figures
 ~~~~~~~
