@@ -5,7 +5,7 @@ Release 2.0
 -----------
 
 Release 2.0 adds the 100 MHz grade of the block, layout ``f20-release``, closed at 10.0 ns on core_clk at ss in the die and with the pins and pin order of ``e14-release``. Release 1.4 stays the 83.3 MHz grade, unchanged.
-The grade's layout comes from the sources of commit 8cb3259. The release commit and its clean-clone runs are marked in the README.
+It is commit 294f0d7, layout ``f20-release`` from the sources of commit 8cb3259. In a clean clone of that commit ``make signoff`` built the three layouts to the DEF, netlist and database of the working tree and ended in a failure on the two overflow checks alone: its three sign-off runs gave SIGNOFF PASS (30 checks on the base configuration, 31 on the ECO's and 31 on the grade's, the lock and the record among them), and 25 of its 27 own checks passed. ``signoff run --release`` on the grade's configuration in the same clone gave SIGNOFF PASS (31 checks), and ``.ci/run`` in a second clean clone passed in 9 min 30 s, as ``signoff/reports/release-2.0.txt`` records.
 
 Changes
 ~~~~~~~
@@ -29,6 +29,7 @@ Open
 
 - Global-route overflow of the grade, 53 tracks, in ``signoff/pending`` beside the base flow's 42.
 - The grade's clock arrivals differ from those of ``e14-release``, so a top must time and balance the grade that it uses (``doc/integration.rst``).
+- scan_clk reaches the grade's domain 0 registers at 3.266 ns at ss, within the 3.5 ns limit and 66 ps over the 3.2 ns aim of release 1.3 (the base layout: 3.254 ns).
 
 Release 1.4
 -----------
