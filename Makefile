@@ -1,34 +1,51 @@
 # Kowloon-SKB build
 
-# Speed grade: empty for the 83.3 MHz grade, f100 for the 100 MHz grade of
-# release 2.0. The grade implements the release 1.4 sources with a patch of
-# its own, in a copy of its own, and its layout is the variant f20 of the
-# same flow at a core period of 10.0 ns, with its own netlist, layout
+# Speed grade and layout revision: empty for the 83.3 MHz grade's base flow
+# (r13-release, which the release 1.4 ECO e14-release starts from), f100 for
+# the 100 MHz grade of release 2.0 (f20-release), r15 and f21 for the layout
+# revisions of release 2.1 of the 83.3 MHz and 100 MHz grades. Each of these
+# implements the release 1.4 sources with patches of its own, in a copy of
+# its own, as a variant of the same flow with its own netlist, layout
 # settings and stage records.
 GRADE ?=
-GRADE_DIR = build/f20
-GRADE_SRC = $(GRADE_DIR)/src
 GRADE_PERIOD_NS = 10.0
 ifeq ($(GRADE),f100)
+GRADE_DIR = build/f20
 FLOW_VARIANT = f20
 FLOW_CONFIG = flow/config_f20.mk
 CORE_PERIOD_NS = $(GRADE_PERIOD_NS)
+SIGNOFF_CONFIG = signoff/kowloon_skb_f100.toml
+SIGNOFF_OUT = build/signoff/kowloon_skb_f100
+else ifeq ($(GRADE),f21)
+GRADE_DIR = build/f21
+FLOW_VARIANT = f21
+FLOW_CONFIG = flow/config_f21.mk
+CORE_PERIOD_NS = $(GRADE_PERIOD_NS)
+SIGNOFF_CONFIG = signoff/kowloon_skb_f21.toml
+SIGNOFF_OUT = build/signoff/kowloon_skb_f21
+else ifeq ($(GRADE),r15)
+GRADE_DIR = build/r15
+FLOW_VARIANT = r15
+FLOW_CONFIG = flow/config_r15.mk
+SIGNOFF_CONFIG = signoff/kowloon_skb_r15.toml
+SIGNOFF_OUT = build/signoff/kowloon_skb-r15
+else ifneq ($(GRADE),)
+$(error GRADE is empty, f100, f21 or r15, not $(GRADE))
+endif
+ifneq ($(GRADE),)
+GRADE_SRC = $(GRADE_DIR)/src
 SYNTH_DIR = $(GRADE_DIR)/synth
 SYNTH_SOURCE = $(GRADE_SRC)/
 SYNTH_CMD = $(GRADE_SYNTH_CMD)
-HANDOFF = build/handoff_f20
-CHECK_WORK = build/check_views_f20
-OWN_RESULTS = $(CURDIR)/build/flow/results/sky130hd/kowloon_skb/f20
-OWN_LOGS = $(CURDIR)/build/flow/logs/sky130hd/kowloon_skb/f20
-SIGNOFF_CONFIG = signoff/kowloon_skb_f100.toml
-SIGNOFF_OUT = build/signoff/kowloon_skb_f100
+HANDOFF = build/handoff_$(FLOW_VARIANT)
+CHECK_WORK = build/check_views_$(FLOW_VARIANT)
+OWN_RESULTS = $(CURDIR)/build/flow/results/sky130hd/kowloon_skb/$(FLOW_VARIANT)
+OWN_LOGS = $(CURDIR)/build/flow/logs/sky130hd/kowloon_skb/$(FLOW_VARIANT)
 CURRENT_RUN = $(SIGNOFF_OUT)
 RECOVERY_RUN = $(SIGNOFF_OUT)
-export XPROP_WORK = $(CURDIR)/build/own_checks/xprop_f20
-export SCAN_WORK = $(CURDIR)/build/own_checks/scan_f20
-export CLOCK_REPORT_DIR = $(CURDIR)/build/own_checks/clock_f20
-else ifneq ($(GRADE),)
-$(error GRADE is empty or f100, not $(GRADE))
+export XPROP_WORK = $(CURDIR)/build/own_checks/xprop_$(FLOW_VARIANT)
+export SCAN_WORK = $(CURDIR)/build/own_checks/scan_$(FLOW_VARIANT)
+export CLOCK_REPORT_DIR = $(CURDIR)/build/own_checks/clock_$(FLOW_VARIANT)
 endif
 
 TOOLS_MK ?= tools/tools.mk
@@ -120,12 +137,21 @@ ECO_INPUTS = $(STAMPS)/route flow/eco.tcl $(ROUTED_REPAIR_TCL)
 GDS_INPUTS = $(STAMPS)/eco flow/gds_pins.py
 
 # The grade's own hooks, and the layout whose pins it keeps
-ifeq ($(GRADE),f100)
+ifneq ($(GRADE),)
 PIN_REFERENCE_DEF = $(ECO_RESULTS)/6_final.def
 PLACE_INPUTS += flow/scan_pins_fixed.tcl $(PIN_REFERENCE_DEF)
 FLOORPLAN_INPUTS += flow/revision_ties.tcl
 CTS_INPUTS += flow/cts_spares.tcl flow/spares.tcl flow/padding.tcl flow/plan.tcl
 export PIN_REFERENCE_DEF
+endif
+
+# The layout structures of release 2.1, which the layout settings name, and
+# the 100 MHz grade's settings under those of f21
+ifneq ($(filter r15 f21,$(GRADE)),)
+FLOORPLAN_INPUTS += $(patsubst %,flow/%.tcl,$(shell sed -n 's/^export PLAN_STRUCTURES = //p' $(FLOW_CONFIG)))
+endif
+ifeq ($(GRADE),f21)
+FLOORPLAN_INPUTS += flow/config_f20.mk
 endif
 
 SYNTH_INPUTS = $(SYNTH_SOURCE)rtl/files.f $(wildcard $(SYNTH_SOURCE)rtl/*.sv) $(FLOW_SDC) tools/synth.tcl
@@ -255,20 +281,21 @@ eco-gds: functional-eco
 		klayout -b -r flow/gds_pins.py -rd gds=$(ECO_RESULTS)/6_final.gds)
 
 # Release 2.0: the 100 MHz grade
+F20_DIR = build/f20
 GRADE_PATCH = eco/release-2.0.patch
 GRADE_RESULTS = $(WORK_HOME)/results/sky130hd/kowloon_skb/f20
 GRADE_SOURCES = $(ECO_SOURCES) $(GRADE_PATCH) $(wildcard tests/xprop/*)
 
-.PHONY: grade-source grade-xprop-rtl layout-image-grade
+.PHONY: grade-source grade-xprop-rtl layout-image-grade r15-source f21-source r15-xprop-rtl f21-xprop-rtl
 
 # Copy of the sources with both patches, and its design description
 grade-source:
-	$(call stage,grade-source,$(GRADE_SOURCES),,$(GRADE_DIR)/design.json,\
-		rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC) && \
-		tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(GRADE_SRC) && \
-		patch -s -p1 -d $(GRADE_SRC) < $(ECO_PATCH) && \
-		patch -s -p1 -d $(GRADE_SRC) < $(GRADE_PATCH) && \
-		python3 scripts/eco_design.py $(GRADE_SRC)/design.json $(GRADE_DIR)/design.json $(GRADE_SRC))
+	$(call stage,grade-source,$(GRADE_SOURCES),,$(F20_DIR)/design.json,\
+		rm -rf $(F20_DIR)/src && mkdir -p $(F20_DIR)/src && \
+		tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(F20_DIR)/src && \
+		patch -s -p1 -d $(F20_DIR)/src < $(ECO_PATCH) && \
+		patch -s -p1 -d $(F20_DIR)/src < $(GRADE_PATCH) && \
+		python3 scripts/eco_design.py $(F20_DIR)/src/design.json $(F20_DIR)/design.json $(F20_DIR)/src)
 
 # Any target of this makefile on the grade, as in 'make grade-place'
 # The grade's layout keeps the pins of e14-release, so that layout comes first.
@@ -277,12 +304,55 @@ grade-%: grade-source eco-gds
 
 # Four-state reset test on the grade's RTL, in its copy
 grade-xprop-rtl: grade-source
-	cd $(GRADE_SRC) && CORE_PERIOD_NS=$(GRADE_PERIOD_NS) XPROP_WORK=$(CURDIR)/build/own_checks/xprop_f20 \
+	cd $(F20_DIR)/src && CORE_PERIOD_NS=$(GRADE_PERIOD_NS) XPROP_WORK=$(CURDIR)/build/own_checks/xprop_f20 \
 		tests/xprop/run.sh
 
 # Own checks of the grade, after its whole sign-off run
 GRADE_CHECKS = grade-signoff-run grade-check-floorplan grade-xprop-rtl grade-xprop-netlist grade-scan-shift \
 	grade-clock-report grade-grt-overflow grade-current-density grade-handoff grade-check-views grade-scan-en-settle
+
+# Release 2.1: layout revisions of both grades
+# r15 is the 83.3 MHz grade laid out again (revision 0x15) and f21 the
+# 100 MHz grade (revision 0x21). Each copy takes its grade's patches and
+# then a revision patch, and runs the whole flow with the revision ties, the
+# spare clusters after the tree and the pins of e14-release.
+R15_DIR = build/r15
+R15_PATCH = eco/release-2.1-r15.patch
+R15_SOURCES = $(ECO_SOURCES) $(R15_PATCH) $(wildcard tests/xprop/*)
+F21_DIR = build/f21
+F21_PATCH = eco/release-2.1-f21.patch
+F21_SOURCES = $(GRADE_SOURCES) $(F21_PATCH)
+
+r15-source:
+	$(call stage,r15-source,$(R15_SOURCES),,$(R15_DIR)/design.json,\
+		rm -rf $(R15_DIR)/src && mkdir -p $(R15_DIR)/src && \
+		tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(R15_DIR)/src && \
+		patch -s -p1 -d $(R15_DIR)/src < $(ECO_PATCH) && \
+		patch -s -p1 -d $(R15_DIR)/src < $(R15_PATCH) && \
+		python3 scripts/eco_design.py $(R15_DIR)/src/design.json $(R15_DIR)/design.json $(R15_DIR)/src)
+
+f21-source:
+	$(call stage,f21-source,$(F21_SOURCES),,$(F21_DIR)/design.json,\
+		rm -rf $(F21_DIR)/src && mkdir -p $(F21_DIR)/src && \
+		tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(F21_DIR)/src && \
+		patch -s -p1 -d $(F21_DIR)/src < $(ECO_PATCH) && \
+		patch -s -p1 -d $(F21_DIR)/src < $(GRADE_PATCH) && \
+		patch -s -p1 -d $(F21_DIR)/src < $(F21_PATCH) && \
+		python3 scripts/eco_design.py $(F21_DIR)/src/design.json $(F21_DIR)/design.json $(F21_DIR)/src)
+
+# Any target of this makefile on a layout revision, as in 'make r15-place'
+r15-%: r15-source eco-gds
+	$(MAKE) --no-print-directory GRADE=r15 $*
+
+f21-%: f21-source eco-gds
+	$(MAKE) --no-print-directory GRADE=f21 $*
+
+r15-xprop-rtl: r15-source
+	cd $(R15_DIR)/src && XPROP_WORK=$(CURDIR)/build/own_checks/xprop_r15 tests/xprop/run.sh
+
+f21-xprop-rtl: f21-source
+	cd $(F21_DIR)/src && CORE_PERIOD_NS=$(GRADE_PERIOD_NS) XPROP_WORK=$(CURDIR)/build/own_checks/xprop_f21 \
+		tests/xprop/run.sh
 
 # Placed database as DEF and netlist
 placed-def: place
@@ -298,6 +368,7 @@ equivalence: placed-netlist
 # Own checks
 check-floorplan: place
 	PLACED_DB=$(RESULTS)/3_place.odb SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_CONFIG=flow/config.mk \
+		PLAN_ROW_C_NORTH="$(shell sed -n 's/^export PLAN_ROW_C_NORTH = //p' $(FLOW_CONFIG))" \
 		$(PNR_EXE) -exit scripts/check_floorplan.tcl
 
 check-constraints: place

@@ -108,6 +108,10 @@ Soft blockages keep cells out of the channels between macros during global place
 Global placement aims at 50% density. In the bus channel it is held to 40% and in the strip between columns 0 and 1 to 30%, because the pass-through bus, the ring buses and the FIFO read sides meet where the two cross.
 These caps are dropped before legalization.
 
+The floorplan scripts also hold three structures that release 2.1 tried against the global-route overflow. They are off in every released layout and are switched on by the layout settings of the layout revisions ``r15`` and ``f21``.
+``PLAN_ROW_C_NORTH`` lists the rings whose row C macro faces north (MX, 0.94 um lower, with its data edge on the grid), ``PLAN_STRUCTURES`` names the scripts that run after the keep-outs (``corner_zones`` cuts the rows in ``PLAN_CORNER_GCELLS`` gcells round each corner of ring 1's west edge, ``hub_region`` holds the aligner and the framer's entry east of ``PLAN_HUB_WEST_UM``), and ``make check-floorplan`` follows ``PLAN_ROW_C_NORTH``.
+None of them reached 0 tracks, and the run record *Release 2.1 layout trials* gives their figures.
+
 Design clock domains
 --------------------
 

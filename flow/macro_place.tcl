@@ -99,6 +99,14 @@ foreach inst $srams {
     }
 }
 
+# Layout structures of release 2.1's layout revisions, none in the layouts
+# released before them
+if {[info exists ::env(PLAN_STRUCTURES)]} {
+    foreach structure $::env(PLAN_STRUCTURES) {
+        source [file join [file dirname [info script]] $structure.tcl]
+    }
+}
+
 # Hold the bus channel to 40% and the strip between columns 0 and 1 to 30%
 # The rings, the core logic and the pass-through stages meet where these two
 # cross, and at the placer's 50% the 257 wires of the pass-through bus and

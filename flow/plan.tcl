@@ -19,6 +19,11 @@ set ::plan_region_margin 20
 set ::plan_top_grid 6.9
 set ::plan_top_offset 0.8
 
+# Domains whose row C macro faces its data pins north, into the tie channel
+# and the bus channel, in place of the south band (release 2.1's layout
+# revisions; empty in the released layouts before them)
+set ::plan_row_c_north [expr {[info exists ::env(PLAN_ROW_C_NORTH)] ? $::env(PLAN_ROW_C_NORTH) : {}}]
+
 # Routing reserves of global routing, a share of each layer's tracks
 set ::plan_reserves {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
@@ -74,9 +79,10 @@ proc plan_sram_insts {} {
 }
 
 # Orientation of a slice in a domain
-# Row A faces north (MX), and domain 2 is mirrored east to west (MY).
+# Row A faces north (MX), and domain 2 is mirrored east to west (MY). So
+# does row C in the domains of plan_row_c_north.
 proc plan_orientation {domain slice} {
-    set flip_x [expr {$slice == 0}]
+    set flip_x [expr {$slice == 0 || ($slice == 2 && $domain in $::plan_row_c_north)}]
     set flip_y [expr {$domain == 2}]
     if {$flip_x && $flip_y} {
         return R180
@@ -178,6 +184,11 @@ proc plan_macro_box {plan domain slice} {
     lassign [dict get $plan macro] width height
     set x [dict get $plan column_left $domain]
     set top [dict get $plan row_top $slice]
+    # A row C macro that faces north puts its data edge, now the top, on
+    # the grid, down from the row's top.
+    if {$slice == 2 && $domain in $::plan_row_c_north} {
+        set top [plan_snap_edge $top north down]
+    }
     return [list $x [expr {$top - $height}] [expr {$x + $width}] $top]
 }
 

@@ -26,6 +26,13 @@ foreach name {PLACED_DB SYNTH_NETLIST FLOW_CONFIG} {
         finish
     }
 }
+# Row C macros that face north, as the layout settings give them
+set north_c [expr {[info exists ::env(PLAN_ROW_C_NORTH)] ? $::env(PLAN_ROW_C_NORTH) : {}}]
+
+proc faces_north {domain slice} {
+    return [expr {$slice == 0 || ($slice == 2 && $domain in $::north_c)}]
+}
+
 puts "check_floorplan: reading $::env(PLACED_DB)"
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
@@ -116,7 +123,7 @@ foreach inst $macros {
     }
     set box [box_list [$inst getBBox]]
     lappend slots [list $domain $slice $inst $box]
-    set expected [expr {$slice == 0 ? ($domain == 2 ? "R180" : "MX") : ($domain == 2 ? "MY" : "R0")}]
+    set expected [expr {[faces_north $domain $slice] ? ($domain == 2 ? "R180" : "MX") : ($domain == 2 ? "MY" : "R0")}]
     verdict [expr {[$inst getOrient] eq $expected}] "orientation $name" "[$inst getOrient], target $expected"
     verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "fixed $name" [$inst getPlacementStatus]
     lassign $box x1 y1 x2 y2
@@ -126,7 +133,7 @@ foreach inst $macros {
 
     # Port-0 edges 0.8 um outside a gcell grid line
     set side [expr {$domain == 2 ? "east" : "west"}]
-    set data [expr {$slice == 0 ? "north" : "south"}]
+    set data [expr {[faces_north $domain $slice] ? "north" : "south"}]
     foreach edge [list $side $data] {
         switch $edge {
             west  { set at [um $x1]; set offset -0.8 }
@@ -149,6 +156,10 @@ foreach slot $slots {
     set y [format %.2f [um [lindex $box 1]]]
     set want_x [lindex $expected_columns $domain]
     set want_y [lindex $expected_rows $slice]
+    # A north-facing row C macro sits 0.94 um low, with its data edge on the grid.
+    if {$slice == 2 && [faces_north $domain $slice]} {
+        set want_y [format %.2f [expr {$want_y - 0.94}]]
+    }
     verdict [expr {$x == $want_x && $y == $want_y}] "place [$inst getName]" "$x $y, target $want_x $want_y"
 }
 
@@ -160,7 +171,7 @@ foreach slot $slots {
     lassign $slot domain slice inst box
     lassign $box x1 y1 x2 y2
     set side [expr {$domain == 2 ? "east" : "west"}]
-    set data [expr {$slice == 0 ? "north" : "south"}]
+    set data [expr {[faces_north $domain $slice] ? "north" : "south"}]
     set spans [dict create]
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -275,8 +286,16 @@ verdict [expr {$supply_pins > 0 && [llength $unconnected] == 0}] "supply pins" \
     "$supply_pins supply pins, [llength $unconnected] not on VDD or VSS: [lrange $unconnected 0 4]"
 
 # Rows north to south and columns west to east
+# A north-facing row C macro is placed on its own and checked above.
 foreach slice {0 1 2} {
-    set heights [lsort -unique [lmap slot [lsearch -all -inline -index 1 $slots $slice] {lindex $slot 3 1}]]
+    set heights {}
+    foreach slot [lsearch -all -inline -index 1 $slots $slice] {
+        if {$slice == 2 && [faces_north [lindex $slot 0] $slice]} {
+            continue
+        }
+        lappend heights [lindex $slot 3 1]
+    }
+    set heights [lsort -unique $heights]
     verdict [expr {[llength $heights] == 1}] "row of slice $slice" "bottom edges at {[lmap y $heights {um $y}]}"
     set row_y($slice) [lindex $heights 0]
 }

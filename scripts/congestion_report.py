@@ -144,14 +144,20 @@ class Plan:
     def __init__(self, macros):
         self.macros = macros
         lefts = sorted({box[0] for _, box, _ in macros})
-        bottoms = sorted({box[1] for _, box, _ in macros})
+        # A macro set apart from its row by less than a gcell, to put its
+        # data edge on the grid, stands in that row; a row spans its macros.
+        bottoms = []
+        for bottom in sorted({box[1] for _, box, _ in macros}):
+            if bottoms and bottom - bottoms[-1][-1] < GCELL:
+                bottoms[-1].append(bottom)
+            else:
+                bottoms.append([bottom])
         if len(lefts) != 3 or len(bottoms) != 3:
             fail(f"macros stand in {len(lefts)} columns and {len(bottoms)} rows, not 3 and 3")
         width = macros[0][1][2] - macros[0][1][0]
         height = macros[0][1][3] - macros[0][1][1]
         self.columns = [(x, x + width) for x in lefts]
-        self.rows = {"C": (bottoms[0], bottoms[0] + height), "B": (bottoms[1], bottoms[1] + height),
-                     "A": (bottoms[2], bottoms[2] + height)}
+        self.rows = {name: (min(group), max(group) + height) for name, group in zip("CBA", bottoms)}
 
     def port0_edges(self, orient):
         side = "west" if orient in ("R0", "MX") else "east"
