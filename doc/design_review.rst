@@ -386,3 +386,44 @@ The figures in the last column come from layout ``f20-release``, its whole sign-
      - Seeds 1 and 2 of the mutant draw had not been run on the release 1.4 RTL.
      - Both draws were run on the release 1.4 RTL: 27 of 30 and 18 of 20 each, with the survivors of release 1.3. The grade's patch adds the runs preset_back and test_mode, which catch four of them (seed 1 number 11, seed 2 numbers 4, 9 and 99); two more (seed 1 numbers 5 and 91) are proved to change no output, and four rest on reasoning. Release 1.4, whose bench is locked, keeps all ten as listed survivors.
      - ``signoff run ... --only mutants --seed 1`` and ``--seed 2`` on the release 1.4 RTL, and again with the two runs (28 of 30, 18 of 20; 29 of 30, 19 of 20); the grade's bench check with both runs at 10 ns; *Surviving mutants* in ``tb/README.rst`` of the grade's copy
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1 (new layout revisions of both grades with no global-route overflow, and a short README) was reviewed from the plan, the run records of releases 1.3 and 2.0 and the makefile's own checks before the work started.
+The figures in the last column come from the trials in ``runs/r15-f21-trials.rst`` and the clean-checkout ``make signoff`` of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 33 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - serious
+     - ``make signoff`` was to sign off ``r13-release`` as well, and its own overflow check reads the base flow's logs, so the 42 tracks of ``r13-release`` would have failed the run and kept the pending row even with both new layouts at 0.
+     - ``make signoff`` builds ``r13-release`` and ``e14-release`` as the ECO base and the [frozen] start, and signs off and checks the layout that each grade releases. A replaced layout is judged at its own release commit and its overflow row leaves the pending list. Neither grade got a new layout in release 2.1, so ``make signoff`` still signs off ``r13-release`` with ``e14-release`` and ``f20-release``, and both overflow rows stay.
+     - clean-checkout ``make signoff`` of release 2.1, whose own checks and the layout of each are listed in the release notes (*Release 2.1*)
+   * - V2
+     - serious
+     - The stop rule tied the two grades together and judged tracks alone, so a structure at 0 on one grade and 19 on the other left both outcomes open, and a structure at 0 whose tree came late stopped the search with no release candidate.
+     - Each grade is judged on its own. A structure at 0 tracks is routed and signed off, and a routed layout that misses any condition counts as a miss of that structure.
+     - global-route table for each structure and grade in ``runs/r15-f21-trials.rst``: ``r15`` 43, 24 and 2,200 tracks, ``f21`` 40, 37 and 1,345, so no structure reached routing on either grade
+   * - V3
+     - serious
+     - All three planned structures acted on the corner only, but 19 of the 53 tracks of ``f20-release`` and 9 of the 42 of ``r13-release`` lie elsewhere.
+     - The structures were chosen from the congestion report of each placement so that together they act on every overflowed edge, the turning-gcell zones at every corner of ring 1's west edge among them.
+     - the congestion report by place, layer and net class before and after each structure, and the maps of ``r15-zones`` and ``f21-zones`` (bands between columns 0 and 1 from 4 to 1 tracks and 15 to 4, with the rest moved into column 1)
+   * - V4
+     - serious
+     - ``e14-release`` left 201 um2 under the 450,000 um2 goal, while a new layout carries 14 spare clusters and eight ties from its first placement and a structure that lengthens wires adds repair buffers.
+     - The goal stays, and the layout revision of the 83.3 MHz grade keeps an area ledger from placement on, against the area that repair can recover on paths with slack.
+     - the ledger of ``runs/r15-f21-trials.rst`` (``scripts/area_ledger.py``, which gives the sign-off cell area of ``e14-release`` and ``f20-release``): ``r15-zones`` 5,889 um2 over ``r13-release`` after the tree, so about 4,200 um2 would have had to be recovered; not run, as no trial reached 0 tracks
+   * - V5
+     - serious
+     - The density cap with held leaf clusters had been run in release 1.3, and the figure quoted for it came from an uncommitted trial, so the third structure repeated failed trials.
+     - The plan lists every structure tried with its committed figures, and each structure of release 2.1 differs in kind from all of them.
+     - ``runs/r15-f21-trials.rst``: row C of ring 1 turned to face north, the turning gcells kept free, and a region for the aligner and framer, each named against the tried list

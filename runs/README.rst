@@ -505,6 +505,78 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 53
      - 0
      - cells 459,542 (sign-off)
+   * - ``r15-base``
+     - release 2.1 flow
+     - clock tree, no structure
+     - +1.61
+     - 0
+     - +0.15
+     - 31
+     - -
+     - cells 438,696 after the tree
+   * - ``r15-flip``
+     - release 2.1 flow
+     - clock tree, row C of ring 1 facing north
+     - +1.29
+     - 0
+     - +0.15
+     - 43
+     - -
+     - cells 438,431 after the tree
+   * - ``r15-zones``
+     - release 2.1 flow
+     - clock tree, and the turning gcells kept free
+     - +1.16
+     - 0
+     - +0.15
+     - 24
+     - -
+     - cells 439,689 after the tree
+   * - ``r15-hub``
+     - release 2.1 flow
+     - clock tree, and a region for the aligner and framer
+     - +1.34
+     - 0
+     - +0.15
+     - 2,200
+     - -
+     - cells 438,347 after the tree
+   * - ``f21-base``
+     - release 2.1 flow
+     - clock tree, no structure
+     - +0.55 (10 ns)
+     - 0
+     - +0.15
+     - 59
+     - -
+     - cells 440,385 after the tree
+   * - ``f21-flip``
+     - release 2.1 flow
+     - clock tree, row C of ring 1 facing north
+     - +0.76 (10 ns)
+     - 0
+     - +0.15
+     - 40
+     - -
+     - cells 447,825 after the tree
+   * - ``f21-zones``
+     - release 2.1 flow
+     - clock tree, and the turning gcells kept free
+     - +0.68 (10 ns)
+     - 0
+     - +0.15
+     - 37
+     - -
+     - cells 446,652 after the tree
+   * - ``f21-hub``
+     - release 2.1 flow
+     - clock tree, and a region for the aligner and framer
+     - +0.87 (10 ns)
+     - 0
+     - +0.15
+     - 1,345
+     - -
+     - cells 451,642 after the tree
 
 ``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
 The trial routes of ``d20-place`` come from the picture step (``make images``).
@@ -529,4 +601,5 @@ Records
 - ``r12-release.rst``: the runs of release 1.2 (the core tree's last level by script, the pass_out pins in their rows), the trials of the tree stage, the area ledger, and the layout ``r12-release`` that the documents quote. The r12 rows before ``r12-steiner`` give no WNS or hold, which were read from the clock report and the flow's logs only.
 - ``f20-release.rst``: the runs of the 100 MHz grade (the first trial at 10 ns by endpoint class, the grade's netlist, the scan pins, the spare clusters against the bus channel, the bus repeaters), and the layout ``f20-release``.
 - ``e14-release.rst``: the runs of the release 1.4 functional ECO on ``r13-release`` (placement of the new cells, routing with every other net held, the routed repair that was not kept, the coupling onto the clock trunk), and the layout ``e14-release``.
+- ``r15-f21-trials.rst``: the diagnosis of the overflow of ``r13-release`` and ``f20-release``, the three structures of release 2.1 on each grade at global route (``r15-*`` and ``f21-*``), their clock estimates and the area ledger, and why neither grade got a new layout. Its rows give the flow's WNS and hold after the tree on estimated wires.
 - ``r13-release.rst``: the runs of release 1.3 (the macros' port-0 edges on the gcell grid, the rows cut in front of their pins, the rail via stacks thinned), the diagnosis of the overflow, the congestion maps, and the layout ``r13-release``. Its runs before ``r13-vias`` were judged at global route only, and the sign-off figures of its routed trials come from sign-off's slack and electrical checks alone.
