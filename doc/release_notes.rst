@@ -10,6 +10,13 @@ So both grades keep their released layouts, ``e14-release`` (on ``r13-release``)
 A chip top built for release 1.4 or 2.0 needs no change, since no layout, view or clock arrival moved.
 The README is now short, and the record of every release is in these notes.
 
+Release 2.1 is commit 4c60a7d (tag ``release-2.1``).
+In a clean clone of that commit, with ``build/`` empty and an empty HOME, ``make signoff`` took 79 min 20 s and built ``r13-release``, ``e14-release`` and ``f20-release`` to the same DEF, netlist and database as the working tree and release 2.0.
+Its three sign-off runs gave SIGNOFF PASS (30 checks on ``kowloon_skb``, 31 on ``kowloon_skb-eco`` and 31 on ``kowloon_skb_f100``, the lock and the record among them), with the figures of the README.
+Its own checks ran on the layouts that the grades release (finding V1): the floorplan, four-state, scan shift, clock, overflow and current density checks on ``r13-release``, the four-state, scan shift, clock and current density checks and the clock comparison on ``e14-release``, and the floorplan, four-state, scan shift, clock, overflow, current density, hand-off, view read-back and scan_en settle checks on ``f20-release``. 25 of the 27 passed, and the two overflow checks failed at 42 and 53 tracks, as pending says.
+``signoff run --release`` on ``signoff/kowloon_skb_eco.toml`` and on ``signoff/kowloon_skb_f100.toml`` in the same clone gave SIGNOFF PASS with 31 checks each (29 min 3 s and 27 min 51 s, run side by side), and ``.ci/run`` in a second clean clone passed in 8 min 13 s, as ``signoff/reports/release-2.1.txt`` records.
+A first clean clone outside the project's folder tree gave the same layouts and verdicts, but with the lock check not applicable there, so the clone above replaced it.
+
 Changes
 ~~~~~~~
 
@@ -633,3 +640,7 @@ Clone the repository, check out the commit or tag of the release, link ``build/`
      - 294f0d7
      - ``release-2.0``
      - ``f20-release``
+   * - 2.1
+     - 4c60a7d
+     - ``release-2.1``
+     - ``e14-release`` and ``f20-release``, unchanged

@@ -164,6 +164,7 @@ Runs
 Each trial is the layout revision's variant with its settings given on the command line, for example ``make GRADE=r15 FLOW_VARIANT=r15-flip PLAN_STRUCTURES= cts`` and then ``make GRADE=r15 FLOW_VARIANT=r15-flip PLAN_STRUCTURES= congestion-report``.
 ``r15-base`` and ``f21-base`` add ``PLAN_ROW_C_NORTH=`` to that, ``r15-zones`` and ``f21-zones`` are the settings of ``flow/config_r15.mk`` and ``flow/config_f21.mk`` as committed, and ``r15-hub`` and ``f21-hub`` add ``PLAN_STRUCTURES="corner_zones hub_region"``.
 Each run gave the same table when it was made again from scratch in a variant folder of its own.
+The testbench in each trial's copy of the sources passed every run (18 on ``r15``, 20 on ``f21``, ``tests/run_bench.sh`` run in the copy), so the revision patches agree with the bench's expected ID.
 ``scripts/area_ledger.py`` stops with AREA LEDGER FAIL when a master has no LEF size (a run on ``e14-release`` without the SRAM's LEF), and ``make check-floorplan`` on ``r15-base`` with the row C setting of ``r15`` fails 4 of 232 items (orientation, grid edge, place and keep-out of ring 1's slice 2), while ``r15``, ``f21``, ``f20`` and the base layout pass all 232.
 The released layouts ``r13-release``, ``e14-release`` and ``f20-release`` were rebuilt after the floorplan scripts gained the structures, which are off unless the settings name them, and gave the same DEF, netlist and database as the clean-clone build of release 2.0.
 
