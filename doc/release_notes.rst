@@ -10,7 +10,7 @@ So both grades keep their released layouts, ``e14-release`` (on ``r13-release``)
 A chip top built for release 1.4 or 2.0 needs no change, since no layout, view or clock arrival moved.
 The README is now short, and the record of every release is in these notes.
 
-Release 2.1 is commit 4c60a7d (tag ``release-2.1``).
+Release 2.1 is commit 4c60a7d.
 In a clean clone of that commit, with ``build/`` empty and an empty HOME, ``make signoff`` took 79 min 20 s and built ``r13-release``, ``e14-release`` and ``f20-release`` to the same DEF, netlist and database as the working tree and release 2.0.
 Its three sign-off runs gave SIGNOFF PASS (30 checks on ``kowloon_skb``, 31 on ``kowloon_skb-eco`` and 31 on ``kowloon_skb_f100``, the lock and the record among them), with the figures of the README.
 Its own checks ran on the layouts that the grades release (finding V1): the floorplan, four-state, scan shift, clock, overflow and current density checks on ``r13-release``, the four-state, scan shift, clock and current density checks and the clock comparison on ``e14-release``, and the floorplan, four-state, scan shift, clock, overflow, current density, hand-off, view read-back and scan_en settle checks on ``f20-release``. 25 of the 27 passed, and the two overflow checks failed at 42 and 53 tracks, as pending says.
@@ -39,7 +39,7 @@ Release 2.0
 
 Release 2.0 adds the 100 MHz grade of the block, layout ``f20-release``, closed at 10.0 ns on core_clk at ss in the die and with the pins and pin order of ``e14-release``. Release 1.4 stays the 83.3 MHz grade, unchanged.
 The grade is the release 1.4 design with core_clk at 10.0 ns and the revision set to 0x20, so ID reads 0x534B20xx on the RTL and on both netlists.
-It is commit 294f0d7 (tag ``release-2.0``), layout ``f20-release`` of the sign-off configuration ``signoff/kowloon_skb_f100.toml`` from the sources of commit 8cb3259, with its records in ``runs/f20-release.rst``.
+It is commit 294f0d7, layout ``f20-release`` of the sign-off configuration ``signoff/kowloon_skb_f100.toml`` from the sources of commit 8cb3259, with its records in ``runs/f20-release.rst``.
 In a clean clone of that commit, with ``build/`` empty and an empty HOME, ``make signoff`` took 85 minutes, built the three layouts to the DEF, netlist and database of the working tree (their GDS files differ only in their date records) and ended in a failure on the two overflow checks alone. Its three sign-off runs gave SIGNOFF PASS (30 checks on ``kowloon_skb``, 31 on ``kowloon_skb-eco`` and 31 on ``kowloon_skb_f100``, the lock and the record among them), and 25 of its 27 own checks passed. The two overflow checks failed at 42 tracks (base layout) and 53 (the grade), as pending says. The grade's mutant draw in that clone, with preset_back and test_mode, caught 28 of 30 and 18 of 20.
 ``signoff run --release`` on the grade's configuration in the same clone gave SIGNOFF PASS (31 checks), and ``.ci/run`` in a second clean clone passed in 9 min 30 s, as ``signoff/reports/release-2.0.txt`` records.
 
@@ -217,7 +217,7 @@ Release 1.4
 -----------
 
 Release 1.4 is a functional ECO on the routed layout of release 1.3. ID[15:8] reads the block revision from eight tie cells, 0x14 in this release, so ID reads 0x534B14xx on the RTL and on both netlists, against 0x534B01xx in releases 1.0 to 1.3. 14 spare clusters stand beside clock leaves with room for their flops, ready for later fixes that change metal only (*Integration notes*, *Release 1.4: revision and spare cells*). The pins, outline, placement and clock tree of release 1.3 are kept, and ``make`` still rebuilds ``r13-release`` to the byte before it runs the ECO.
-It is commit 1237025 (tag ``release-1.4``), layout ``e14-release`` from the sources of commit 0b7bea7, with its records in ``runs/e14-release.rst``.
+It is commit 1237025, layout ``e14-release`` from the sources of commit 0b7bea7, with its records in ``runs/e14-release.rst``.
 In a clean clone of that commit, with ``build/`` empty and an empty HOME, ``make signoff`` took 63 minutes, built both layouts to the byte of the working tree and ended in a failure on the overflow check alone. Both sign-off runs gave SIGNOFF PASS (30 checks on ``kowloon_skb`` and 31 on ``kowloon_skb-eco``, the lock and the record among them), and 15 of its 16 own checks passed, grt-overflow failing at 42 tracks as pending says.
 ``signoff run --release`` on the ECO's configuration in a second clean clone gave SIGNOFF PASS (31 checks), and ``.ci/run`` there passed in 8 min 20 s, as ``signoff/reports/release-1.4.txt`` records.
 
@@ -382,7 +382,7 @@ Release 1.3
 -----------
 
 Release 1.3 cuts the global-route overflow at its cause, puts the power_up bench run back into the sign-off, and closes the findings of the release 1.2 review, on the RTL, outline, modes, clock structure, reserves and limits of release 1.2.
-It is commit 5137f4a (tag ``release-1.3``), layout ``r13-release`` from the sources of commit a99a164, with its records in ``runs/r13-release.rst``. In a clean clone of that commit, with ``build/`` empty, ``make signoff`` ended in a failure: its sign-off run gave SIGNOFF PASS (30 checks, the lock among them) and 6 of its 7 own checks passed, but the global-route overflow check failed (42 tracks). ``signoff run --release`` in the same clone gave SIGNOFF PASS (30 checks), as ``signoff/reports/release-1.3.txt`` records.
+It is commit 5137f4a, layout ``r13-release`` from the sources of commit a99a164, with its records in ``runs/r13-release.rst``. In a clean clone of that commit, with ``build/`` empty, ``make signoff`` ended in a failure: its sign-off run gave SIGNOFF PASS (30 checks, the lock among them) and 6 of its 7 own checks passed, but the global-route overflow check failed (42 tracks). ``signoff run --release`` in the same clone gave SIGNOFF PASS (30 checks), as ``signoff/reports/release-1.3.txt`` records.
 
 Changes
 ~~~~~~~
@@ -424,7 +424,7 @@ Release 1.2
 -----------
 
 Release 1.2 brings every clock back within the specification's 3.5 ns of insertion delay at ss with the 99 core clock gates in, keeps the power, area and setup goals of release 1.1, and closes the findings of the release 1.1 review.
-It is commit f0353b1 (tag ``release-1.2``), layout ``r12-release`` from the sources of commit 089b96a, with its records in ``runs/r12-release.rst``. In a clean clone of that commit, with ``build/`` empty, ``make signoff`` ended in a failure: its sign-off run gave SIGNOFF PASS (29 checks) and 6 of its 7 own checks passed, but the global-route overflow check failed (172 tracks), so make exited non-zero. ``signoff run --release`` in a second clone gave SIGNOFF PASS (30 checks, the lock among them), as ``signoff/reports/release-1.2.txt`` records.
+It is commit f0353b1, layout ``r12-release`` from the sources of commit 089b96a, with its records in ``runs/r12-release.rst``. In a clean clone of that commit, with ``build/`` empty, ``make signoff`` ended in a failure: its sign-off run gave SIGNOFF PASS (29 checks) and 6 of its 7 own checks passed, but the global-route overflow check failed (172 tracks), so make exited non-zero. ``signoff run --release`` in a second clone gave SIGNOFF PASS (30 checks, the lock among them), as ``signoff/reports/release-1.2.txt`` records.
 
 Changes
 ~~~~~~~
@@ -453,7 +453,7 @@ Release 1.1
 -----------
 
 Release 1.1 recovers power and area on the function, outline, pins, macros, modes and limits of release 1.0.
-It is commit cca1374 (tag ``release-1.1``), layout ``g11-release``.
+It is commit cca1374, layout ``g11-release``.
 
 Changes
 ~~~~~~~
@@ -481,7 +481,7 @@ Release 1.0
 -----------
 
 Release 1.0 is the first hand-off of ``kowloon_skb`` to chip integration.
-It is commit 15c7a8d (tag ``release-1.0``), layout ``d11-ports``. From a clean clone of that commit, with ``build/`` linked to an empty folder, ``make signoff`` gave SIGNOFF PASS with 30 checks passed (``signoff/reports/release-1.0.txt``).
+It is commit 15c7a8d, layout ``d11-ports``. From a clean clone of that commit, with ``build/`` linked to an empty folder, ``make signoff`` gave SIGNOFF PASS with 30 checks passed (``signoff/reports/release-1.0.txt``).
 
 Contents
 ~~~~~~~~
@@ -607,40 +607,32 @@ Rebuilding a release
 --------------------
 
 Each release stays buildable from its commit.
-Clone the repository, check out the commit or tag of the release, link ``build/`` to an empty folder, and run ``make signoff``.
+Clone the repository, check out the commit of the release, link ``build/`` to an empty folder, and run ``make signoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
      - Commit
-     - Tag
      - Layout
    * - 1.0
      - 15c7a8d
-     - ``release-1.0``
      - ``d11-ports``
    * - 1.1
      - cca1374
-     - ``release-1.1``
      - ``g11-release``
    * - 1.2
      - f0353b1
-     - ``release-1.2``
      - ``r12-release``
    * - 1.3
      - 5137f4a
-     - ``release-1.3``
      - ``r13-release``
    * - 1.4
      - 1237025
-     - ``release-1.4``
      - ``e14-release``
    * - 2.0
      - 294f0d7
-     - ``release-2.0``
      - ``f20-release``
    * - 2.1
      - 4c60a7d
-     - ``release-2.1``
      - ``e14-release`` and ``f20-release``, unchanged

@@ -57,7 +57,7 @@ Structures
 
 The trials use the sources of each grade with the revision patch (``eco/release-2.1-r15.patch`` on the release 1.4 copy, ``eco/release-2.1-f21.patch`` on the release 2.0 copy), the revision ties, the spare clusters after the tree and the scan pins of ``e14-release`` from the first placement, as ``f20-release`` did.
 Without a structure (``r15-base``, ``f21-base``) this gives 31 and 59 tracks.
-Each structure was judged on the one before it, by the demand of every overflowed edge by layer, place and net class, and none differs in kind from the ones that earlier releases tried (pin-edge keep-outs, pin-edge bands, strip widths, rail vias, the routability mode, repeater rows and density caps).
+Each structure was judged on the one before it, by the demand of every overflowed edge by layer, place and net class, and each differs in kind from the ones that earlier releases tried (pin-edge keep-outs, pin-edge bands, strip widths, rail vias, the routability mode, repeater rows and density caps).
 
 1. Row C of ring 1 faces north (``r15-flip``, ``f21-flip``, ``PLAN_ROW_C_NORTH = 1``). Ring 1's slice 2 macro takes MX in place of R0, with its data edge, now the top, 0.8 um above the grid line (0.94 um lower). Its 72 data pins then face the tie channel and the bus channel, so its read and write data and the time logic of ring 1 that follows the slice 2 timestamps no longer go round the corner to the south band. The strip's vertical demand across row C fell from 492 to 400 tracks on ``r15`` but rose from 366 to 482 on ``f21``, and the bus channel at x = 1,500 um rose from 82.3% to 93.9% and from 86.0% to 90.2%. The overflow moved from the strip to the corners of column 1 and into the bus channel: 43 tracks on ``r15`` and 40 on ``f21``.
 2. Turning gcells kept free (``r15-zones``, ``f21-zones``, ``PLAN_CORNER_GCELLS = 3 3 5``). At every corner of ring 1's west edge the rows are cut over three gcells into the strip, three gcells along the band and five gcells out from the corner, because there the cells' met1 pins left 4 to 8 of the 11 met1 tracks that the reserve leaves a gcell. The corner itself cleared (between the columns 14 to 6 tracks on ``r15`` and 16 to 4 on ``f21``), and the overflow moved to the first gcells past the zones at x = 1,456 to 1,463 um and further into column 1: 24 tracks on ``r15`` and 37 on ``f21``.
