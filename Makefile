@@ -32,6 +32,24 @@ SIGNOFF_OUT = build/signoff/kowloon_skb-r15
 else ifneq ($(GRADE),)
 $(error GRADE is empty, f100, f21 or r15, not $(GRADE))
 endif
+# Layout trials
+# A trial runs a layout revision's flow with the settings file
+# flow/trials/TRIAL.mk, which includes the revision's own, as a variant of
+# the trial's name with its own stage records.
+TRIAL ?=
+ifneq ($(TRIAL),)
+ifneq ($(filter r15 f21,$(GRADE)),)
+ifeq ($(wildcard flow/trials/$(TRIAL).mk),)
+$(error no settings file flow/trials/$(TRIAL).mk)
+endif
+GRADE_CONFIG := $(FLOW_CONFIG)
+FLOW_VARIANT = $(TRIAL)
+FLOW_CONFIG = flow/trials/$(TRIAL).mk
+else ifeq ($(filter r15-% f21-%,$(MAKECMDGOALS)),)
+$(error TRIAL=$(TRIAL) needs GRADE=r15 or GRADE=f21, or a target r15-... or f21-...)
+endif
+endif
+
 ifneq ($(GRADE),)
 GRADE_SRC = $(GRADE_DIR)/src
 SYNTH_DIR = $(GRADE_DIR)/synth
@@ -101,7 +119,7 @@ HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(sort flow/con
 	check-floorplan check-constraints signoff-run placed-def placed-netlist images equivalence early \
 	lock-design-bench timing-report handoff check-views scan-en-settle recovery-report buffer-count \
 	power-classes congestion-report signoff-run-eco eco-xprop eco-xprop-netlist eco-scan-shift \
-	eco-clock-report eco-clock-compare current-density current-density-test eco-current-density
+	eco-clock-report eco-clock-compare current-density current-density-test eco-current-density placement-report
 
 all: gds
 
@@ -121,7 +139,16 @@ define stage
 	test -f $(STAMPS)/$(1)
 endef
 
-FLOW_SETTINGS = $(PNR_EXE) $(FLOW_HOME) $(PDK_ROOT)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
+# Settings of the layout files that the command line or the environment sets
+# over them
+# Every stage record hashes them with its inputs, so such a setting reruns
+# the stages that read it. The variant names the records' own folder.
+SETTING_NAMES := $(sort $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(wildcard flow/config*.mk flow/trials/*.mk)) \
+	$(filter PLAN_%,$(.VARIABLES)))
+SETTING_OVERRIDES = $(strip $(foreach name,$(SETTING_NAMES),\
+	$(if $(filter command% environment% override,$(origin $(name))),$(name)=$($(name)))))
+FLOW_SETTINGS = $(PNR_EXE) $(FLOW_HOME) $(PDK_ROOT)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))$(if \
+	$(SETTING_OVERRIDES), $(SETTING_OVERRIDES))
 VIEW_INPUTS = flow/sram_views.tcl $(SRAM_KIT)/lef/$(SRAM_NAME).lef \
 	$(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 FLOORPLAN_INPUTS = $(STAMPS)/views $(SYNTH_NETLIST) $(FLOW_SDC) $(sort flow/config.mk $(FLOW_CONFIG)) \
@@ -145,10 +172,10 @@ CTS_INPUTS += flow/cts_spares.tcl flow/spares.tcl flow/padding.tcl flow/plan.tcl
 export PIN_REFERENCE_DEF
 endif
 
-# The layout structures of release 2.1, which the layout settings name, and
-# the 100 MHz grade's settings under those of f21
+# The layout structures of the layout revisions, the 100 MHz grade's settings
+# under those of f21, and a trial's revision settings
 ifneq ($(filter r15 f21,$(GRADE)),)
-FLOORPLAN_INPUTS += $(patsubst %,flow/%.tcl,$(shell sed -n 's/^export PLAN_STRUCTURES = //p' $(FLOW_CONFIG)))
+FLOORPLAN_INPUTS += flow/corner_zones.tcl flow/hub_region.tcl $(GRADE_CONFIG)
 endif
 ifeq ($(GRADE),f21)
 FLOORPLAN_INPUTS += flow/config_f20.mk
@@ -366,9 +393,14 @@ equivalence: placed-netlist
 	$(EQUIV_CMD) $(WORK_HOME)/placed.v
 
 # Own checks
+# A layout setting as the flow takes it: from the command line or the
+# environment, else the last value of the settings files
+layout_setting = $(if $(filter command% environment% override,$(origin $(1))),$($(1)),$(shell \
+	cat $(filter-out $(FLOW_CONFIG),$(sort flow/config.mk $(GRADE_CONFIG))) $(FLOW_CONFIG) \
+	| sed -n 's/^export $(1) = *//p' | tail -n 1))
 check-floorplan: place
 	PLACED_DB=$(RESULTS)/3_place.odb SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_CONFIG=flow/config.mk \
-		PLAN_ROW_C_NORTH="$(shell sed -n 's/^export PLAN_ROW_C_NORTH = //p' $(FLOW_CONFIG))" \
+		PLAN_ROW_C_NORTH="$(call layout_setting,PLAN_ROW_C_NORTH)" PLAN_ROW_C_SOUTH="$(call layout_setting,PLAN_ROW_C_SOUTH)" \
 		$(PNR_EXE) -exit scripts/check_floorplan.tcl
 
 check-constraints: place
@@ -502,6 +534,43 @@ congestion-report: cts
 	python3 scripts/congestion_report.py $(CONGESTION_DIR) flow/plan.tcl $(CONGESTION_RUN) $(CONGESTION_IMAGE) \
 		> $(CONGESTION_DIR)/report.txt || { cat $(CONGESTION_DIR)/report.txt; exit 1; }
 	sed -n '/overflow by place/,/nets through/p' $(CONGESTION_DIR)/report.txt
+
+# Reports of a placement before it is routed
+# The congestion of its first global route, its cell area at placement and
+# after the tree with the routed area projected from it, and its clock
+# estimates. Each report runs even when one before it failed.
+PLACEMENT_REPORT_DIR = build/reports/$(FLOW_VARIANT)
+PLACEMENT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM_NAME).lef
+# The routed tree has come out up to 0.02 ns over its placement estimate.
+TREE_GATE_NS = 3.33
+# r13-release grew 14,502 um2 from its tree to its routed layout.
+AREA_GROWTH_UM2 ?= 14502
+AREA_GOAL_UM2 ?= $(if $(filter f100 f21,$(GRADE)),470000,450000)
+placement-report: cts
+	rm -rf $(PLACEMENT_REPORT_DIR) && mkdir -p $(PLACEMENT_REPORT_DIR)
+	@failed=""; \
+	$(MAKE) --no-print-directory congestion-report CONGESTION_DIR=$(PLACEMENT_REPORT_DIR)/congestion \
+		CONGESTION_RUN=$(FLOW_VARIANT) CONGESTION_IMAGE=$(PLACEMENT_REPORT_DIR)/congestion/map.png \
+		> $(PLACEMENT_REPORT_DIR)/congestion.log 2>&1 || failed="$$failed congestion"; \
+	grep -e 'tracks over' -e 'at x = ' $(PLACEMENT_REPORT_DIR)/congestion/report.txt; \
+	for stage in 3_place 4_cts; do \
+		mkdir -p $(PLACEMENT_REPORT_DIR)/$$stage; \
+		PLACED_DB=$(RESULTS)/$$stage.odb OUT_DIR=$(PLACEMENT_REPORT_DIR)/$$stage $(PNR_EXE) -exit flow/write_placed.tcl \
+			> $(PLACEMENT_REPORT_DIR)/$$stage.log 2>&1 || failed="$$failed $$stage"; \
+		python3 scripts/area_ledger.py $(if $(filter r15,$(GRADE)),--growth $(AREA_GROWTH_UM2) --goal $(AREA_GOAL_UM2)) \
+			$(PLACEMENT_REPORT_DIR)/$$stage/placed.def "$(FLOW_VARIANT) $$stage" $(PLACEMENT_LEFS) \
+			> $(PLACEMENT_REPORT_DIR)/area_$$stage.txt || failed="$$failed area_$$stage"; \
+		grep '^area_ledger: [cp]' $(PLACEMENT_REPORT_DIR)/area_$$stage.txt; \
+	done; \
+	CLOCK_REPORT_DIR=$(CURDIR)/$(PLACEMENT_REPORT_DIR)/clock scripts/clock_report.sh $(RESULTS)/4_cts.odb \
+		> $(PLACEMENT_REPORT_DIR)/clock.log 2>&1 || failed="$$failed clock"; \
+	grep -e '^aim .* insertion' -e 'REPORT' $(PLACEMENT_REPORT_DIR)/clock.log; \
+	awk -F'\t' 'NR > 1 && $$4 == "all" && $$8 + 0 > latest { latest = $$8; at = $$3 " " $$1 " " $$2 } \
+		END { printf "placement_report: latest insertion %.3f ns (%s), at most %.2f ns before routing\n", \
+			latest, at, $(TREE_GATE_NS); exit !(latest > 0 && latest <= $(TREE_GATE_NS)) }' \
+		$(PLACEMENT_REPORT_DIR)/clock/clock_report.tsv || failed="$$failed tree_margin"; \
+	echo "placement_report: $(FLOW_VARIANT) in $(PLACEMENT_REPORT_DIR)$${failed:+, failed:$$failed}"; \
+	[ -z "$$failed" ]
 
 images: placed-def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(WORK_HOME)/placed.def IMAGE_DIR=$(WORK_HOME)/images \

@@ -161,8 +161,9 @@ A structure that adds horizontal tracks there, for example a taller bus channel 
 Runs
 ----
 
-Each trial is the layout revision's variant with its settings given on the command line, for example ``make GRADE=r15 FLOW_VARIANT=r15-flip PLAN_STRUCTURES= cts`` and then ``make GRADE=r15 FLOW_VARIANT=r15-flip PLAN_STRUCTURES= congestion-report``.
-``r15-base`` and ``f21-base`` add ``PLAN_ROW_C_NORTH=`` to that, ``r15-zones`` and ``f21-zones`` are the settings of ``flow/config_r15.mk`` and ``flow/config_f21.mk`` as committed, and ``r15-hub`` and ``f21-hub`` add ``PLAN_STRUCTURES="corner_zones hub_region"``.
+Each trial was first run as the layout revision's variant with its settings given on the command line, which the stage records did not hash.
+Since release 2.2 every trial has a settings file of its own in ``flow/trials/`` (``r15-base.mk`` to ``f21-hub.mk``), which includes the revision's settings and sets every ``PLAN_*`` setting, and ``make r15-placement-report TRIAL=r15-zones`` (or ``f21-...``) builds it to the tree stage and writes its congestion report, area ledger and clock report into ``build/reports/``.
+``r15-zones`` rebuilt in this way gave the same 24 tracks, the same cell area (439,689.2 um2 after the tree) and the same clock estimates as the run recorded here.
 Each run gave the same table when it was made again from scratch in a variant folder of its own.
 The testbench in each trial's copy of the sources passed every run (18 on ``r15``, 20 on ``f21``, ``tests/run_bench.sh`` run in the copy), so the revision patches agree with the bench's expected ID.
 ``scripts/area_ledger.py`` stops with AREA LEDGER FAIL when a master has no LEF size (a run on ``e14-release`` without the SRAM's LEF), and ``make check-floorplan`` on ``r15-base`` with the row C setting of ``r15`` fails 4 of 232 items (orientation, grid edge, place and keep-out of ring 1's slice 2), while ``r15``, ``f21``, ``f20`` and the base layout pass all 232.

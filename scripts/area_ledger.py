@@ -34,10 +34,23 @@ def read_sizes(lefs):
 
 
 def main():
-    if len(sys.argv) < 4:
-        print("usage: area_ledger.py LAYOUT.def RUN_NAME LEF...")
+    arguments = sys.argv[1:]
+    growth = goal = None
+    while arguments and arguments[0] in ("--growth", "--goal"):
+        if len(arguments) < 2:
+            fail(f"{arguments[0]} needs a value in um2")
+        value = float(arguments[1])
+        if arguments[0] == "--growth":
+            growth = value
+        else:
+            goal = value
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        print("usage: area_ledger.py [--growth UM2 --goal UM2] LAYOUT.def RUN_NAME LEF...")
         sys.exit(2)
-    def_path, run, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    if (growth is None) != (goal is None):
+        fail("--growth and --goal go together")
+    def_path, run, lefs = arguments[0], arguments[1], arguments[2:]
     sizes = read_sizes(lefs)
     text = open(def_path).read()
     match = re.search(r"\nCOMPONENTS (\d+) ;(.*?)\nEND COMPONENTS", text, re.S)
@@ -66,6 +79,15 @@ def main():
                  "taps, fill and decap", "macros"):
         print(f"  {kind:22s} {count[kind]:6d} cells {area[kind]:12.1f} um2")
     print(f"area_ledger: cell area {cells:.1f} um2")
+
+    # Routed area from this stage's area and the growth that a routed layout showed
+    if growth is not None:
+        projected = cells + growth
+        verdict = "under" if projected < goal else "NOT under"
+        print(f"area_ledger: projected routed area {projected:.1f} um2 (+{growth:.0f}), {verdict} the goal of {goal:.0f}")
+        if projected >= goal:
+            print("AREA LEDGER FAIL")
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,7 @@
+# Release 2.1 trial r15-base, no structure
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../config_r15.mk
+
+export PLAN_ROW_C_NORTH =
+export PLAN_ROW_C_SOUTH =
+export PLAN_STRUCTURES =
