@@ -41,6 +41,15 @@ set foot [lindex [dict get $plan bus_band] 0]
 set keep_out [list [list [expr {round($core_left * $::micron)}] [expr {round($foot * $::micron)}] \
     [expr {round($core_right * $::micron)}] [expr {round(($foot + 60.0) * $::micron)}]]]
 
+# Follow the foot down over a row C macro that moved south
+lassign [dict get $plan macro] macro_width macro_height
+dict for {domain rows} $::plan_row_c_south {
+    set x [dict get $plan column_left $domain]
+    set low [expr {$foot - [plan_row_c_drop $domain]}]
+    lappend keep_out [list [expr {round($x * $::micron)}] [expr {round($low * $::micron)}] \
+        [expr {round(($x + $macro_width) * $::micron)}] [expr {round($foot * $::micron)}]]
+}
+
 # Choose the leaves and create the clusters
 set ::new_places [dict create]
 set clocked_registers [spare_clocked_registers]

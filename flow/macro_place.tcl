@@ -37,11 +37,12 @@ foreach slice {0 2} {
     if {$slice == 0} {
         set y_low [dict get $plan row_top 1]
         set y_high [expr {$top - $macro_height}]
-    } else {
-        set y_low $top
-        set y_high [expr {$top + $::plan_tie_channel}]
     }
     foreach domain {0 1 2} {
+        if {$slice == 2} {
+            set y_low [expr {$top - [plan_row_c_drop $domain]}]
+            set y_high [expr {$y_low + $::plan_tie_channel}]
+        }
         set x [dict get $plan column_left $domain]
         lappend blocked [list $x $y_low [expr {$x + $macro_width}] $y_high]
     }
@@ -117,8 +118,15 @@ lassign [dict get $plan core] core_left core_bottom core_right core_top
 lassign [dict get $plan bus_band] channel_low channel_high
 set strip_left [expr {[dict get $plan column_left 0] + $macro_width}]
 set strip_right [dict get $plan column_left 1]
-foreach {region cap} [list [list $core_left $channel_low $core_right $channel_high] 40 \
-                          [list $strip_left $core_bottom $strip_right [dict get $plan row_top 0]] 30] {
+set caps [list [list $core_left $channel_low $core_right $channel_high] 40 \
+              [list $strip_left $core_bottom $strip_right [dict get $plan row_top 0]] 30]
+
+# Hold the rows that a moved row C gives the bus channel to the channel's cap
+dict for {domain rows} $::plan_row_c_south {
+    set x [dict get $plan column_left $domain]
+    lappend caps [list $x [expr {$channel_low - [plan_row_c_drop $domain]}] [expr {$x + $macro_width}] $channel_low] 40
+}
+foreach {region cap} $caps {
     create_blockage -region $region -max_density $cap
     puts [format "macro_place: density held to %d%% in %.2f %.2f %.2f %.2f" $cap {*}$region]
 }

@@ -24,6 +24,16 @@ set ::plan_top_offset 0.8
 # revisions; empty in the released layouts before them)
 set ::plan_row_c_north [expr {[info exists ::env(PLAN_ROW_C_NORTH)] ? $::env(PLAN_ROW_C_NORTH) : {}}]
 
+# Row C macros moved south into the south band, as pairs of a domain and
+# its move in gcell rows (release 2.2's layout revisions; empty in the
+# layouts before them)
+# The bus channel above such a macro gains the rows that the south band
+# loses, and the macro keeps its edges on the grid.
+set ::plan_row_c_south [expr {[info exists ::env(PLAN_ROW_C_SOUTH)] ? $::env(PLAN_ROW_C_SOUTH) : {}}]
+if {[llength $::plan_row_c_south] % 2 != 0} {
+    error "plan: PLAN_ROW_C_SOUTH takes pairs of a domain and gcell rows, not {$::plan_row_c_south}"
+}
+
 # Routing reserves of global routing, a share of each layer's tracks
 set ::plan_reserves {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
@@ -180,6 +190,14 @@ proc plan_derive {} {
     return $plan
 }
 
+# Distance that a domain's row C macro moves south
+proc plan_row_c_drop {domain} {
+    if {[dict exists $::plan_row_c_south $domain]} {
+        return [expr {[dict get $::plan_row_c_south $domain] * $::plan_top_grid}]
+    }
+    return 0.0
+}
+
 proc plan_macro_box {plan domain slice} {
     lassign [dict get $plan macro] width height
     set x [dict get $plan column_left $domain]
@@ -188,6 +206,9 @@ proc plan_macro_box {plan domain slice} {
     # the grid, down from the row's top.
     if {$slice == 2 && $domain in $::plan_row_c_north} {
         set top [plan_snap_edge $top north down]
+    }
+    if {$slice == 2} {
+        set top [expr {$top - [plan_row_c_drop $domain]}]
     }
     return [list $x [expr {$top - $height}] [expr {$x + $width}] $top]
 }

@@ -33,6 +33,13 @@ proc faces_north {domain slice} {
     return [expr {$slice == 0 || ($slice == 2 && $domain in $::north_c)}]
 }
 
+# Row C macros moved south, in gcell rows by domain
+set south_c [expr {[info exists ::env(PLAN_ROW_C_SOUTH)] ? $::env(PLAN_ROW_C_SOUTH) : {}}]
+
+proc moved_south {domain slice} {
+    return [expr {$slice == 2 && [dict exists $::south_c $domain] ? [dict get $::south_c $domain] : 0}]
+}
+
 puts "check_floorplan: reading $::env(PLACED_DB)"
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
@@ -160,6 +167,8 @@ foreach slot $slots {
     if {$slice == 2 && [faces_north $domain $slice]} {
         set want_y [format %.2f [expr {$want_y - 0.94}]]
     }
+    # A row C macro moved south sits whole gcells of 6.9 um lower.
+    set want_y [format %.2f [expr {$want_y - 6.9 * [moved_south $domain $slice]}]]
     verdict [expr {$x == $want_x && $y == $want_y}] "place [$inst getName]" "$x $y, target $want_x $want_y"
 }
 
@@ -286,11 +295,12 @@ verdict [expr {$supply_pins > 0 && [llength $unconnected] == 0}] "supply pins" \
     "$supply_pins supply pins, [llength $unconnected] not on VDD or VSS: [lrange $unconnected 0 4]"
 
 # Rows north to south and columns west to east
-# A north-facing row C macro is placed on its own and checked above.
+# A row C macro that faces north or moved south is placed on its own and
+# checked above.
 foreach slice {0 1 2} {
     set heights {}
     foreach slot [lsearch -all -inline -index 1 $slots $slice] {
-        if {$slice == 2 && [faces_north [lindex $slot 0] $slice]} {
+        if {$slice == 2 && ([faces_north [lindex $slot 0] $slice] || [moved_south [lindex $slot 0] $slice])} {
             continue
         }
         lappend heights [lindex $slot 3 1]

@@ -14,6 +14,8 @@ GCELL = 6900
 LAYERS = ("met1", "met2", "met3", "met4")
 WIDTH = {"met1": 140, "met2": 140, "met3": 300, "met4": 300}
 SPACING = {"met1": 140, "met2": 140, "met3": 300, "met4": 300}
+# Tracks by which the first global route moves on small placement changes
+MOVEMENT = 30
 
 
 def fail(message):
@@ -139,30 +141,43 @@ def read_table(log):
 
 
 class Plan:
-    """Macro rows and columns, port-0 edges and the bands between them."""
+    """Macro columns, each with its own rows, port-0 edges and the bands between them."""
 
     def __init__(self, macros):
         self.macros = macros
         lefts = sorted({box[0] for _, box, _ in macros})
-        # A macro set apart from its row by less than a gcell, to put its
-        # data edge on the grid, stands in that row; a row spans its macros.
-        bottoms = []
-        for bottom in sorted({box[1] for _, box, _ in macros}):
-            if bottoms and bottom - bottoms[-1][-1] < GCELL:
-                bottoms[-1].append(bottom)
-            else:
-                bottoms.append([bottom])
-        if len(lefts) != 3 or len(bottoms) != 3:
-            fail(f"macros stand in {len(lefts)} columns and {len(bottoms)} rows, not 3 and 3")
+        if len(lefts) != 3:
+            fail(f"macros stand in {len(lefts)} columns, not 3")
         width = macros[0][1][2] - macros[0][1][0]
-        height = macros[0][1][3] - macros[0][1][1]
         self.columns = [(x, x + width) for x in lefts]
-        self.rows = {name: (min(group), max(group) + height) for name, group in zip("CBA", bottoms)}
+        # Each column's rows come from its own macros, south to north, so a
+        # row C macro moved off the others' row still bounds its column's channel.
+        self.rows = []
+        for left in lefts:
+            boxes = sorted(box for _, box, _ in macros if box[0] == left)
+            if len(boxes) != 3:
+                fail(f"column at x = {left / 1000:.2f} um holds {len(boxes)} macros, not 3")
+            self.rows.append({name: (box[1], box[3]) for name, box in zip("CBA", sorted(boxes, key=lambda b: b[1]))})
 
     def port0_edges(self, orient):
         side = "west" if orient in ("R0", "MX") else "east"
         data = "south" if orient in ("R0", "MY") else "north"
         return side, data
+
+    def neighbours(self, x):
+        """Columns that bound the bus channel at x: its own, or those on each side."""
+        inside = [index for index, (x1, x2) in enumerate(self.columns) if x1 <= x <= x2]
+        if inside:
+            return inside
+        west = [index for index, (x1, x2) in enumerate(self.columns) if x2 < x]
+        east = [index for index, (x1, x2) in enumerate(self.columns) if x1 > x]
+        return ([west[-1]] if west else []) + ([east[0]] if east else [])
+
+    def channel(self, x):
+        """Bus channel at x, from the lowest row C top to the highest row B bottom of its columns."""
+        columns = self.neighbours(x)
+        return (min(self.rows[index]["C"][1] for index in columns),
+                max(self.rows[index]["B"][0] for index in columns))
 
     def region(self, x, y):
         """Name of the place of a point given in database units."""
@@ -181,7 +196,8 @@ class Plan:
                     return f"port-0 data edge of {label}"
                 if y1 - near <= y <= y1 or y2 <= y <= y2 + near:
                     return f"port-1 data edge of {label}"
-        if self.rows["C"][1] < y < self.rows["B"][0]:
+        low, high = self.channel(x)
+        if low < y < high:
             return "bus channel " + self.along(x)
         return "north band, tie channels and south band " + self.along(x)
 
@@ -348,17 +364,81 @@ def main():
         print(f"  {direction} {x - 3.45:8.1f} {y - 3.45:7.1f}  {capacity_sum:3d} {use:3d} +{over}  {layer_text}  {region}")
 
     # Horizontal demand across the bus channel
-    low = plan.rows["C"][1] // GCELL + 1
-    high = plan.rows["B"][0] // GCELL
-    print(f"congestion_report: horizontal demand/capacity summed over the bus channel, rows {low} to {high - 1}")
-    for x_um in range(100, die[0] // 1000 - 50, 100):
-        edge = int(x_um * 1000 / GCELL)
+    # Each x sums the channel of its own column, or of the columns on each
+    # side, from the gcell row above row C's top to the row under row B.
+    print("congestion_report: horizontal demand/capacity summed over the bus channel (gcell rows at each x)")
+    lines = [x_um * 1000 for x_um in range(100, die[0] // 1000 - 50, 100)]
+    lines += [x1 + GCELL * 5 // 2 for x1, _ in plan.columns]
+    for x in sorted(set(lines)):
+        edge = int(x / GCELL)
+        y1, y2 = plan.channel(x)
+        low, high = y1 // GCELL + 1, y2 // GCELL
         parts = []
         for layer in ("met1", "met3"):
             parts.append(f"{layer} {usage[layer][low:high, edge].sum():4d}/{cap[layer][low:high, edge].sum():4d}")
         used = sum(usage[layer][low:high, edge].sum() for layer in ("met1", "met3"))
         tracks_left = sum(cap[layer][low:high, edge].sum() for layer in ("met1", "met3"))
-        print(f"  x {x_um:5d}  " + "  ".join(parts) + f"  {100.0 * used / max(tracks_left, 1):5.1f}%")
+        print(f"  x {x / 1000:7.1f}  rows {low:3d} to {high - 1:3d}  " + "  ".join(parts)
+              + f"  {used:4d} of {tracks_left:4d}  {100.0 * used / max(tracks_left, 1):5.1f}%")
+
+    # Rows at the west end of column 1, where the strip meets the channel
+    # Demand and capacity on met1 and met3 of each gcell row, from the south
+    # band to the channel, over the first 28 gcell edges inside the column.
+    first = plan.columns[1][0] // GCELL + 1
+    last = first + 28
+    print(f"congestion_report: rows at the west end of column 1, x = {first * GCELL / 1000:.1f} to "
+          f"{last * GCELL / 1000:.1f} um, met1+met3 demand/capacity (sum over the edges, least spare "
+          f"of one edge, overflowed edges)")
+    bottom_c, top_c = plan.rows[1]["C"]
+    _, high = plan.channel(plan.columns[1][0] + GCELL)
+    for row in range(10880 // GCELL, high // GCELL):
+        if bottom_c // GCELL < row < top_c // GCELL:
+            continue
+        used = usage["met1"][row, first:last] + usage["met3"][row, first:last]
+        tracks_left = cap["met1"][row, first:last] + cap["met3"][row, first:last]
+        spare = tracks_left - used
+        place = "south band" if row <= bottom_c // GCELL else "bus channel"
+        print(f"  row {row:3d}  y {row * GCELL / 1000:7.1f}  {place:11s}  {used.sum():4d}/{tracks_left.sum():4d}"
+              f"  least spare {spare.min():+3d}  over on {int((spare < 0).sum()):2d} edges  "
+              f"at x = 1459 {used[211 - first] if 0 <= 211 - first < 28 else 0:2d}/"
+              f"{tracks_left[211 - first] if 0 <= 211 - first < 28 else 0:2d}")
+
+    # Move of ring 1's row C that the rows of the overflow call for
+    # The rows are those that hold an overflowed edge at the corner and at
+    # column 1 in the bus channel. The move must give them, at their worst
+    # edge line of the window, the tracks that they lack, the tracks over and
+    # the first global route's movement between runs kept free. The south
+    # band under column 1 must then still hold all of its demand at that
+    # line in the rows that it keeps, with the movement kept free too.
+    bottom_row, top_row = bottom_c // GCELL, top_c // GCELL
+    corner_first = first - 7
+    channel_top = high // GCELL
+    held = [entry for entry in entries if corner_first <= entry[1] < last and top_row <= entry[2] < channel_top]
+    over = sum(entry[5] for entry in held)
+    rows_held = sorted({entry[2] for entry in held}) or [top_row]
+    spare_lines = [sum(int(cap[layer][row, edge] - usage[layer][row, edge]) for row in rows_held
+                       for layer in ("met1", "met3")) for edge in range(first, last)]
+    worst = int(np.argmin(spare_lines))
+    edge = first + worst
+    channel_rows = range(top_row + 1, channel_top)
+    per_row = np.mean([sum(int(cap[layer][row, line]) for row in channel_rows for layer in ("met1", "met3"))
+                       / len(channel_rows) for line in range(first, last)])
+    need = over + MOVEMENT - spare_lines[worst]
+    move = max(0, int(np.ceil(need / per_row)))
+    print(f"congestion_report: row C move at column 1: {len(rows_held)} rows hold the {over} tracks over at the "
+          f"corner and column 1 (rows {rows_held[0]} to {rows_held[-1]}, y = {rows_held[0] * GCELL / 1000:.1f} to "
+          f"{(rows_held[-1] + 1) * GCELL / 1000:.1f} um), spare {spare_lines[worst]:+d} tracks in them at the worst "
+          f"line x = {(edge + 1) * GCELL / 1000:.1f} um, {per_row:.1f} tracks per gcell row of the channel")
+    verdict = "overflow predicted" if need > 0 else "no overflow predicted"
+    print(f"congestion_report: row C move at column 1: {over} over + {MOVEMENT} kept free - ({spare_lines[worst]:+d}) "
+          f"spare = {need} tracks short, {verdict}, move {move} gcell rows ({move * GCELL / 1000:.1f} um)")
+    south_rows = range(10880 // GCELL + 1, bottom_row + 1)
+    kept = range(south_rows.start, bottom_row + 1 - move)
+    south_demand = sum(int(usage[layer][row, edge]) for row in south_rows for layer in ("met1", "met3"))
+    kept_capacity = sum(int(cap[layer][row, edge]) for row in kept for layer in ("met1", "met3"))
+    south = "holds" if kept_capacity >= south_demand + MOVEMENT else "does NOT hold"
+    print(f"congestion_report: row C move at column 1: the south band's rows {kept.start} to {kept.stop - 1} keep "
+          f"{kept_capacity} tracks at that line, which {south} its {south_demand} tracks of demand and {MOVEMENT} more")
 
     # Demand against the tracks that the reserves leave, strip by strip
     print("congestion_report: strips, vertical demand/capacity across each strip at the middle of each macro row")
@@ -371,7 +451,8 @@ def main():
         first = -(-x1 // GCELL)
         last = x2 // GCELL
         parts = []
-        for row_name, (y1, y2) in sorted(plan.rows.items()):
+        for row_name in "ABC":
+            y1, y2 = plan.rows[plan.neighbours((x1 + x2) // 2)[0]][row_name]
             edge = (y1 + y2) // 2 // GCELL
             for layer in ("met2", "met4"):
                 parts.append(f"{row_name} {layer} {usage[layer][first:last, edge].sum()}/{cap[layer][first:last, edge].sum()}")
