@@ -112,6 +112,72 @@ The floorplan scripts also hold three structures that release 2.1 tried against 
 ``PLAN_ROW_C_NORTH`` lists the rings whose row C macro faces north (MX, 0.94 um lower, with its data edge on the grid), ``PLAN_STRUCTURES`` names the scripts that run after the keep-outs (``corner_zones`` cuts the rows in ``PLAN_CORNER_GCELLS`` gcells round each corner of ring 1's west edge, ``hub_region`` holds the aligner and the framer's entry east of ``PLAN_HUB_WEST_UM``), and ``make check-floorplan`` follows ``PLAN_ROW_C_NORTH``.
 None of them reached 0 tracks, and the run record *Release 2.1 layout trials* gives their figures.
 
+A taller bus channel at column 1
+--------------------------------
+
+Release 2.2 moves ring 1's row C macro south into the south band by whole gcell rows (``PLAN_ROW_C_SOUTH`` takes a ring and its move in rows).
+Inside column 1 the free height is the same wherever the macros stand (2,018.24 um of core less three macros), so no macro place adds tracks across that column.
+The move shifts capacity instead: the south band under column 1 is lightly used, while every overflowed edge left at column 1 lies in the lowest rows of the bus channel, just above row C.
+The macro keeps its edges on the grid, its keep-outs, its halos and its tie-channel blockage, and the channel rows that it gives up take the channel's 40% density cap.
+The spare clusters keep off the channel's foot over the moved macro too, and ``make check-floorplan`` holds the macro at its moved place.
+
+The move k is derived from the rows that hold the overflow, not from the whole line.
+The whole line's spare does not predict the overflow: across x = 1,459 um ``r13-release`` has 100 tracks free and ``f20-release`` 127, and both overflow.
+``make congestion-report`` derives k from the first global route of a placement:
+
+1. It takes the gcell rows of the bus channel at column 1 that hold an overflowed edge of the router, from x = 1,393 um (the corner, seven gcells into the strip) to 1,636 um (28 gcells into the column).
+2. For each of the 28 edge lines inside the column it sums the spare tracks of those rows on met1 and met3 (capacity at the reserves less demand), and takes the worst line.
+3. The rows must gain the tracks over at the corner and column 1, the worst line's shortfall, and 30 tracks kept free, because the first global route moves by 20 to 30 tracks on small placement changes.
+4. One gcell row of the channel holds 16.4 to 16.6 horizontal tracks after the reserves and the straps (the channel's capacity at each line over its rows), so k is the tracks short over that figure, rounded up.
+5. The south band under column 1 keeps the rows below the moved macro. At the same line they must hold all of the band's horizontal demand and 30 tracks more, since the host pins' logic and, with row C facing south, its port-0 data pins' keep-out stay in the band.
+
+A placement is predicted to overflow when the tracks short are above 0.
+The rule applied to the four layouts that overflow (reports on their first global routes):
+
+.. list-table:: The derivation on the layouts that overflow
+   :header-rows: 1
+
+   * - Layout
+     - Rows held, tracks over
+     - Spare at the worst line
+     - Tracks short
+     - Prediction, k
+     - South band after the move (capacity / demand + 30)
+   * - ``r13-release``
+     - 11 rows, 37
+     - 0 (x = 1,449.0 um)
+     - 67
+     - overflow, 5
+     - 264 / 276, short
+   * - ``f20-release``
+     - 13 rows, 34
+     - -2 (x = 1,449.0 um)
+     - 66
+     - overflow, 5
+     - 266 / 343, short
+   * - ``r15-zones``
+     - 9 rows, 16
+     - -4 (x = 1,462.8 um)
+     - 50
+     - overflow, 4
+     - 284 / 162, holds
+   * - ``f21-zones``
+     - 14 rows, 20
+     - -8 (x = 1,462.8 um)
+     - 58
+     - overflow, 4
+     - 283 / 162, holds
+
+Every one of them is flagged.
+The layout revisions take k from the placement that the move applies to, with each grade's orientation of row C:
+
+- ``r15`` (83.3 MHz) keeps row C facing north and the corner zones, because ``r15-flip`` without the zones still overflowed at the corners of ring 1's west edge (rows B and C and the north band, 5 to 7 tracks each) that the zones cleared. From ``r15-zones``, k = 4 (27.6 um), and the south band holds.
+- ``f21`` (100 MHz) keeps row C facing south without the zones, because facing north raised its tree estimate over the limit. From ``f21-base`` (39 tracks over in 15 rows, -3 at x = 1,449.0 um, 72 short), k = 5 (34.5 um), and the south band's rows keep 270 tracks against its 226 and 30 more.
+
+The south band of ``r13-release`` and ``f20-release`` would not hold their own demand after the move; neither is laid out again.
+Rows A and B of ring 1 stay, since the 31.02 um tie channel between them leaves no gcell to give, and any move north would take rows from domain 1's region in the north band.
+Column 2's west edge carries 63% of the channel at x = 2,205 um on ``r15-zones``, so column 2 keeps its row C.
+
 Design clock domains
 --------------------
 

@@ -4,8 +4,11 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config_f20.mk
 
-# release 2.1 structures
-export PLAN_ROW_C_NORTH = 1
-export PLAN_STRUCTURES = corner_zones
-export PLAN_CORNER_GCELLS = 3 3 5
-export PLAN_HUB_WEST_UM = 300
+# floorplan structures
+# Row C of ring 1 keeps facing south, with no corner zones, because facing
+# north lifted the grade's tree estimate over the limit, and ring 1's row C
+# macro stands five gcell rows (34.5 um) south, which the floorplan document
+# derives.
+export PLAN_ROW_C_NORTH =
+export PLAN_STRUCTURES =
+export PLAN_ROW_C_SOUTH = 1 5

@@ -119,6 +119,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 
+# Give area back on paths with slack, where the settings ask for it
+# Cells on paths with more setup slack than the margin are sized down, and
+# hold is repaired again after them.
+if {[info exists ::env(CTS_RECOVER_PERCENT)] && $::env(CTS_RECOVER_PERCENT) ne ""} {
+    repair_timing -recover_power $::env(CTS_RECOVER_PERCENT) -setup_margin $::env(CTS_RECOVER_SETUP_MARGIN) \
+        -match_cell_footprint -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+
 # Buffer every input port again where the repair left logic on its net
 # The repair may take a port's input buffer out and hang a gate on the port
 # itself (host_cmd_valid once drove a nand2 so). Each such gate gets its own

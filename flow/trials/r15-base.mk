@@ -5,3 +5,4 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config_r15.mk
 export PLAN_ROW_C_NORTH =
 export PLAN_ROW_C_SOUTH =
 export PLAN_STRUCTURES =
+export CTS_RECOVER_PERCENT =

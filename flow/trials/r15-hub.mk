@@ -8,3 +8,4 @@ export PLAN_ROW_C_SOUTH =
 export PLAN_STRUCTURES = corner_zones hub_region
 export PLAN_CORNER_GCELLS = 3 3 5
 export PLAN_HUB_WEST_UM = 300
+export CTS_RECOVER_PERCENT =

@@ -7,3 +7,4 @@ export PLAN_ROW_C_NORTH = 1
 export PLAN_ROW_C_SOUTH =
 export PLAN_STRUCTURES = corner_zones
 export PLAN_CORNER_GCELLS = 3 3 5
+export CTS_RECOVER_PERCENT =
