@@ -427,3 +427,43 @@ The figures in the last column come from the trials in ``runs/r15-f21-trials.rst
      - The density cap with held leaf clusters had been run in release 1.3, and the figure quoted for it came from an uncommitted trial, so the third structure repeated failed trials.
      - The plan lists every structure tried with its committed figures, and each structure of release 2.1 differs in kind from all of them.
      - ``runs/r15-f21-trials.rst``: row C of ring 1 turned to face north, the turning gcells kept free, and a region for the aligner and framer, each named against the tried list
+
+Release 2.2 review
+------------------
+
+The plan of release 2.2 (a taller bus channel at column 1, ring 1's row C moved south) was read against the release 2.1 run record, the floorplan document, the Makefile, the sign-off configurations and the congestion report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - serious
+     - Sizing the move so that the whole line at x = 1,459 um keeps twice the run-to-run movement free would call for no move on ``r15-zones`` (54 free) or ``f21-zones`` (53), while ``r13-release`` (100 free) and ``f20-release`` (127) overflow, so that rule cannot predict the overflow.
+     - The move is derived from the rows that hold the overflowed edges at the corner and column 1, their spare at the worst edge line, the tracks over, 30 tracks kept free and the south band's demand, and the rule was first applied to the four layouts that overflow.
+     - the derivation in the floorplan document (*A taller bus channel at column 1*), which flags all four, and the expected against measured demand per row in ``runs/r15-f21-release-2.2.rst``: expected +46 and +40 spare in those rows, measured -2 and +1, because the demand moved down with the macro; the derivation's assumption failed, and the record says so
+   * - W2
+     - serious
+     - Row C facing north raised the 100 MHz grade's tree estimate over the limit, while on the 83.3 MHz grade it is what holds the tree.
+     - Orientation per grade: ``f21`` keeps row C facing south with no zones, ``r15`` faces it north with the zones; every placement's tree estimate must lie at 3.33 ns or less before it is routed (``make placement-report``).
+     - clock reports of ``r15-south`` (3.235 / 3.307 ns, within the gate) and ``f21-south`` (3.432 / 3.501 ns, over the gate and the limit)
+   * - W3
+     - serious
+     - The congestion report took three rows from all macros' bottom edges and counted the channel from the highest row C top, so it stopped on a moved row C and would not count the rows gained.
+     - Each column's rows come from its own macros and each x sums its own column's channel.
+     - the report reproduces ``r15-zones``' 877 of 931 tracks at x = 1,458.5 um, stops on a dump with a column of two macros, and reports ``r15-south`` and ``f21-south`` (999 and 1,022 tracks of capacity at that line)
+   * - W4
+     - serious
+     - No sign-off configuration existed for a new layout, and pointing the 100 MHz configuration at ``f21`` would have removed ``f20-release``'s.
+     - ``signoff/kowloon_skb_r15.toml`` and ``signoff/kowloon_skb_f21.toml`` are committed with their grade's limits, settings, goals, design description and [frozen] against ``e14-release``; ``kowloon_skb_eco.toml`` and ``kowloon_skb_f100.toml`` stay on ``e14-release`` and ``f20-release``, and ``make signoff`` keeps their check lists until a grade releases.
+     - ``signoff validate`` and ``signoff run --only lock,design,bench`` on both new configurations (pass); no new layout reached routing, so neither was signed off, and the clean-checkout ``make signoff`` of release 2.2 signs off ``e14-release`` and ``f20-release``
+   * - W5
+     - serious
+     - ``r15-zones``' area after the tree plus ``r13-release``'s growth to routing comes to about 454,200 um2, over the goal, and a second placement was allowed only for a congestion cause.
+     - The area ledger projects each ``r15`` placement's routed area, area is given back on paths with slack before global route, and a placement is routed only under 450,000 um2; a miss of area or of the tree margin also allows a second placement.
+     - ``make placement-report`` on ``r15-south``: 2,678 um2 given back at a 1.0 ns margin, projection 451,514 um2, not under the goal; no second placement was run, since neither a deeper recovery nor another height answers the overflow, which the record gives as the reason

@@ -178,6 +178,10 @@ The south band of ``r13-release`` and ``f20-release`` would not hold their own d
 Rows A and B of ring 1 stay, since the 31.02 um tie channel between them leaves no gcell to give, and any move north would take rows from domain 1's region in the north band.
 Column 2's west edge carries 63% of the channel at x = 2,205 um on ``r15-zones``, so column 2 keeps its row C.
 
+The rule did not hold on the placements that it sized (``runs/r15-f21-release-2.2.rst``).
+The channel gained the tracks that it counted, but the demand of the rows above row C kept its height above the macro and moved down with it, because it belongs to the macro's top-west corner, where its pins' wires and the strip's meet.
+``r15-south`` came to 26 tracks and ``f21-south`` to 41, so neither layout revision was routed, and the settings of ``flow/config_r15.mk`` and ``flow/config_f21.mk`` are those of these last attempts.
+
 Design clock domains
 --------------------
 

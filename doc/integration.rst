@@ -11,7 +11,7 @@ Every figure of a layout on this page names its run. Where it names ``r13-releas
 The runs are described in ``runs/``.
 The comparison with the pass-through pins of releases 1.0 and 1.1 names its own runs.
 When a later run replaces the layout, take the new figures from the commands that the last section lists.
-Release 2.1 tried new layout revisions of both grades and released none, so the views, pins and clock arrivals of ``e14-release`` and ``f20-release`` on this page still hold, and a top built for release 1.4 or 2.0 needs no change.
+Releases 2.1 and 2.2 tried new layout revisions of both grades and released none, so the views, pins, spare census and clock arrivals of ``e14-release`` and ``f20-release`` on this page still hold, the block's LEF is unchanged, and a top built for release 1.4 or 2.0 needs no change.
 
 Views
 -----

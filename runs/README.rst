@@ -577,6 +577,24 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 1,345
      - -
      - cells 451,642 after the tree
+   * - ``r15-south``
+     - 3848ce4
+     - clock tree, row C of ring 1 facing north, corner zones, 4 gcell rows south, area given back after the tree
+     - +1.25
+     - 0
+     - +0.15
+     - 26
+     - -
+     - cells 437,012 after the tree
+   * - ``f21-south``
+     - 3848ce4
+     - clock tree, row C of ring 1 facing south, 5 gcell rows south
+     - +0.84 (10 ns)
+     - 0
+     - +0.15
+     - 41
+     - -
+     - cells 443,624 after the tree
 
 ``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
 The trial routes of ``d20-place`` come from the picture step (``make images``).
@@ -602,4 +620,5 @@ Records
 - ``f20-release.rst``: the runs of the 100 MHz grade (the first trial at 10 ns by endpoint class, the grade's netlist, the scan pins, the spare clusters against the bus channel, the bus repeaters), and the layout ``f20-release``.
 - ``e14-release.rst``: the runs of the release 1.4 functional ECO on ``r13-release`` (placement of the new cells, routing with every other net held, the routed repair that was not kept, the coupling onto the clock trunk), and the layout ``e14-release``.
 - ``r15-f21-trials.rst``: the diagnosis of the overflow of ``r13-release`` and ``f20-release``, the three structures of release 2.1 on each grade at global route (``r15-*`` and ``f21-*``), their clock estimates and the area ledger, and why neither grade got a new layout. Its rows give the flow's WNS and hold after the tree on estimated wires.
+- ``r15-f21-release-2.2.rst``: the release 2.2 placements with ring 1's row C moved south (``r15-south``, ``f21-south``), expected against measured demand in the rows that held the overflow, and why the attempts on the overflow ended.
 - ``r13-release.rst``: the runs of release 1.3 (the macros' port-0 edges on the gcell grid, the rows cut in front of their pins, the rail via stacks thinned), the diagnosis of the overflow, the congestion maps, and the layout ``r13-release``. Its runs before ``r13-vias`` were judged at global route only, and the sign-off figures of its routed trials come from sign-off's slack and electrical checks alone.
