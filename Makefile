@@ -538,7 +538,9 @@ congestion-report: cts
 # Reports of a placement before it is routed
 # The congestion of its first global route, its cell area at placement and
 # after the tree with the routed area projected from it, and its clock
-# estimates. Each report runs even when one before it failed.
+# estimates. Each report runs even when one before it failed, and the target
+# fails unless the route has no track over, the tree keeps its margin and
+# the projection holds.
 PLACEMENT_REPORT_DIR = build/reports/$(FLOW_VARIANT)
 PLACEMENT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM_NAME).lef
 # The routed tree has come out up to 0.02 ns over its placement estimate.
@@ -552,7 +554,8 @@ placement-report: cts
 	$(MAKE) --no-print-directory congestion-report CONGESTION_DIR=$(PLACEMENT_REPORT_DIR)/congestion \
 		CONGESTION_RUN=$(FLOW_VARIANT) CONGESTION_IMAGE=$(PLACEMENT_REPORT_DIR)/congestion/map.png \
 		> $(PLACEMENT_REPORT_DIR)/congestion.log 2>&1 || failed="$$failed congestion"; \
-	grep -e 'tracks over' -e 'at x = ' $(PLACEMENT_REPORT_DIR)/congestion/report.txt; \
+	grep -e 'tracks over' -e 'row C move' $(PLACEMENT_REPORT_DIR)/congestion/report.txt; \
+	grep -q ' 0 tracks over$$' $(PLACEMENT_REPORT_DIR)/congestion/report.txt || failed="$$failed overflow"; \
 	for stage in 3_place 4_cts; do \
 		mkdir -p $(PLACEMENT_REPORT_DIR)/$$stage; \
 		PLACED_DB=$(RESULTS)/$$stage.odb OUT_DIR=$(PLACEMENT_REPORT_DIR)/$$stage $(PNR_EXE) -exit flow/write_placed.tcl \
@@ -679,9 +682,10 @@ layout-image-grade: grade-gds
 early: placed-def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(WORK_HOME)/placed.def
 
-# The RTL and bench of release 1.3 are frozen, so the checks run on the
-# patched copies, with the ECO's configuration and the 100 MHz grade's.
+# Lock, design and bench checks of every configuration that make signoff
+# signs off, the coverage and mutants on the ECO's patched copy
 lock-design-bench: eco-source grade-source
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out build/signoff_ci_base
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci
 	$(SIGNOFF) run signoff/kowloon_skb_f100.toml --only lock,design,bench -j 6 --out build/signoff_ci_f100
 
