@@ -1,6 +1,32 @@
 Kowloon-SKB release notes
 =========================
 
+Release 2.2
+-----------
+
+Release 2.2 made the last attempt on the global-route overflow: ring 1's row C macro moved south into the south band on both layout revisions, by a height derived from the rows that hold the overflow (four gcell rows on ``r15``, five on ``f21``).
+Neither placement reached 0 tracks (``r15-south`` 26, ``f21-south`` 41), so neither was routed, both grades keep their released layouts, ``e14-release`` (on ``r13-release``) and ``f20-release``, and ID still reads 0x534B14xx and 0x534B20xx.
+A chip top built for release 1.4 or 2.0 needs no change: no layout, LEF, view, spare cell or clock arrival moved.
+The attempts on the overflow have ended, and both pending rows say so.
+
+Changes
+~~~~~~~
+
+- The README and these notes name each release by its commit; the repository holds no tags.
+- Every layout setting that the command line or the environment sets over the settings files is hashed into each stage's record, so such a setting reruns the stages that read it. Each release 2.1 trial has a settings file in ``flow/trials/`` and runs by ``make r15-TARGET TRIAL=r15-zones``, and ``make placement-report`` writes a placement's congestion report, area ledger (with the routed area projected on the 83.3 MHz grade) and clock estimates against a 3.33 ns gate. ``r13-release``, ``e14-release`` and ``f20-release`` rebuild to the same DEF, netlist and database as in release 2.1, and ``r15-zones`` to the same 24 tracks.
+- The congestion report takes each column's rows from its own macros, lists the rows at column 1's west end, and derives the move of row C (*Kowloon-SKB floorplan and clocks*, *A taller bus channel at column 1*). The floorplan check follows a moved row C macro.
+- ``PLAN_ROW_C_SOUTH`` moves a ring's row C macro south, off in every released layout; ``CTS_RECOVER_PERCENT`` gives area back after the tree on paths with slack.
+- ``signoff/kowloon_skb_r15.toml`` and ``signoff/kowloon_skb_f21.toml`` are committed and pass ``signoff validate`` and the lock, design and bench checks; ``make signoff`` still signs off ``e14-release`` and ``f20-release``.
+- ``make ci`` runs the lock, design and bench checks of all three configurations that ``make signoff`` signs off.
+- The design review of release 2.2 (W1 to W5) is in *Design review*, and the runs in the record *Release 2.2 layout runs*.
+
+Open
+~~~~
+
+- The project's own global-route overflow check still fails on both grades (42 tracks on ``r13-release``, 53 on ``f20-release``), so neither grade is signed off in full by the project's own definition although both give SIGNOFF PASS. The overflow left is bound to the top-west corner of ring 1's row C macro, where its pins' wires and the strip's meet, and it moved down with the macro.
+- The derivation of the move took the demand of the rows above row C as fixed in height and predicted +46 and +40 spare there; the placements measured -2 and +1.
+- ``f21-south`` also missed the tree gate (scan_clk estimate 3.501 ns) and one floorplan check item (a scan enable net of 66 loads against 64), and ``r15-south`` the area projection (451,514 um2). No second placement was run on either grade.
+
 Release 2.1
 -----------
 

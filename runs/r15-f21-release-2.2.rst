@@ -166,5 +166,7 @@ Other findings of the two placements, each a miss in its own right:
 - ``r15-south``'s area recovery gave back 2,678 um2 (929 cells sized down, WNS after the tree from +1.69 to +1.25 ns at the 1.0 ns margin), short of the 4,200 um2 that the projection needed: 451,514 um2 against the goal of 450,000.
 
 Checks of the tools that the structure touched: ``make check-floorplan`` fails 1 of 232 items (the place of ring 1's slice 2) on ``r15-zones``' placement read with ``r15``'s settings, and passes on ``r15-south``; the congestion report reproduces ``r15-zones``' 877 of 931 at x = 1,458.5 um and stops on a dump with a column of two macros.
+``make placement-report`` fails a placement unless its route has no track over, its latest tree estimate is at 3.33 ns or less and, on ``r15``, its projection is under the goal: it failed ``r15-zones`` on the projection and the tree, ``f21-base`` on the overflow, ``r15-south`` on the overflow and the projection, and ``f21-south`` on the overflow and the tree. No placement has reached 0 tracks, so its pass on the overflow has not been seen.
+Rebuilt from their settings files, ``r15-zones`` and ``f21-base`` gave the recorded 24 and 59 tracks, cell areas and clock estimates.
 The maps are ``images/r15-south_congestion.png`` and ``images/f21-south_congestion.png``.
 Nothing of these runs was routed, extracted or signed off; the clock figures are placement estimates.
