@@ -9,6 +9,11 @@ Neither placement reached 0 tracks (``r15-south`` 26, ``f21-south`` 41), so neit
 A chip top built for release 1.4 or 2.0 needs no change: no layout, LEF, view, spare cell or clock arrival moved.
 The attempts on the overflow have ended, and both pending rows say so.
 
+Release 2.2 is commit 235e2f4.
+In a clean clone of that commit, with ``build/`` empty and an empty HOME, ``make signoff`` took 81 min 58 s and built ``r13-release``, ``e14-release`` and ``f20-release`` to the same DEF, netlist and database as the working tree and release 2.1.
+Its three sign-off runs gave SIGNOFF PASS (30 checks on ``kowloon_skb``, 31 on ``kowloon_skb-eco`` and 31 on ``kowloon_skb_f100``) with the figures of the README (setup +0.998 and +0.422 ns, hold +0.114 and +0.123 ns, standard-cell power 37.42 and 46.40 mW, cell area 449,800 and 459,540 um2 as the runs round them), and 25 of its 27 own checks passed, the two overflow checks failing at 42 and 53 tracks, as pending says.
+``signoff run --release`` on ``signoff/kowloon_skb_eco.toml`` and on ``signoff/kowloon_skb_f100.toml`` in the same clone gave SIGNOFF PASS with 31 checks each (27 min 25 s and 27 min 23 s, side by side), and ``.ci/run`` in a second clean clone passed in 10 min 52 s, run beside ``make signoff``, as ``signoff/reports/release-2.2.txt`` records.
+
 Changes
 ~~~~~~~
 
@@ -661,4 +666,7 @@ Clone the repository, check out the commit of the release, link ``build/`` to an
      - ``f20-release``
    * - 2.1
      - 4c60a7d
+     - ``e14-release`` and ``f20-release``, unchanged
+   * - 2.2
+     - 235e2f4
      - ``e14-release`` and ``f20-release``, unchanged
