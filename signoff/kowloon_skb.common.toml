@@ -98,7 +98,7 @@ reason = "FIFO words, read only after the write pointer that covers them has pas
 [[crossing]]
 scheme = "other"
 from = ["u_timestamp.gray_q"]
-reason = "Gray copy of the count, sampled straight into each FIFO entry; one bit changes per count, so a sample is the old or the new count, and the entry is read only after the write pointer has crossed two synchronizer stages, by which time any metastable bit has settled"
+reason = "Gray copy of the count, sampled straight into each FIFO entry; one bit changes per count, and a preset, which changes many, is taken only while every domain is held stopped with its gate shut, so a sample is the old or the new count; the entry is read only after the write pointer has crossed two synchronizer stages, by which time any metastable bit has settled"
 
 # asynchronous and static inputs
 [[crossing]]
