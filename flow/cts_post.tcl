@@ -109,6 +109,72 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts_post: $upsized leaves of size 4 or less set to size 8, or of size 1 or 2 to size 4"
+
+# Split crowded leaves, where the settings ask for it
+# The builder fills a cluster up to 64 sinks within its diameter, and a
+# clkbuf_16 leaf of 34 registers over 363 um of wire reached 154 ps at tt
+# once routed. A leaf that drives only registers, more than
+# CTS_LEAF_MAX_SINKS of them, gives its eastern half to a copy of itself
+# beside them, fed from the same net.
+if {[info exists ::env(CTS_LEAF_MAX_SINKS)] && $::env(CTS_LEAF_MAX_SINKS) ne ""} {
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]
+            || ![regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input [$inst findITerm A]
+        set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+        set net [$output getNet]
+        set sinks {}
+        set registers_only 1
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} {
+                lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+                if {![regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} {
+                    set registers_only 0
+                }
+            }
+        }
+        if {!$registers_only || [llength $sinks] <= $::env(CTS_LEAF_MAX_SINKS)} {
+            continue
+        }
+        set feed [$input getNet]
+        set feed_kept [$feed isDoNotTouch]
+        set net_kept [$net isDoNotTouch]
+        $feed setDoNotTouch 0
+        $net setDoNotTouch 0
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+        $copy_net setSigType [$net getSigType]
+        [$copy findITerm A] connect $feed
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        set moved [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        foreach entry $moved {
+            set iterm [lindex $entry 1]
+            set register [$iterm getInst]
+            lassign [$register getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            set register_kept [$register isDoNotTouch]
+            $register setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $copy_net
+            $register setDoNotTouch $register_kept
+        }
+        $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        $copy setPlacementStatus PLACED
+        $copy setDoNotTouch [$inst isDoNotTouch]
+        $feed setDoNotTouch $feed_kept
+        $net setDoNotTouch $net_kept
+        $copy_net setDoNotTouch $net_kept
+        puts "cts_post: leaf [$inst getName] of [llength $sinks] sinks split, [llength $moved] to [$copy getName]"
+        incr split
+    }
+    puts "cts_post: $split leaves split"
+}
 global_connect
 detailed_placement
 

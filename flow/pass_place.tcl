@@ -119,10 +119,26 @@ proc pass_taken {bottom} {
 }
 
 # Put a cell on the free sites nearest a point of its row
+# A macro can split a row into pieces. The pieces are searched in the
+# database's order, unless a layout setting (PASS_NEAREST_PIECE) asks for
+# the piece that holds the point, or else the nearest one, first: in the
+# database's order a point east of a split goes to the west piece's end.
 proc pass_put {inst bottom centre {spare 0}} {
     set master [$inst getMaster]
     set width [$master getWidth]
-    foreach row [dict get $::rows $bottom] {
+    set pieces [dict get $::rows $bottom]
+    if {[info exists ::env(PASS_NEAREST_PIECE)] && $::env(PASS_NEAREST_PIECE) eq "1"} {
+        set distances {}
+        foreach row $pieces {
+            set box [$row getBBox]
+            lappend distances [list [expr {max(0, [$box xMin] - $centre, $centre - [$box xMax])}] $row]
+        }
+        set pieces {}
+        foreach entry [lsort -real -index 0 $distances] {
+            lappend pieces [lindex $entry 1]
+        }
+    }
+    foreach row $pieces {
         set site [[$row getSite] getWidth]
         set box [$row getBBox]
         set origin [$box xMin]
