@@ -3,12 +3,15 @@
 # Speed grade and layout revision: empty for the 83.3 MHz grade's base flow
 # (r13-release, which the release 1.4 ECO e14-release starts from), f100 for
 # the 100 MHz grade of release 2.0 (f20-release), r15 and f21 for the layout
-# revisions of release 2.1 of the 83.3 MHz and 100 MHz grades. Each of these
-# implements the release 1.4 sources with patches of its own, in a copy of
-# its own, as a variant of the same flow with its own netlist, layout
-# settings and stage records.
+# revisions of release 2.1 of the 83.3 MHz and 100 MHz grades, and r16 and
+# f22 for those of release 2.3. Each of these implements the release 1.4
+# sources with patches of its own, in a copy of its own, as a variant of the
+# same flow with its own netlist, layout settings and stage records.
 GRADE ?=
 GRADE_PERIOD_NS = 10.0
+SLOW_REVISIONS = r15 r16
+FAST_REVISIONS = f21 f22
+REVISIONS = $(SLOW_REVISIONS) $(FAST_REVISIONS)
 ifeq ($(GRADE),f100)
 GRADE_DIR = build/f20
 FLOW_VARIANT = f20
@@ -16,21 +19,19 @@ FLOW_CONFIG = flow/config_f20.mk
 CORE_PERIOD_NS = $(GRADE_PERIOD_NS)
 SIGNOFF_CONFIG = signoff/kowloon_skb_f100.toml
 SIGNOFF_OUT = build/signoff/kowloon_skb_f100
-else ifeq ($(GRADE),f21)
-GRADE_DIR = build/f21
-FLOW_VARIANT = f21
-FLOW_CONFIG = flow/config_f21.mk
+else ifneq ($(filter $(REVISIONS),$(GRADE)),)
+GRADE_DIR = build/$(GRADE)
+FLOW_VARIANT = $(GRADE)
+FLOW_CONFIG = flow/config_$(GRADE).mk
+SIGNOFF_CONFIG = signoff/kowloon_skb_$(GRADE).toml
+# The run's folder takes the configuration's name, the one ahead of its first
+# table.
+SIGNOFF_OUT := build/signoff/$(shell sed -n '/^\[/q; s/^name = "\(.*\)"$$/\1/p' $(SIGNOFF_CONFIG))
+ifneq ($(filter $(FAST_REVISIONS),$(GRADE)),)
 CORE_PERIOD_NS = $(GRADE_PERIOD_NS)
-SIGNOFF_CONFIG = signoff/kowloon_skb_f21.toml
-SIGNOFF_OUT = build/signoff/kowloon_skb_f21
-else ifeq ($(GRADE),r15)
-GRADE_DIR = build/r15
-FLOW_VARIANT = r15
-FLOW_CONFIG = flow/config_r15.mk
-SIGNOFF_CONFIG = signoff/kowloon_skb_r15.toml
-SIGNOFF_OUT = build/signoff/kowloon_skb-r15
+endif
 else ifneq ($(GRADE),)
-$(error GRADE is empty, f100, f21 or r15, not $(GRADE))
+$(error GRADE is empty, f100, r15, f21, r16 or f22, not $(GRADE))
 endif
 # Layout trials
 # A trial runs a layout revision's flow with the settings file
@@ -119,7 +120,8 @@ HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(sort flow/con
 	check-floorplan check-constraints signoff-run placed-def placed-netlist images equivalence early \
 	lock-design-bench timing-report handoff check-views scan-en-settle recovery-report buffer-count \
 	power-classes congestion-report signoff-run-eco eco-xprop eco-xprop-netlist eco-scan-shift \
-	eco-clock-report eco-clock-compare current-density current-density-test eco-current-density placement-report
+	eco-clock-report eco-clock-compare current-density current-density-test eco-current-density placement-report \
+	timestamp-window
 
 all: gds
 
@@ -173,11 +175,11 @@ export PIN_REFERENCE_DEF
 endif
 
 # The layout structures of the layout revisions, the 100 MHz grade's settings
-# under those of f21, and a trial's revision settings
-ifneq ($(filter r15 f21,$(GRADE)),)
+# under those of its revisions, and a trial's revision settings
+ifneq ($(filter $(REVISIONS),$(GRADE)),)
 FLOORPLAN_INPUTS += flow/corner_zones.tcl flow/hub_region.tcl $(GRADE_CONFIG)
 endif
-ifeq ($(GRADE),f21)
+ifneq ($(filter $(FAST_REVISIONS),$(GRADE)),)
 FLOORPLAN_INPUTS += flow/config_f20.mk
 endif
 
@@ -259,13 +261,19 @@ ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS ?= //p' $(FLOW_HOME)/platf
 
 .PHONY: eco-source eco-synth functional-eco eco-gds layout-image-eco handoff-eco
 
-# Patched copy of the sources, with a design description for sign-off
+# Patched copy of the sources in FOLDER/src, with a design description for
+# sign-off in FOLDER
+# $(1) stage, $(2) folder, $(3) input files, $(4) patches in the order applied
+define source_copy
+	$(call stage,$(1),$(3),,$(2)/design.json,\
+		rm -rf $(2)/src && mkdir -p $(2)/src && \
+		tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(2)/src && \
+		$(foreach patch,$(4),patch -s -p1 --no-backup-if-mismatch -d $(2)/src < $(patch) && ) \
+		python3 scripts/eco_design.py $(2)/src/design.json $(2)/design.json $(2)/src)
+endef
+
 eco-source:
-	$(call stage,eco-source,$(ECO_SOURCES),,$(ECO_DIR)/design.json,\
-		rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && \
-		tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(ECO_SRC) && \
-		patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH) && \
-		python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_DIR)/design.json $(ECO_SRC))
+	$(call source_copy,eco-source,$(ECO_DIR),$(ECO_SOURCES),$(ECO_PATCH))
 
 eco-synth: eco-source
 	$(call stage,eco-synth,$(ECO_SRC)/rtl/files.f $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/constraints/func.sdc tools/synth.tcl,\
@@ -313,16 +321,11 @@ GRADE_PATCH = eco/release-2.0.patch
 GRADE_RESULTS = $(WORK_HOME)/results/sky130hd/kowloon_skb/f20
 GRADE_SOURCES = $(ECO_SOURCES) $(GRADE_PATCH) $(wildcard tests/xprop/*)
 
-.PHONY: grade-source grade-xprop-rtl layout-image-grade r15-source f21-source r15-xprop-rtl f21-xprop-rtl
+.PHONY: grade-source grade-xprop-rtl layout-image-grade
 
 # Copy of the sources with both patches, and its design description
 grade-source:
-	$(call stage,grade-source,$(GRADE_SOURCES),,$(F20_DIR)/design.json,\
-		rm -rf $(F20_DIR)/src && mkdir -p $(F20_DIR)/src && \
-		tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(F20_DIR)/src && \
-		patch -s -p1 -d $(F20_DIR)/src < $(ECO_PATCH) && \
-		patch -s -p1 -d $(F20_DIR)/src < $(GRADE_PATCH) && \
-		python3 scripts/eco_design.py $(F20_DIR)/src/design.json $(F20_DIR)/design.json $(F20_DIR)/src)
+	$(call source_copy,grade-source,$(F20_DIR),$(GRADE_SOURCES),$(ECO_PATCH) $(GRADE_PATCH))
 
 # Any target of this makefile on the grade, as in 'make grade-place'
 # The grade's layout keeps the pins of e14-release, so that layout comes first.
@@ -334,52 +337,53 @@ grade-xprop-rtl: grade-source
 	cd $(F20_DIR)/src && CORE_PERIOD_NS=$(GRADE_PERIOD_NS) XPROP_WORK=$(CURDIR)/build/own_checks/xprop_f20 \
 		tests/xprop/run.sh
 
-# Own checks of the grade, after its whole sign-off run
-GRADE_CHECKS = grade-signoff-run grade-check-floorplan grade-xprop-rtl grade-xprop-netlist grade-scan-shift \
-	grade-clock-report grade-grt-overflow grade-current-density grade-handoff grade-check-views grade-scan-en-settle
+# Own checks of a grade or a revision, after its whole sign-off run
+LAYOUT_CHECKS = signoff-run check-floorplan xprop-rtl xprop-netlist scan-shift clock-report grt-overflow \
+	current-density handoff check-views scan-en-settle timestamp-window
+GRADE_CHECKS = $(addprefix grade-,$(LAYOUT_CHECKS))
 
-# Release 2.1: layout revisions of both grades
-# r15 is the 83.3 MHz grade laid out again (revision 0x15) and f21 the
-# 100 MHz grade (revision 0x21). Each copy takes its grade's patches and
-# then a revision patch, and runs the whole flow with the revision ties, the
-# spare clusters after the tree and the pins of e14-release.
-R15_DIR = build/r15
+# Layout revisions of both grades
+# Each copy takes its grade's patches and then a revision patch, and runs
+# the whole flow with the revision ties, the spare clusters after the tree
+# and the pins of e14-release. Release 2.1 laid out r15, the 83.3 MHz grade
+# (revision 0x15), and f21, the 100 MHz grade (revision 0x21). Release 2.3
+# mends the RTL of both grades in a patch of its own and lays them out again
+# as r16 (revision 0x16) and f22 (revision 0x22).
 R15_PATCH = eco/release-2.1-r15.patch
+R15_PATCHES = $(ECO_PATCH) $(R15_PATCH)
 R15_SOURCES = $(ECO_SOURCES) $(R15_PATCH) $(wildcard tests/xprop/*)
-F21_DIR = build/f21
 F21_PATCH = eco/release-2.1-f21.patch
+F21_PATCHES = $(ECO_PATCH) $(GRADE_PATCH) $(F21_PATCH)
 F21_SOURCES = $(GRADE_SOURCES) $(F21_PATCH)
+MEND_PATCH = eco/release-2.3.patch
+R16_PATCH = eco/release-2.3-r16.patch
+R16_PATCHES = $(ECO_PATCH) $(MEND_PATCH) $(R16_PATCH)
+R16_SOURCES = $(ECO_SOURCES) $(MEND_PATCH) $(R16_PATCH) $(wildcard tests/xprop/*) $(wildcard models/*.sv)
+F22_PATCH = eco/release-2.3-f22.patch
+F22_PATCHES = $(ECO_PATCH) $(GRADE_PATCH) $(MEND_PATCH) $(F22_PATCH)
+F22_SOURCES = $(GRADE_SOURCES) $(MEND_PATCH) $(F22_PATCH) $(wildcard models/*.sv)
 
-r15-source:
-	$(call stage,r15-source,$(R15_SOURCES),,$(R15_DIR)/design.json,\
-		rm -rf $(R15_DIR)/src && mkdir -p $(R15_DIR)/src && \
-		tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(R15_DIR)/src && \
-		patch -s -p1 -d $(R15_DIR)/src < $(ECO_PATCH) && \
-		patch -s -p1 -d $(R15_DIR)/src < $(R15_PATCH) && \
-		python3 scripts/eco_design.py $(R15_DIR)/src/design.json $(R15_DIR)/design.json $(R15_DIR)/src)
+# Copy, targets and reset test of a revision
+# $(1) revision, $(2) prefix of its patch and source lists
+define revision_rules
+.PHONY: $(1)-source $(1)-xprop-rtl
 
-f21-source:
-	$(call stage,f21-source,$(F21_SOURCES),,$(F21_DIR)/design.json,\
-		rm -rf $(F21_DIR)/src && mkdir -p $(F21_DIR)/src && \
-		tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(F21_DIR)/src && \
-		patch -s -p1 -d $(F21_DIR)/src < $(ECO_PATCH) && \
-		patch -s -p1 -d $(F21_DIR)/src < $(GRADE_PATCH) && \
-		patch -s -p1 -d $(F21_DIR)/src < $(F21_PATCH) && \
-		python3 scripts/eco_design.py $(F21_DIR)/src/design.json $(F21_DIR)/design.json $(F21_DIR)/src)
+$(1)-source:
+	$$(call source_copy,$(1)-source,build/$(1),$$($(2)_SOURCES),$$($(2)_PATCHES))
 
-# Any target of this makefile on a layout revision, as in 'make r15-place'
-r15-%: r15-source eco-gds
-	$(MAKE) --no-print-directory GRADE=r15 $*
+# Any target of this makefile on the revision, as in 'make $(1)-place'
+$(1)-%: $(1)-source eco-gds
+	$$(MAKE) --no-print-directory GRADE=$(1) $$*
 
-f21-%: f21-source eco-gds
-	$(MAKE) --no-print-directory GRADE=f21 $*
-
-r15-xprop-rtl: r15-source
-	cd $(R15_DIR)/src && XPROP_WORK=$(CURDIR)/build/own_checks/xprop_r15 tests/xprop/run.sh
-
-f21-xprop-rtl: f21-source
-	cd $(F21_DIR)/src && CORE_PERIOD_NS=$(GRADE_PERIOD_NS) XPROP_WORK=$(CURDIR)/build/own_checks/xprop_f21 \
+$(1)-xprop-rtl: $(1)-source
+	cd build/$(1)/src && $(if $(filter $(FAST_REVISIONS),$(1)),CORE_PERIOD_NS=$$(GRADE_PERIOD_NS) )XPROP_WORK=$$(CURDIR)/build/own_checks/xprop_$(1) \
 		tests/xprop/run.sh
+endef
+
+$(eval $(call revision_rules,r15,R15))
+$(eval $(call revision_rules,f21,F21))
+$(eval $(call revision_rules,r16,R16))
+$(eval $(call revision_rules,f22,F22))
 
 # Placed database as DEF and netlist
 placed-def: place
@@ -519,6 +523,14 @@ scan-en-settle:
 		|| { tail -20 $(SETTLE_LOG); exit 1; }
 	grep '^scan_en_settle:' $(SETTLE_LOG)
 
+# Window of the timestamp crossing at every corner
+# It reads each corner's SPEF of make handoff, the parasitics that the chip
+# top times the block with.
+WINDOW_DIR = $(WORK_HOME)/timestamp_window/$(FLOW_VARIANT)
+timestamp-window:
+	$(foreach corner,$(HANDOFF_CORNERS),WINDOW_LIBS_$(corner)="$(LIBS_$(corner))") FLOW_HOME=$(FLOW_HOME) \
+		scripts/timestamp_window.sh $(PNR_EXE) $(RESULTS) $(WINDOW_DIR) $(HANDOFF)
+
 # Congestion of the first global route by layer, gcell edge and net class
 # The route is taken again from the clock tree stage, as the global route
 # stage takes it, and its routes are kept for the report.
@@ -547,7 +559,7 @@ PLACEMENT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef 
 TREE_GATE_NS = 3.33
 # r13-release grew 14,502 um2 from its tree to its routed layout.
 AREA_GROWTH_UM2 ?= 14502
-AREA_GOAL_UM2 ?= $(if $(filter f100 f21,$(GRADE)),470000,450000)
+AREA_GOAL_UM2 ?= $(if $(filter f100 $(FAST_REVISIONS),$(GRADE)),470000,450000)
 placement-report: cts
 	rm -rf $(PLACEMENT_REPORT_DIR) && mkdir -p $(PLACEMENT_REPORT_DIR)
 	@failed=""; \
@@ -560,7 +572,7 @@ placement-report: cts
 		mkdir -p $(PLACEMENT_REPORT_DIR)/$$stage; \
 		PLACED_DB=$(RESULTS)/$$stage.odb OUT_DIR=$(PLACEMENT_REPORT_DIR)/$$stage $(PNR_EXE) -exit flow/write_placed.tcl \
 			> $(PLACEMENT_REPORT_DIR)/$$stage.log 2>&1 || failed="$$failed $$stage"; \
-		python3 scripts/area_ledger.py $(if $(filter r15,$(GRADE)),--growth $(AREA_GROWTH_UM2) --goal $(AREA_GOAL_UM2)) \
+		python3 scripts/area_ledger.py $(if $(filter $(SLOW_REVISIONS),$(GRADE)),--growth $(AREA_GROWTH_UM2) --goal $(AREA_GOAL_UM2)) \
 			$(PLACEMENT_REPORT_DIR)/$$stage/placed.def "$(FLOW_VARIANT) $$stage" $(PLACEMENT_LEFS) \
 			> $(PLACEMENT_REPORT_DIR)/area_$$stage.txt || failed="$$failed area_$$stage"; \
 		grep '^area_ledger: [cp]' $(PLACEMENT_REPORT_DIR)/area_$$stage.txt; \
@@ -631,11 +643,14 @@ eco-current-density:
 BASE_CHECKS = signoff-run check-floorplan $(OWN_CHECK_LIST) current-density current-density-test
 ECO_CHECKS = signoff-run-eco eco-xprop eco-xprop-netlist eco-scan-shift eco-clock-report eco-clock-compare \
 	eco-current-density
+# The current density check's own test runs on each released layout.
+RELEASE_CHECKS = $(foreach revision,r16 f22,$(addprefix $(revision)-,$(LAYOUT_CHECKS) current-density-test))
 
-# Every layout: release 1.3's configuration on the base layout, the ECO's
-# on e14 and the 100 MHz grade's on f20, each with its own checks
-signoff: gds eco-gds grade-gds
-	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="$(BASE_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS)"
+# Released layouts: r16 and f22 of release 2.3, each with its own
+# configuration and checks
+# The layouts before them keep their targets and check lists.
+signoff: r16-gds f22-gds
+	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LIST="$(RELEASE_CHECKS)"
 
 # Buffers, inverters, delay and tie cells of the layout by cause
 buffer-count: gds
@@ -683,11 +698,10 @@ early: placed-def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(WORK_HOME)/placed.def
 
 # Lock, design and bench checks of every configuration that make signoff
-# signs off, the coverage and mutants on the ECO's patched copy
-lock-design-bench: eco-source grade-source
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out build/signoff_ci_base
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci
-	$(SIGNOFF) run signoff/kowloon_skb_f100.toml --only lock,design,bench -j 6 --out build/signoff_ci_f100
+# signs off, the coverage and mutants on r16's patched copy
+lock-design-bench: r16-source f22-source
+	$(SIGNOFF) run signoff/kowloon_skb_r16.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_r16
+	$(SIGNOFF) run signoff/kowloon_skb_f22.toml --only lock,design,bench -j 6 --out build/signoff_ci_f22
 
 # Models and bench
 model:
