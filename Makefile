@@ -673,10 +673,13 @@ power-classes:
 	POWER_RUN=$(SIGNOFF_OUT) POWER_RUN_NAME="$(POWER_RUN_NAME)" POWER_TABLE=$(POWER_CLASSES_TABLE) \
 		openroad -threads 4 -no_init -no_splash -exit scripts/power_classes.tcl
 
+# The README shows the 83.3 MHz grade's released layout, r16, and the notes
+# the 100 MHz grade's beside it.
+LAYOUT_IMAGE = doc/images/kowloon_skb$(if $(filter f22,$(GRADE)),_f22)_layout.png
 layout-image: gds
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(RESULTS)/6_final.def SRAM_LEF=$(VIEWS)/$(SRAM_NAME).lef \
-		IMAGE_FILE=doc/images/kowloon_skb_layout.png openroad -threads 4 -exit flow/layout_image.tcl
+		IMAGE_FILE=$(LAYOUT_IMAGE) openroad -threads 4 -exit flow/layout_image.tcl
 
 # Views of the ECO's layout, which release 1.4 hands off
 handoff-eco: eco-gds
