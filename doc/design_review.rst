@@ -149,8 +149,8 @@ Each counterexample below changed the specification, and the RTL follows it.
    * - M3
      - high
      - A domain held in reset across the core reset never writes a last-flagged entry, and a stop point of 0 would empty every record.
-     - A domain that has not run since the core reset has no stop point and never sets the common stop point.
-     - sequencer model; bench run ``test=resets`` (drstn held through a core reset)
+     - A domain that has not run since the core reset has no stop point and never sets the common stop point. From release 2.3 its tap records nothing until the domain has run, whatever state its gate starts in.
+     - sequencer model; bench run ``test=resets`` (drstn held through a core reset); from release 2.3 bench runs ``test=held_reset`` and ``test=power_up_held``
    * - M4
      - high
      - A clock returning in the cycle of the dead declaration moved the dead domain's stop point past a beat still crossing in its FIFO.
@@ -467,3 +467,48 @@ The plan of release 2.2 (a taller bus channel at column 1, ring 1's row C moved 
      - ``r15-zones``' area after the tree plus ``r13-release``'s growth to routing comes to about 454,200 um2, over the goal, and a second placement was allowed only for a congestion cause.
      - The area ledger projects each ``r15`` placement's routed area, area is given back on paths with slack before global route, and a placement is routed only under 450,000 um2; a miss of area or of the tree margin also allows a second placement.
      - ``make placement-report`` on ``r15-south``: 2,678 um2 given back at a 1.0 ns margin, projection 451,514 um2, not under the goal; no second placement was run, since neither a deeper recovery nor another height answers the overflow, which the record gives as the reason
+
+Release 2.3 review
+------------------
+
+The mends of release 2.3 (the run flag of each domain, the pass-through valid without reset, the time order across the wrap and the preset rule) were read against the fault reports, the interface and the specification, with the released RTL as reference, and worked through edge by edge and in directed simulation before the layout runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - serious
+     - The bench of the mended RTL still expected ``pass_out_valid`` at 0 in reset and preset the count with the links running, so every run failed, and no run showed any of the four faults.
+     - The pass-through check compares both stages two edges late at every edge and any change away from a core_clk edge fails; ``preset_count`` stops every domain, waits until they read stopped and settled, presets and restarts them, and the model refuses any other preset with ``cmd_error``; five runs show the faults.
+     - bench runs ``held_reset``, ``power_up_held`` (also from four random starts), ``pass_reset``, ``wrap`` and ``preset_rules``, each failing on release 1.4 and passing on the mends; the whole bench of both grades in the sign-off runs of ``r16-release`` and ``f22-release``
+   * - X2
+     - medium
+     - The mends rewrite the specification's opening sentences and the bench guide's list of runs, which the 100 MHz grade's patch also changes, so a single mend patch does not apply to that grade's copy.
+     - The mend patch leaves those two places alone, and each grade's revision patch writes them for its grade.
+     - ``make r16-source`` and ``make f22-source`` apply every patch with no rejected hunk
+   * - X3
+     - minor
+     - The crossing waiver of the Gray copy gave "one bit changes per count" as its whole reason, which a preset breaks.
+     - The waiver's reason adds that a preset is taken only while every domain is held stopped with its gate shut.
+     - sign-off ``crossings`` of both released layouts
+   * - X4
+     - minor
+     - The mended RTL still read revision 0x14, so a host could not tell it from release 1.4.
+     - ID[15:8] reads 0x16 on ``r16`` and 0x22 on ``f22``.
+     - bench ID checks of both grades
+   * - X5
+     - minor
+     - A domain whose clock stopped while it ran keeps reading running after STOP, so a host that polls STATUS before a preset waits for ever, and the interface did not say so.
+     - The interface says that no preset is taken until that clock returns.
+     - the refused preset of ``preset_rules`` with a domain still requested to run
+   * - X6
+     - minor
+     - A preset that raises the count by more than 2^48 - 2^40 is a step back in the time order, so older beats leave ahead of newer ones, while the interface warned only of a backward preset.
+     - The interface names both.
+     - ``wrap`` starts from empty rings, and the bench's own order check stands down after a preset back (the 100 MHz grade's ``preset_back``)

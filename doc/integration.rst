@@ -6,17 +6,19 @@ It takes the chip's core clock, three recovered link clocks and their resets, ta
 This page tells you what the chip top must provide around it and which views you get.
 The ports and the host protocol are in *Kowloon-SKB interface*. The reasons behind the numbers are in *Kowloon-SKB specification*, and the outline, pins and clock trees in *Kowloon-SKB floorplan and clocks*.
 
-The handed-off layout is that of release 1.4, run ``e14-release``, a functional ECO on release 1.3's layout ``r13-release`` that keeps its pins, placement and clock tree (see *Release 1.4: revision and spare cells*).
-Every figure of a layout on this page names its run. Where it names ``r13-release``, the ECO left it alone or moved it by less than its last digit, and the section says so.
+The handed-off layouts are those of release 2.3: run ``r16-release`` for the 83.3 MHz grade and run ``f22-release`` for the 100 MHz grade (see *Release 2.0: the 100 MHz grade*).
+Both are new placements and clock trees with the die, pins and pin order of ``e14-release``, the layout of release 1.4.
+A top built for release 1.4 or 2.0 therefore keeps its pins and wiring, but it must be timed and balanced again with the new views, because every clock arrival has moved.
+Every figure of a layout on this page names its run.
+Where a figure still names ``e14-release``, ``f20-release`` or ``r13-release``, it is either a figure of the die and pins, which release 2.3 keeps, or one that has not been taken again on the release 2.3 layouts, and the section says which.
 The runs are described in ``runs/``.
 The comparison with the pass-through pins of releases 1.0 and 1.1 names its own runs.
-When a later run replaces the layout, take the new figures from the commands that the last section lists.
-Releases 2.1 and 2.2 tried new layout revisions of both grades and released none, so the views, pins, spare census and clock arrivals of ``e14-release`` and ``f20-release`` on this page still hold, the block's LEF is unchanged, and a top built for release 1.4 or 2.0 needs no change.
+When a later run replaces a layout, take the new figures from the commands that the last section lists.
 
 Views
 -----
 
-``make handoff`` writes the views below into ``build/handoff/``, from the base layout of ``RESULTS``. The views of release 1.4 come from the ECO's layout: ``make handoff-eco`` writes them into ``build/handoff_e14/``.
+``make handoff`` writes the views below into ``build/handoff/``, from the base layout of ``RESULTS``. The views of release 2.3 come from its two layouts: ``make r16-handoff`` and ``make f22-handoff`` write them into ``build/handoff_r16/`` and ``build/handoff_f22/``.
 They are built from the committed sources, so the commit named in the README identifies them.
 
 .. list-table::
@@ -113,7 +115,8 @@ The check fails on a missing or empty view, on a view that does not read, on any
 A session that times no setup or no hold path fails too, so a model of the wrong mode does not pass.
 The macro session reads a copy of the SDC in which each budget counts from the block's clock pin, with the clock arrival at its reference register that the netlist session measured added.
 
-Read back as a macro, the models of run ``e14-release`` give these worst slacks, in ns (``r13-release`` read the same within 1 ps, but 4 ps more functional setup at ss):
+Read back as a macro, the models of run ``e14-release`` give these worst slacks, in ns.
+They are figures of ``e14-release``, not of ``r16-release`` or ``f22-release``:
 
 .. list-table::
    :header-rows: 1
@@ -180,12 +183,18 @@ The ECO makes ID[15:8] the block revision, major in [15:12] and minor in [11:8],
 It also places 14 spare clusters, one in the region of each unit, for later fixes that change metal only.
 Its RTL and test changes are the patch ``eco/release-1.4.patch``, which ``make eco-source`` applies to a copy under ``build/eco/src``, and the patched documents (interface, specification) lie there too.
 
+The layouts of release 2.3 are not ECOs but full layouts of the mended RTL.
+They keep the revision ties and the 14 spare clusters, which the flow adds after the clock tree.
+ID reads 0x534B16xx on ``r16-release`` and 0x534B22xx on ``f22-release``.
+
 Revision bits
 ~~~~~~~~~~~~~
 
 Each revision bit comes from a tie cell of its own, sky130_fd_sc_hd__conb_1, which has a HI and a LO output.
 The bit's value is the output that its one wire leaves from. The other output is open.
-The ties stand beside the gates of the read multiplexer that they drive, 2 to 10 um from them.
+In ``e14-release`` the ties stand beside the gates of the read multiplexer that they drive, 2 to 10 um from them.
+The table gives the ties of ``e14-release``.
+On ``r16-release`` the ties keep their names and values, except that bit 9 also reads 1 (HI) for 0x16, but their driven pins and places have not been taken from that layout.
 
 .. list-table::
    :header-rows: 1
@@ -248,136 +257,129 @@ A cluster holds two nand2, two nor2, two inverters, a mux2, an a21oi, a buffer, 
 Every input of the cluster, the flip-flop's clock, reset and scan pins too, is tied low through the cluster's tie cell, and every output is open.
 Each cell is named ``spare_CLUSTER_CELL`` (for example ``spare_ring1_nand2_0``, ``spare_ring1_sdfrtp``, ``spare_ring1_tie``).
 A cluster takes 80.1 um2, and the 14 take 1,121 um2 with their ties.
-The clusters of the north bands are members of their domain's fenced region.
+A cluster joins a fenced region when a register of its leaf lies in that region.
+The clusters of the north bands are members of their domain's fenced region, except north2 of ``r16-release`` and north1 of ``f22-release``, whose leaves clock no register inside a fence.
 
 The spare flip-flop is a scan flip-flop, so that a fix that uses it can stitch it into a scan chain and keep full scan.
 Its clock pin takes no clock today. Each cluster stands within reach of the clock leaf in the table, which has room for one more register under the leaf rule of the core tree's last level (12 registers and 34 fF of estimated load, as *Kowloon-SKB floorplan and clocks* derives it).
-The load in the table is the estimate of that rule with the spare flip-flop connected at its place: the clock pins and 0.2 fF/um of the half perimeter of the leaf's registers and the spare flip-flop.
+The load in the table is the estimate of that rule with the spare flip-flop, taken when the flow chose the leaf: the clock pins and 0.2 fF/um of the half perimeter of the leaf's registers and the spare flip-flop.
 A leaf that is a clock gate (sdlclkp) passes edges only while its enable is on, so use it only for a register of the same enable group.
+In ``r16-release`` four spare flops sit on clock-gate leaves (ring1, cmd, aligner and framer).
+
+The table gives the clusters of ``r16-release``, the 83.3 MHz grade. Those of ``f22-release`` are under *Revision ties and spare cells*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 15 27 8 8 10
+   :widths: 16 16 15 35 8 10
 
    * - Cells
      - Region
-     - Box, x and y (um)
+     - Aimed at, x and y (um)
      - Nearby clock leaf
      - Registers on it
      - Load with the spare flop (fF)
-     - Flop to leaf cell (um)
    * - ``spare_north0_*``
      - north band of domain 0
-     - 537 to 573, 1,928 to 1,972
-     - ``clkbuf_leaf_0__00678__part3`` (inv_12), net ``clknet_leaf_0__00678__part3``
-     - 4
-     - 23.0
-     - 13.6
+     - 562.7, 1,963.0
+     - ``clkbuf_leaf_1__00683__part2``, net ``clknet_leaf_1__00683__part2``
+     - 5
+     - 21.0
    * - ``spare_north1_*``
      - north band of domain 1
-     - 1,524 to 1,563, 1,912 to 1,969
-     - ``clkbuf_leaf_2__00702_`` (clkbuf_16), net ``clknet_leaf_2__00702_``
-     - 2
-     - 20.2
-     - 32.6
+     - 1,492.1, 1,950.5
+     - ``clkbuf_leaf_3__00672__part1``, net ``clknet_leaf_3__00672__part1``
+     - 5
+     - 32.7
    * - ``spare_north2_*``
      - north band of domain 2
-     - 2,639 to 2,686, 1,950 to 1,975
-     - ``clkbuf_leaf_3__00649__part1`` (inv_12), net ``clknet_leaf_3__00649__part1``
-     - 4
-     - 25.4
-     - 36.5
+     - 2,663.4, 1,942.5
+     - ``clkbuf_leaf_7_gclk2_tree``, net ``clknet_leaf_7_gclk2_tree``
+     - 3
+     - 32.7
    * - ``spare_fifo0_core_*``
      - core side of FIFO 0
-     - 537 to 636, 1,885 to 1,896
-     - ``core_leaf_72`` (clkbuf_4), net ``core_leaf_72_clk``
-     - 4
-     - 33.9
-     - 37.9
+     - 599.4, 1,890.9
+     - ``core_leaf_75``, net ``core_leaf_75_clk``
+     - 6
+     - 27.5
    * - ``spare_fifo1_core_*``
      - core side of FIFO 1
-     - 1,844 to 2,002, 1,885 to 1,901
-     - ``core_leaf_179`` (clkbuf_4), net ``core_leaf_179_clk``
-     - 7
-     - 33.8
-     - 6.1
+     - 1,938.7, 1,900.4
+     - ``core_leaf_156``, net ``core_leaf_156_clk``
+     - 6
+     - 33.2
    * - ``spare_fifo2_core_*``
      - core side of FIFO 2
-     - 2,467 to 2,522, 1,885 to 1,896
-     - ``core_leaf_182`` (clkbuf_4), net ``core_leaf_182_clk``
+     - 2,447.1, 1,891.8
+     - ``core_leaf_173``, net ``core_leaf_173_clk``
      - 7
-     - 33.1
-     - 12.1
+     - 30.9
    * - ``spare_ring0_*``
      - ring 0
-     - 676 to 708, 933 to 957
-     - ``u_ring0.u_gate_rebuilt_slice1.u_cell_part1`` (sdlclkp_4), net ``_00627__part1``
-     - 4
-     - 30.9
-     - 8.9
+     - 649.4, 958.3
+     - ``core_leaf_58``, net ``core_leaf_58_clk``
+     - 5
+     - 20.0
    * - ``spare_ring1_*``
      - ring 1
-     - 1,540 to 1,595, 813 to 854
-     - ``core_leaf_109`` (clkbuf_4), net ``core_leaf_109_clk``
-     - 4
-     - 31.9
-     - 41.5
+     - 1,560.3, 860.9
+     - ``u_ring1.u_gate_store_slice2.u_cell_part4``, net ``_00639__part4``
+     - 1
+     - 4.1
    * - ``spare_ring2_*``
      - ring 2
-     - 2,312 to 2,370, 914 to 987
-     - ``u_ring2.u_gate_queue1.u_cell_part18`` (sdlclkp_4), net ``_00617__part18``
-     - 5
-     - 29.8
-     - 55.8
+     - 2,394.3, 947.9
+     - ``core_leaf_134``, net ``core_leaf_134_clk``
+     - 2
+     - 14.2
    * - ``spare_cmd_*``
      - command unit and sequencer
-     - 1,186 to 1,211, 598 to 617
-     - ``u_cmd.gen_activity[2].u_gate_last_toggle.u_cell_part2`` (sdlclkp_4), net ``_00605__part2``
-     - 4
-     - 32.1
-     - 13.1
+     - 1,197.4, 774.7
+     - ``u_cmd.u_gate_word.u_cell_part5``, net ``_00592__part5``
+     - 3
+     - 21.9
    * - ``spare_aligner_*``
      - aligner
-     - 1,432 to 1,492, 634 to 721
-     - ``u_aligner.u_gate_entry.u_cell_part10`` (sdlclkp_4), net ``_00585__part10``
+     - 1,456.0, 822.8
+     - ``u_aligner.u_gate_sent.u_cell``, net ``_00586_``
      - 5
-     - 27.3
-     - 11.7
+     - 28.2
    * - ``spare_framer_*``
      - framer
-     - 1,704 to 1,754, 642 to 677
-     - ``u_framer.u_gate_entry.u_cell_part12`` (sdlclkp_4), net ``_00584__part12``
-     - 4
-     - 31.4
-     - 6.1
+     - 1,760.6, 780.4
+     - ``u_framer.u_gate_entry.u_cell_part19``, net ``_00584__part19``
+     - 7
+     - 26.7
    * - ``spare_pass_west_*``
      - pass-through, west stage
-     - 20 to 44, 808 to 835
-     - ``core_leaf_23`` (clkbuf_4), net ``core_leaf_23_clk``
-     - 11
-     - 31.4
-     - 17.2
+     - 65.1, 845.8
+     - ``core_leaf_20``, net ``core_leaf_20_clk``
+     - 9
+     - 27.7
    * - ``spare_pass_east_*``
      - pass-through, east stage
-     - 3,217 to 3,228, 794 to 827
-     - ``core_leaf_151`` (clkbuf_4), net ``core_leaf_151_clk``
-     - 11
-     - 29.9
-     - 10.8
+     - 3,222.1, 805.7
+     - ``core_leaf_186``, net ``core_leaf_186_clk``
+     - 7
+     - 26.9
 
-The table comes from ``build/eco/work/spare_leaves.txt``, which ``make functional-eco`` writes for run ``e14-release``.
+The table comes from the ``spares:`` lines of the tree stage's log (``4_1_cts.log``) of run ``r16-release``.
+The aim is the centre of the leaf's registers, drawn inside the fence for a cluster of a fenced region. The flow sets the cluster's cells around it and then legalizes them, so they stand near the aim but not on it.
+The boxes of the clusters and the distances from each spare flop to its leaf cell have not been measured on ``r16-release``.
 
 Release 2.0: the 100 MHz grade
 ------------------------------
 
-Release 2.0 adds a 100 MHz grade of the block, layout ``f20-release``, with core_clk at 10.0 ns at ss.
-Its die, pins and pin order are those of ``e14-release``, and the sign-off run of the grade checks them against the DEF of ``e14-release`` (``[frozen]`` with ports, pins, pin order and outline).
-That is the whole drop-in claim. The placement and the clock trees are new, so the clock arrivals differ, and a top built for release 1.4 must be timed and balanced again with the views of the grade that it uses.
-Release 1.4 stays the 83.3 MHz grade, and ``make signoff`` builds and signs off both from one checkout.
+Release 2.0 adds a 100 MHz grade of the block, with core_clk at 10.0 ns at ss.
+In release 2.3 its layout is ``f22-release``, and that of the 83.3 MHz grade is ``r16-release``.
+The die, pins and pin order of both are those of ``e14-release``, and the sign-off run of each grade checks them against the DEF of ``e14-release`` (``[frozen]`` with ports, pins, pin order and outline).
+That is the whole drop-in claim. The placements and the clock trees are new, so the clock arrivals differ between the grades and from earlier releases, and a top must be timed and balanced again with the views of the grade that it uses.
+``make signoff`` builds and signs off both grades from one checkout.
 
-The grade's RTL is that of release 1.4 with the revision set to 0x20, so ID reads 0x534B20xx.
+The grade's RTL is that of ``r16-release`` with the revision set to 0x22, so ID reads 0x534B22xx.
 The major number of the revision is the grade (1 for 83.3 MHz, 2 for 100 MHz) and the minor number counts the grade's layout revisions, so a later metal-only change of either grade moves only its minor number.
-The grade's sources are built by ``make grade-source`` in ``build/f20/src``, where the patched interface and specification lie too, and ``make grade-STAGE`` runs any stage or check of the project's makefile on the grade (for example ``make grade-gds`` and ``make grade-handoff``, whose views go to ``build/handoff_f20``).
+The grade's sources are built by ``make f22-source`` in ``build/f22/src``, where the patched interface and specification lie too, and ``make f22-STAGE`` runs any stage or check of the project's makefile on the grade (for example ``make f22-gds`` and ``make f22-handoff``, whose views go to ``build/handoff_f22``).
+The 83.3 MHz grade has the same targets under ``r16-``.
 
 Budgets
 ~~~~~~~
@@ -389,83 +391,85 @@ The idle scan ports keep half a core cycle, 5.0 ns, and every crossing and the r
 Clock arrivals
 ~~~~~~~~~~~~~~
 
-The table gives the arrival of each clock from its pin in both layouts, from the clock report of each (``make eco-clock-report`` and ``make grade-clock-report``), in ns: latest insertion with the skew in parentheses for the register clocks, mean arrival and range at the two pass-through stages, and the delay of each forwarded clock to its port.
+The table gives the arrival of each clock from its pin in both layouts, from the clock report of each (``make r16-clock-report`` and ``make f22-clock-report``, extracted parasitics), in ns: latest insertion with the skew in parentheses for the register clocks, mean arrival and range at the two pass-through stages, and the delay of each forwarded clock to its port.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
    * - Arrival
-     - e14 ss
-     - f20 ss
-     - e14 tt
-     - f20 tt
-     - e14 ff
-     - f20 ff
+     - r16 ss
+     - f22 ss
+     - r16 tt
+     - f22 tt
+     - r16 ff
+     - f22 ff
    * - core_clk, all registers
-     - 2.984 (0.381)
-     - 3.197 (0.357)
-     - 1.752 (0.239)
-     - 1.881 (0.229)
-     - 1.246 (0.185)
-     - 1.338 (0.179)
+     - 3.056 (0.281)
+     - 3.003 (0.331)
+     - 1.805 (0.193)
+     - 1.775 (0.225)
+     - 1.282 (0.153)
+     - 1.264 (0.181)
    * - pass first stage, mean
-     - 2.768
-     - 3.011
-     - 1.649
-     - 1.784
-     - 1.172
-     - 1.266
+     - 2.871
+     - 2.864
+     - 1.712
+     - 1.712
+     - 1.216
+     - 1.218
    * - pass first stage, range
-     - 2.719 to 2.877
-     - 2.977 to 3.123
-     - 1.616 to 1.723
-     - 1.762 to 1.863
-     - 1.148 to 1.222
-     - 1.245 to 1.319
+     - 2.847 to 2.968
+     - 2.824 to 2.956
+     - 1.689 to 1.779
+     - 1.687 to 1.775
+     - 1.189 to 1.260
+     - 1.192 to 1.260
    * - pass second stage, mean
-     - 2.684
-     - 2.968
-     - 1.600
-     - 1.767
-     - 1.141
-     - 1.262
+     - 2.876
+     - 2.782
+     - 1.715
+     - 1.673
+     - 1.224
+     - 1.189
    * - pass second stage, range
-     - 2.635 to 2.784
-     - 2.941 to 3.075
-     - 1.564 to 1.669
-     - 1.749 to 1.840
-     - 1.114 to 1.188
-     - 1.241 to 1.310
+     - 2.848 to 2.979
+     - 2.731 to 2.863
+     - 1.696 to 1.786
+     - 1.636 to 1.729
+     - 1.210 to 1.270
+     - 1.162 to 1.226
    * - dclk0 / dclk1 / dclk2, registers
-     - 2.447 / 2.379 / 2.313
-     - 2.573 / 2.420 / 2.444
-     - 1.344 / 1.334 / 1.306
-     - 1.411 / 1.363 / 1.335
-     - 0.915 / 0.914 / 0.893
-     - 0.957 / 0.931 / 0.910
+     - 2.494 / 2.702 / 2.389
+     - 2.421 / 2.472 / 2.338
+     - 1.361 / 1.534 / 1.312
+     - 1.332 / 1.387 / 1.282
+     - 0.922 / 1.053 / 0.892
+     - 0.907 / 0.954 / 0.867
    * - gclk0 / gclk1 / gclk2 port
-     - 1.247 / 1.372 / 1.411
-     - 1.335 / 1.411 / 1.431
-     - 0.667 / 0.742 / 0.768
-     - 0.718 / 0.771 / 0.781
-     - 0.444 / 0.498 / 0.517
-     - 0.480 / 0.519 / 0.527
+     - 1.254 / 1.258 / 1.436
+     - 1.335 / 1.466 / 1.380
+     - 0.673 / 0.678 / 0.782
+     - 0.720 / 0.798 / 0.748
+     - 0.449 / 0.454 / 0.526
+     - 0.481 / 0.536 / 0.502
 
-The grade's core tree reaches the pass-through registers 0.24 to 0.28 ns later at ss than that of ``e14-release``.
-A top that balanced its bus against ``e14-release`` would lose that much of the grade's 3.04 ns at the pass_out end, so balance it against the grade's own figures.
+At ss the grade's core tree reaches the first pass-through stage 0.007 ns and the second 0.094 ns earlier on the mean than that of ``r16-release``.
+The two grades are balanced differently, so balance the bus against the figures of the grade that you use.
 
 Revision ties and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The eight revision ties are the RTL's own cells, kept by the flow ahead of its tie repair, and each stands 2.5 to 3.9 um from the read multiplexer gate that it drives.
-Bit 13 (``gen_bit[5]``) drives its gate from HI and the other seven from LO, for 0x20.
+The eight revision ties are the RTL's own cells, kept by the flow ahead of its tie repair, in both grades.
+Bits 9 and 13 (``gen_bit[1]`` and ``gen_bit[5]``) drive their gates from HI and the other six from LO, for 0x22.
+Each tie stood 2.5 to 3.9 um from the read multiplexer gate that it drives in ``f20-release``. That figure is of ``f20-release``, not of ``f22-release``, where it has not been measured.
 A metal-only change moves a bit as described for release 1.4 under *Revision bits*.
 
 The grade has the 14 spare clusters of release 1.4, with the same cells, names, ties and leaf rule (1,121 um2 in all).
 They are added once the clock tree is built, since a dont_touch flip-flop stops the tree builder, then placed at their leaf and legalized with the rest, and each spare flip-flop is then checked against the leaf rule at its seat.
 No cluster goes to a leaf that centres in the lowest 60 um of the bus channel, because a cluster there pushed bus segments of the pass-through bus into long detours (``runs/f20-release.rst``).
 The loads are the estimate of the leaf rule at the time of the choice, with the spare flip-flop.
+The table gives the clusters of ``f22-release`` from the ``spares:`` lines of its tree stage's log, with the aim of each cluster as under *Spare cells*.
 
 .. list-table::
    :header-rows: 1
@@ -475,79 +479,80 @@ The loads are the estimate of the leaf rule at the time of the choice, with the 
      - Leaf (driver)
      - Registers
      - Load (fF)
-     - Flop place (um)
+     - Aimed at (um)
    * - north0
-     - ``clkbuf_leaf_0__00687__part3``
-     - 5
-     - 25.7
-     - 622.6, 1,932.6
+     - ``clkbuf_leaf_1__00677__part2``
+     - 6
+     - 33.4
+     - 594.6, 1,947.8
    * - north1
-     - ``clkbuf_leaf_2__00701_``
-     - 5
-     - 30.0
-     - 1,521.9, 1,943.4
-   * - north2
-     - ``clkbuf_leaf_9_gclk2_tree``
-     - 7
-     - 26.8
-     - 2,551.8, 1,987.0
-   * - fifo0_core
-     - ``core_leaf_97``
+     - ``u_stop1.u_clk_mux.u_cell``
      - 2
-     - 10.5
-     - 651.1, 1,897.2
+     - 17.4
+     - 1,365.0, 1,899.9
+   * - north2
+     - ``clkbuf_leaf_10_gclk2_tree``
+     - 8
+     - 30.0
+     - 2,568.7, 1,906.7
+   * - fifo0_core
+     - ``core_leaf_71``
+     - 8
+     - 32.5
+     - 604.6, 1,890.1
    * - fifo1_core
-     - ``core_leaf_105``
-     - 9
-     - 33.8
-     - 1,374.2, 1,875.4
+     - ``core_leaf_103``
+     - 4
+     - 18.5
+     - 1,341.4, 1,876.8
    * - fifo2_core
      - ``core_leaf_166``
-     - 6
-     - 33.2
-     - 2,396.4, 1,891.8
+     - 7
+     - 29.6
+     - 2,502.8, 1,894.5
    * - ring0
-     - ``u_ring0.u_gate_rebuilt_slice1.u_cell_part1``
+     - ``u_ring0.u_gate_queue3.u_cell_part15``
      - 5
-     - 22.9
-     - 683.3, 945.2
+     - 33.7
+     - 711.0, 918.5
    * - ring1
-     - ``u_ring1.u_gate_queue0.u_cell_part5``
-     - 3
-     - 29.0
-     - 1,570.7, 738.5
+     - ``core_leaf_113``
+     - 1
+     - 4.9
+     - 1,461.4, 673.2
    * - ring2
-     - ``u_ring2.u_gate_queue3.u_cell_part18``
-     - 4
-     - 16.7
-     - 2,364.2, 947.9
+     - ``u_ring2.u_gate_queue1.u_cell``
+     - 7
+     - 32.7
+     - 2,385.0, 941.7
    * - cmd
-     - ``u_cmd.gen_point[2].u_gate_point.u_cell``
+     - ``u_cmd.u_gate_response.u_cell_part5``
      - 7
-     - 30.7
-     - 1,205.0, 599.8
+     - 29.7
+     - 1,215.0, 819.3
    * - aligner
-     - ``u_aligner.u_gate_entry.u_cell_part9``
-     - 4
-     - 29.1
-     - 1,533.4, 719.4
+     - ``u_aligner.u_gate_sent.u_cell``
+     - 6
+     - 31.8
+     - 1,565.6, 757.5
    * - framer
-     - ``u_framer.u_gate_entry.u_cell``
-     - 5
-     - 27.8
-     - 1,768.0, 700.4
+     - ``core_leaf_129``
+     - 1
+     - 4.8
+     - 1,784.1, 681.4
    * - pass_west
-     - ``core_leaf_19``
-     - 11
-     - 33.3
-     - 29.2, 820.1
+     - ``core_leaf_21``
+     - 10
+     - 24.5
+     - 14.9, 835.0
    * - pass_east
-     - ``core_leaf_180``
-     - 7
-     - 26.9
-     - 3,219.8, 806.5
+     - ``core_leaf_178``
+     - 8
+     - 28.1
+     - 3,218.0, 804.8
 
-Six spare flops of the grade sit on clock-gate leaves (ring0, ring1, ring2, cmd, aligner and framer), which pass edges only while their enable is on.
+Four spare flops of the grade sit on clock-gate leaves (ring0, ring2, cmd and aligner), which pass edges only while their enable is on.
+The places of the spare flops after legalization have not been measured on ``f22-release``.
 
 Corners
 -------
@@ -582,7 +587,7 @@ Each corner's Liberty views are timed without the SDC's driving cells, so that y
 Pins and supplies
 -----------------
 
-The die is 3,254.56 x 2,041.60 um in run ``r13-release``, and its outline is fixed from the RTL freeze on.
+The die is 3,254.56 x 2,041.60 um in run ``r13-release``, and its outline is fixed from the RTL freeze on, so the layouts of release 2.3 keep it.
 Signal pins are on met2 on the north and south edges and on met3 on the west and east edges.
 The layout carries every pin shape on both GDS datatypes 16 and 20, so your wires reach the pins whichever datatype your flow reads.
 
@@ -623,7 +628,7 @@ The layout carries every pin shape on both GDS datatypes 16 and 20, so your wire
      - met3
      - the height of the pass_in pin of the same bit
 
-The pass-through heights above are those of release 1.3 (run ``r13-release``). They lie one met3 track (0.68 um) higher than in release 1.2 (run ``r12-release``, 621.86 to 980.22 um), because the pins are spread over the bus channel, which moved up 0.94 um with rows B and C, so a top built against release 1.2 must move its pass-through wires by that track.
+The pass-through heights above are those of release 1.3 (run ``r13-release``), which the later releases keep. They lie one met3 track (0.68 um) higher than in release 1.2 (run ``r12-release``, 621.86 to 980.22 um), because the pins are spread over the bus channel, which moved up 0.94 um with rows B and C, so a top built against release 1.2 must move its pass-through wires by that track.
 Releases 1.0 and 1.1 (runs ``d11-ports`` and ``g11-release``, both measured on layouts rebuilt from their commits) have their pass-through pins elsewhere, and a straight bus does not reach their east edge.
 A top built against either of them must move its pass-through wires.
 
@@ -714,7 +719,8 @@ Define it at the top as the block's SDC does, as a generated clock at the block'
 When dclkn starts while the domain's reset is asserted, and again after ``core_rst_n`` falls, up to three pulses can pass before the gate closes, so the link's logic must accept them.
 In shift mode the same pins carry scan_clk.
 
-In runs ``r13-release`` and ``e14-release`` alike, at ss the forwarded clocks reach ``gclk0`` to ``gclk2`` 1.247 to 1.411 ns after their dclk pins, and 1.770 to 2.053 ns after scan_clk in shift mode (clock report).
+In run ``r16-release``, at ss the forwarded clocks reach ``gclk0`` to ``gclk2`` 1.254 to 1.436 ns after their dclk pins, and 1.732 to 2.057 ns after scan_clk in shift mode.
+In run ``f22-release`` they take 1.335 to 1.466 ns and 1.866 to 2.180 ns (clock report of each run).
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -722,7 +728,8 @@ Insertion delay and skew
 Insertion is the latest clock arrival at a register or SRAM clock pin, and skew is the spread of all arrivals of the clock.
 The budget is 3.5 ns of insertion for every clock at ss, and a skew of 0.6 ns on core_clk and 0.5 ns on each dclk.
 scan_clk has no skew limit, because no scan chain crosses a domain.
-The figures of run ``e14-release`` (release 1.4), from the clock report with extracted parasitics, in ns. Each lies within 1 ps of release 1.3's (run ``r13-release``):
+The table gives the figures of run ``r16-release``, the 83.3 MHz grade, from the clock report with extracted parasitics, in ns.
+Those of ``f22-release`` are under *Clock arrivals*, and its scan_clk reaches 3.265, 1.868 and 1.303 ns at ss, tt and ff, with a skew of 0.554, 0.343 and 0.267 ns.
 
 .. list-table::
    :header-rows: 1
@@ -735,40 +742,40 @@ The figures of run ``e14-release`` (release 1.4), from the clock report with ext
      - ff insertion
      - ff skew
    * - core_clk
-     - 2.984
-     - 0.381
-     - 1.752
-     - 0.239
-     - 1.246
-     - 0.185
+     - 3.056
+     - 0.281
+     - 1.805
+     - 0.193
+     - 1.282
+     - 0.153
    * - dclk0
-     - 2.447
-     - 0.220
-     - 1.344
-     - 0.100
-     - 0.915
+     - 2.494
+     - 0.188
+     - 1.361
+     - 0.082
+     - 0.922
      - 0.067
    * - dclk1
-     - 2.379
-     - 0.061
-     - 1.334
-     - 0.060
-     - 0.914
-     - 0.054
+     - 2.702
+     - 0.093
+     - 1.534
+     - 0.100
+     - 1.053
+     - 0.081
    * - dclk2
-     - 2.313
-     - 0.050
-     - 1.306
-     - 0.064
-     - 0.893
-     - 0.054
+     - 2.389
+     - 0.139
+     - 1.312
+     - 0.053
+     - 0.892
+     - 0.031
    * - scan_clk
-     - 3.254
-     - 0.578
-     - 1.842
-     - 0.335
-     - 1.274
-     - 0.251
+     - 3.297
+     - 0.482
+     - 1.861
+     - 0.265
+     - 1.316
+     - 0.217
 
 The clock report takes late arrivals only, so the 5% late derate adds only 5% of the real spread to the skew.
 
@@ -796,7 +803,7 @@ You need no timing relation between them and any clock at the top, but each low 
 A domain whose clock does not run during a core reset is reset as its clock starts.
 
 Every release is checked for recovery and removal from the synchronizer's second stage.
-In run ``e14-release`` the worst recovery slack is +3.114 ns at ss and the worst removal slack +0.157 ns at ff, by the sign-off run's own timing (``r13-release``: +3.127 and +0.157 ns).
+In run ``r16-release`` the worst recovery slack is +2.414 ns at ss and the worst removal slack +0.148 ns at ff, and in run ``f22-release`` +2.699 and +0.175 ns, by the sign-off run's own timing.
 The report *Recovery and removal* in the sign-off reports lists the checks of each reset and corner, and ``scripts/recovery_report.py`` writes it from the timing reports of a sign-off run.
 
 Pass-through bus
@@ -805,7 +812,7 @@ Pass-through bus
 ``pass_in_valid`` and ``pass_in_data`` enter on the west edge, and ``pass_out_valid`` and ``pass_out_data`` leave on the east edge, exactly two core_clk cycles later.
 The bus is registered at both ends, and the block budgets 6.6 ns of the 12 ns cycle outside it at each end.
 The budgets count from the mean arrival of core_clk at the block's port registers, so when you balance the bus against the neighbour, count the block's own clock arrival at its pass-through registers.
-The table gives it for run ``e14-release`` from the core_clk pin, in ns. Run ``r13-release`` read the same except 1 ps earlier at the first stage's earliest register at ss and tt.
+The table gives it for run ``r16-release`` from the core_clk pin, in ns, and *Clock arrivals* gives it for ``f22-release``.
 
 .. list-table::
    :header-rows: 1
@@ -814,14 +821,14 @@ The table gives it for run ``e14-release`` from the core_clk pin, in ns. Run ``r
      - first stage (``pass_in`` capture), earliest to latest, mean
      - second stage (``pass_out`` launch), earliest to latest, mean
    * - ss_100C_1v60
-     - 2.719 to 2.877, 2.768
-     - 2.635 to 2.784, 2.684
+     - 2.847 to 2.968, 2.871
+     - 2.848 to 2.979, 2.876
    * - tt_025C_1v80
-     - 1.616 to 1.723, 1.649
-     - 1.564 to 1.669, 1.600
+     - 1.689 to 1.779, 1.712
+     - 1.696 to 1.786, 1.715
    * - ff_n40C_1v95
-     - 1.148 to 1.222, 1.172
-     - 1.114 to 1.188, 1.141
+     - 1.189 to 1.260, 1.216
+     - 1.210 to 1.270, 1.224
 
 Each release moves these arrivals with its core tree, so a top balanced to an earlier release must be balanced again.
 Pins are placed in bit order, so the neighbour's bus can run straight.
@@ -848,8 +855,8 @@ Pins are placed in bit order, so the neighbour's bus can run straight.
      - dclkn
      - 9.0 ns in
 
-Every budget is met in runs ``r13-release`` and ``e14-release`` by the sign-off run's slack check.
-In ``e14-release`` the port registers' clock arrivals lie at most 0.138 ns from the mean arrival of core_clk at ss that the budgets count from (``r13-release``: 0.137 ns), and at most 0.291 ns from that of scan_clk in shift mode, as in ``r13-release``.
+Every budget is met in runs ``r16-release`` and ``f22-release`` by the sign-off run's slack check.
+In ``r16-release`` the port registers' clock arrivals lie at most 0.107 ns from the mean arrival of core_clk at ss that the budgets count from, and at most 0.347 ns from that of scan_clk in shift mode (``f22-release``: 0.126 and 0.373 ns).
 
 Power and IR drop
 -----------------
@@ -861,16 +868,17 @@ The drop of your grid from the pads to the block's met5 pins adds to it, and the
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ``e14-release``)
+   * - Figure
      - Value
    * - worst static IR drop, either rail
-     - 0.187% (3.36 mV), with each rail fed at one met4 strap in eight, as in ``r13-release`` (release 1.2: 0.025%)
+     - 0.202% (3.64 mV) in ``r16-release`` and 0.232% (4.18 mV) in ``f22-release``, with each rail fed at one met4 strap in eight
    * - power at the workload
-     - 85.3 mW, of which 47.9 mW is the SRAM estimate (``r13-release``: 85.2 mW)
+     - 84.4 mW in ``r16-release``, of which 47.9 mW is the SRAM estimate, and 102.9 mW in ``f22-release``, of which 57.4 mW
    * - current density of the supply network, worst ratio to the technology LEF's limit
-     - 0.293 on via4 next to the SRAM supply bars, 0.085 on met4, 0.062 on the rail via stacks, the same on ``r13-release`` (``make current-density``)
+     - 0.293 on via4 next to the SRAM supply bars, 0.085 on met4, 0.062 on the rail via stacks in ``e14-release`` (``make current-density``)
 
-Both figures are estimates for the SRAMs, whose only power data are their typical view and the specification's allowance of 3 mW for each macro.
+The current density figures are of ``e14-release``, not of ``r16-release`` or ``f22-release``.
+Both power figures are estimates for the SRAMs, whose only power data are their typical view and the specification's allowance of 3 mW for each macro.
 
 Test mode and scan
 ------------------
@@ -916,7 +924,7 @@ It leaves out the setup time of the ``SCE`` pins and the clock insertion delay a
 .. list-table::
    :header-rows: 1
 
-   * - Pins (runs ``r13-release`` and ``e14-release``, ss)
+   * - Pins (run ``e14-release``, ss)
      - Latest arrival
      - At
    * - test enables of the 1,040 clock gates
@@ -926,15 +934,18 @@ It leaves out the setup time of the ``SCE`` pins and the clock insertion delay a
      - 10.077 ns
      - ``u_ring0.u_slice0.dout_q[11]$_DFF_P_/SCE``
 
-The settle time of ``scan_en`` is therefore 11.163 ns, almost a whole core_clk period.
-The 14 spare flops of release 1.4 are left out, because their ``SCE`` pins stay tied low until a fix stitches one of them into a chain, and that fix must take the settle time again.
+The settle time of ``scan_en`` in ``e14-release`` is therefore 11.163 ns, almost a whole core_clk period.
+These figures are of ``e14-release``, not of ``r16-release`` or ``f22-release``, whose buffer trees of ``scan_en`` are new, so measure the settle time on the views of the grade that you use.
+The 14 spare flops are left out, because their ``SCE`` pins stay tied low until a fix stitches one of them into a chain, and that fix must take the settle time again.
 
 Refreshing the figures
 ----------------------
 
-The figures on this page come from layout runs ``e14-release`` and ``r13-release`` (the sources of ``r13-release`` at commit a99a164), each named where it is given, and their whole sign-off runs.
+The figures on this page come from layout runs ``r16-release`` and ``f22-release``, and from ``e14-release``, ``f20-release`` and ``r13-release`` (the sources of ``r13-release`` at commit a99a164) where a section names them, with the sign-off runs of those layouts.
 When you take the views of a later run, run the commands below on its layout, refresh each figure from the output named, and name the new run beside it.
-The layout commands read ``build/flow/results/sky130hd/kowloon_skb/base/``. For the ECO's layout, give them ``RESULTS=$PWD/build/flow/results/sky130hd/kowloon_skb/e14 ROUTED_STAGE=``, or use the ``eco-`` targets of the Makefile, and read the sign-off run in ``build/signoff/kowloon_skb-eco``.
+The layout commands read ``build/flow/results/sky130hd/kowloon_skb/base/``.
+For a layout of release 2.3, put its revision before the target (for example ``make r16-clock-report`` or ``make f22-scan-en-settle``), which reads that revision's results and writes folders of its own, and read its sign-off run in ``build/signoff/kowloon_skb-r16`` or ``build/signoff/kowloon_skb_f22``.
+For the ECO's layout of release 1.4, give them ``RESULTS=$PWD/build/flow/results/sky130hd/kowloon_skb/e14 ROUTED_STAGE=``, or use the ``eco-`` targets of the Makefile, and read the sign-off run in ``build/signoff/kowloon_skb-eco``.
 Run ``make scan-en-settle`` after ``make handoff``, whose ss parasitics it reads, and the recovery report on the folder of a whole sign-off run (``make signoff-run``).
 
 .. list-table::
@@ -965,16 +976,20 @@ Run ``make scan-en-settle`` after ``make handoff``, whose ss parasitics it reads
      - Test mode and scan
      - ``make scan-en-settle``
      - the lines ``scan_en_settle: clock gate latest``, ``scan flop latest`` and ``settle time``
+   * - spare clusters, their leaves and aims
+     - Spare cells, Revision ties and spare cells
+     - the tree stage (``make cts``)
+     - the ``spares:`` lines of ``4_1_cts.log``
    * - insertion delay and skew
-     - Insertion delay and skew
+     - Insertion delay and skew, Clock arrivals
      - ``make clock-report``
      - the ``all`` rows of ``clock_report.tsv``, latest arrival and skew at each corner
    * - forwarded clock delays
-     - Forwarded clocks
+     - Forwarded clocks, Clock arrivals
      - ``make clock-report``
-     - the ``port`` rows of ``dclkn_gclk`` and ``scan_clk_gclkn`` at ss_100C_1v60
+     - the ``port`` rows of ``dclkn_gclk`` at each corner and of ``scan_clk_gclkn`` at ss_100C_1v60
    * - pass-through register arrivals
-     - Pass-through bus
+     - Pass-through bus, Clock arrivals
      - ``make clock-report``
      - the lines ``pass first stage`` and ``pass second stage`` at each corner
    * - recovery and removal slacks

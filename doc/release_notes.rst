@@ -1,6 +1,32 @@
 Kowloon-SKB release notes
 =========================
 
+Release 2.3
+-----------
+
+Release 2.3 mends four faults of the released RTL of both grades and lays both grades out again, as ``r16-release`` (83.3 MHz, ID 0x534B16xx) and ``f22-release`` (100 MHz, ID 0x534B22xx), in the die, pins and pin order of release 1.4.
+Both give SIGNOFF PASS with 30 checks. A chip top built for release 1.4 or 2.0 keeps its wiring but must take the new views and balance its clocks again, since both layouts have new trees (*Integration notes*).
+The project's own global-route overflow check stays open on both (77 and 56 tracks), as on the layouts before them.
+
+Changes
+~~~~~~~
+
+- A domain that has not run since the core reset records nothing and takes no stop point, whatever state its gate starts in: a run flag in each stop controller, set at the first free edge with every stop source clear, gates the tap's writes. A domain without a stop point is marked and left out of the common stop point.
+- The pass-through valid flags take no reset, so ``pass_out_valid`` and ``pass_out_data`` follow ``pass_in_*`` two core_clk edges later through a core reset.
+- Times are compared in the order of time across the 48-bit wrap, as (turn, time) with the turn from the top byte against the count: in the aligner's minimum, in each ring's trim and, through a turn flag of each kept beat, in the merge. The order holds for times up to 2^48 - 2^40 cycles back.
+- A write to TS_LO presets the count only while no snapshot is in progress and every domain is held stopped, settled and drained; any other is ignored and sets ``cmd_error``. No entry can then sample the Gray copy while it jumps, which the crossing waiver now gives as its reason.
+- The testbench has five new runs, each failing on release 1.4 and passing on the mends (``held_reset``, ``power_up_held``, ``pass_reset``, ``wrap``, ``preset_rules``), a pass-through check at every edge through resets, a preset that stops and restarts every domain, a model that orders times as the specification does, and a check, bound in by ``tests/run_bench.sh``, that no gated edge comes while the Gray count changes in more than one bit.
+- *Kowloon-SKB interface* states the timestamp window of the released layouts at each corner, from ``make timestamp-window`` with each corner's extraction, in place of a 1 ns window that nothing held; and it gives the exact rule of ``host_cmd_ready``, the commands that wait after acceptance, the overflow bit beyond the specified rate, when the header's status bits are taken, the latest header, and the register, dump number, trigger and reset details that it left out.
+- ``r16`` takes the structure of the release 2.1 trial ``r15-zones`` with two new layout settings, a pass-through repeater in the row piece nearest its point and crowded design clock leaves split in two, and ``f22`` takes ``f20-release``'s settings. Both are built by ``make r16-gds`` and ``make f22-gds``, and ``make signoff`` and ``make ci`` work on them. The ECO and layouts of releases 1.4 and 2.0 stay in the tree and build as before, and release 2.2 (commit 235e2f4) signs them off.
+- The release 2.3 review (X1 to X6) is in *Design review*, and the runs in the record *Release 2.3 layout runs*.
+
+Open
+~~~~
+
+- The project's own global-route overflow check fails on both released layouts (77 tracks on ``r16-release``, 56 on ``f22-release``), although both routed with no violation, so neither grade is signed off in full by the project's own definition.
+- ``f22-release`` keeps 22 ps of setup slack over its goal, and scan_clk misses the 3.2 ns aim on both layouts (3.297 and 3.265 ns).
+- The bench checks the Gray count's jump in zero-delay simulation only, and outside the sign-off's bench.
+
 Release 2.2
 -----------
 

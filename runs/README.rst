@@ -595,6 +595,42 @@ The figures are the flow's own. Before routing they rest on estimated wires, and
      - 41
      - -
      - cells 443,624 after the tree
+   * - ``r16-first``
+     - 68e9639
+     - routed, the release 2.3 mends in ``r15-zones``' structure, area given back after the tree
+     - +1.19
+     - 0
+     - +0.15
+     - 68
+     - 0
+     - cells 449,197
+   * - ``r16-pieces``
+     - 666967c
+     - routed, pass-through repeaters in the nearest row piece
+     - +1.30
+     - 0
+     - +0.13
+     - -
+     - 0
+     - cells 449,069
+   * - ``r16-release``
+     - 3b4d8e4
+     - routed, crowded design clock leaves split; the 83.3 MHz grade's layout from release 2.3
+     - +1.14
+     - 0
+     - +0.13
+     - 77
+     - 0
+     - cells 448,799
+   * - ``f22-release``
+     - 3b4d8e4
+     - routed, the release 2.3 mends in ``f20-release``'s structure; the 100 MHz grade's layout from release 2.3
+     - +0.32 (10 ns)
+     - 0
+     - +0.15
+     - 56
+     - 0
+     - cells 458,803
 
 ``h16-place`` is the placement that this series started from; its figures are those reported with it, and its trial global route was run on the placed design alone.
 The trial routes of ``d20-place`` come from the picture step (``make images``).
@@ -621,4 +657,5 @@ Records
 - ``e14-release.rst``: the runs of the release 1.4 functional ECO on ``r13-release`` (placement of the new cells, routing with every other net held, the routed repair that was not kept, the coupling onto the clock trunk), and the layout ``e14-release``.
 - ``r15-f21-trials.rst``: the diagnosis of the overflow of ``r13-release`` and ``f20-release``, the three structures of release 2.1 on each grade at global route (``r15-*`` and ``f21-*``), their clock estimates and the area ledger, and why neither grade got a new layout. Its rows give the flow's WNS and hold after the tree on estimated wires.
 - ``r15-f21-release-2.2.rst``: the release 2.2 placements with ring 1's row C moved south (``r15-south``, ``f21-south``), expected against measured demand in the rows that held the overflow, and why the attempts on the overflow ended.
+- ``r16-f22-release-2.3.rst``: the layouts of release 2.3 with the mended RTL (``r16-first``, ``r16-pieces``, ``r16-release``, ``f22-release``), the pass-through repeaters in split rows, the crowded leaf, and the figures of the sign-off runs. Its WNS and hold are the flow's final report; the sign-off figures are in the record.
 - ``r13-release.rst``: the runs of release 1.3 (the macros' port-0 edges on the gcell grid, the rows cut in front of their pins, the rail via stacks thinned), the diagnosis of the overflow, the congestion maps, and the layout ``r13-release``. Its runs before ``r13-vias`` were judged at global route only, and the sign-off figures of its routed trials come from sign-off's slack and electrical checks alone.
