@@ -875,9 +875,7 @@ The drop of your grid from the pads to the block's met5 pins adds to it, and the
    * - power at the workload
      - 84.4 mW in ``r16-release``, of which 47.9 mW is the SRAM estimate, and 102.9 mW in ``f22-release``, of which 57.4 mW
    * - current density of the supply network, worst ratio to the technology LEF's limit
-     - 0.293 on via4 next to the SRAM supply bars, 0.085 on met4, 0.062 on the rail via stacks in ``e14-release`` (``make current-density``)
-
-The current density figures are of ``e14-release``, not of ``r16-release`` or ``f22-release``.
+     - 0.293 on via4 next to the SRAM supply bars and 0.085 on met4 in ``r16-release``, 0.352 and 0.102 in ``f22-release`` (``make r16-current-density``, ``make f22-current-density``)
 Both power figures are estimates for the SRAMs, whose only power data are their typical view and the specification's allowance of 3 mW for each macro.
 
 Test mode and scan
@@ -924,18 +922,17 @@ It leaves out the setup time of the ``SCE`` pins and the clock insertion delay a
 .. list-table::
    :header-rows: 1
 
-   * - Pins (run ``e14-release``, ss)
-     - Latest arrival
-     - At
-   * - test enables of the 1,040 clock gates
-     - 11.163 ns
-     - ``u_ring0.u_gate_rebuilt_slice0.u_cell_part1/SCE``
-   * - scan selects of the 9,497 scan flops
-     - 10.077 ns
-     - ``u_ring0.u_slice0.dout_q[11]$_DFF_P_/SCE``
+   * - Pins (ss)
+     - ``r16-release``
+     - ``f22-release``
+   * - test enables of the clock gates (1,050 and 1,040)
+     - 15.177 ns at ``u_ring0.u_gate_queue3.u_cell_part6/SCE``
+     - 11.517 ns at ``u_ring0.u_gate_queue1.u_cell_part7/SCE``
+   * - scan selects of the 9,518 scan flops
+     - 8.190 ns at ``u_fifo2.gen_entry[6].entry_q[82]$_DFF_P_/SCE``
+     - 11.531 ns at ``u_framer.out_data_q[4]$_DFF_P_/SCE``
 
-The settle time of ``scan_en`` in ``e14-release`` is therefore 11.163 ns, almost a whole core_clk period.
-These figures are of ``e14-release``, not of ``r16-release`` or ``f22-release``, whose buffer trees of ``scan_en`` are new, so measure the settle time on the views of the grade that you use.
+The settle time of ``scan_en`` is therefore 15.177 ns in ``r16-release``, more than a core_clk period of 12 ns, and 11.531 ns in ``f22-release`` (``make r16-scan-en-settle`` and ``make f22-scan-en-settle`` in release 2.3's clean clone).
 The 14 spare flops are left out, because their ``SCE`` pins stay tied low until a fix stitches one of them into a chain, and that fix must take the settle time again.
 
 Refreshing the figures

@@ -8,6 +8,11 @@ Release 2.3 mends four faults of the released RTL of both grades and lays both g
 Both give SIGNOFF PASS with 30 checks. A chip top built for release 1.4 or 2.0 keeps its wiring but must take the new views and balance its clocks again, since both layouts have new trees (*Integration notes*).
 The project's own global-route overflow check stays open on both (77 and 56 tracks), as on the layouts before them.
 
+Release 2.3 is commit c01c8ea.
+In a clean clone of that commit, with ``build/`` empty and an empty HOME, ``make signoff`` took 62 min 26 s and built ``r16-release``, ``f22-release`` and ``e14-release`` to the same DEF and netlist as the working tree.
+Its two sign-off runs gave SIGNOFF PASS with 31 checks each, the record among them, and 23 of its 26 own checks passed: the two overflow checks failed at 77 and 56 tracks, and the floorplan and scan check of ``r16-release`` failed one item (below).
+``signoff run --release`` on ``signoff/kowloon_skb_r16.toml`` and ``signoff/kowloon_skb_f22.toml`` in the same clone gave SIGNOFF PASS with 31 checks each (36 min 27 s and 36 min 4 s, side by side), and ``.ci/run`` in a second clean clone passed in 11 min 46 s, run beside ``make signoff``, as ``signoff/reports/release-2.3.txt`` records.
+
 Changes
 ~~~~~~~
 
@@ -24,6 +29,7 @@ Open
 ~~~~
 
 - The project's own global-route overflow check fails on both released layouts (77 tracks on ``r16-release``, 56 on ``f22-release``), although both routed with no violation, so neither grade is signed off in full by the project's own definition.
+- The floorplan and scan check fails 1 of its 232 items on ``r16-release``'s placement: the widest scan enable net drives 101 loads there, against 64 (35 routed, where sign-off's fanout check passes).
 - ``f22-release`` keeps 22 ps of setup slack over its goal, and scan_clk misses the 3.2 ns aim on both layouts (3.297 and 3.265 ns).
 - The bench checks the Gray count's jump in zero-delay simulation only, and outside the sign-off's bench.
 

@@ -114,4 +114,12 @@ Both layouts were signed off with ``--record`` on the sources of commit 73ec2ff 
 
 An earlier whole run of ``f22-release`` on the sources of 3b4d8e4 failed its bench, coverage, mutant and gate-level checks on the run ``time,then=preset_back,test_mode``: after a preset back to 4,096 the model ordered the beats from before it by their full distance back from the count, and the RTL by the top byte, both past the horizon of the time order. The model now follows the specification's rule, and every layout check of that run passed.
 
+The clean-checkout ``make signoff`` of the release found one more miss, in the project's own floorplan and scan check on ``r16-release``'s placement (231 of 232 items passed):
+
+.. code-block:: text
+
+   FAIL scan enable tree: widest net of the tree drives 101 loads, limit 64
+
+The routed layout's widest scan enable net drives 35 loads, after the repairs of the later stages, and sign-off's fanout check passes. The check judges the placement, where the earlier ``r16`` with the release 1.4 netlist passed all 232, so the mended netlist's placement left one wide net. No new placement was run for it, and ``signoff/pending`` lists it.
+
 Not run on these layouts: detailed routing of any other structure, and a functional ECO on ``e14-release`` or ``f20-release``.
